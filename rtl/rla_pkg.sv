@@ -1,0 +1,87 @@
+// Shared types and constants of the receive link aggregator
+package rla_pkg;
+
+  localparam int PAGES_PER_SLICE = 128;
+  localparam logic [8:0] NULL_PAGE = 9'd511;
+
+  typedef enum logic [1:0] {
+    MODE_OFF   = 2'd0,
+    MODE_BIT   = 2'd1,
+    MODE_OCTET = 2'd2,
+    MODE_ATM   = 2'd3
+  } mode_e;
+
+  typedef enum logic [1:0] {
+    FMT_MLPPP_LONG  = 2'd0,
+    FMT_MLPPP_SHORT = 2'd1,
+    FMT_MLFR        = 2'd2
+  } bundle_fmt_e;
+
+  // Lane word after the FIFO, parity checked
+  typedef struct packed {
+    logic        lost;
+    logic        start;
+    logic [9:0]  chan;
+    logic [31:0] data;
+  } lane_word_t;
+
+  // Word in a slice queue
+  typedef struct packed {
+    logic        lost;
+    logic        start;
+    logic [7:0]  index;
+    logic [31:0] data;
+  } slice_word_t;
+
+  // Channel configuration, as held in the state context
+  typedef struct packed {
+    logic [6:0] bundle;
+    logic       member;
+    logic       crc32;
+    logic [1:0] mode;
+  } chan_cfg_t;
+
+  // Reorder slot, one per page
+  typedef struct packed {
+    logic [1:0] spare;
+    logic [8:0] next;
+    logic       err;
+    logic       last_end;
+    logic       start;
+    logic [3:0] last_bytes;
+    logic [2:0] lines;
+    logic       bundle_tag;
+    logic [9:0] tag;
+  } slot_t;
+
+  typedef enum logic [1:0] {
+    EV_SLOT     = 2'd0,
+    EV_SLOT_OUT = 2'd1,
+    EV_ML_REG   = 2'd2,
+    EV_ML_END   = 2'd3
+  } event_kind_e;
+
+  // Slice event queue entry
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [8:0]  page;
+    logic [31:0] data;
+    logic [6:0]  bundle;
+    logic        err;
+  } slice_event_t;
+
+  // Counter events of one slice, one cycle each
+  typedef struct packed {
+    logic frame_ok;
+    logic frame_err;
+    logic crc_err;
+    logic abort;
+    logic runt;
+    logic hec_err;
+    logic cell_drop;
+    logic no_page;
+    logic sweep_close;
+    logic ml_quota;
+  } slice_counts_t;
+
+endpackage
