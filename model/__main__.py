@@ -1,0 +1,5 @@
+import sys
+
+from .rla_model import main
+
+sys.exit(main())
