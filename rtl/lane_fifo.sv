@@ -1,0 +1,338 @@
+// Two-clock lane FIFO on the 32x46 register file.
+// The write side adds two parity bits and writes one word per clk_line cycle. A word that finds the
+// FIFO full is dropped, and a loss marker naming the first channel that lost a word follows as soon
+// as there is room. The read side keeps a three-word show-ahead buffer filled from the registered
+// macro read port, so a word a cycle streams out while the FIFO holds several. A reset of either
+// side idles both sides with both pointers at zero before words flow again.
+module lane_fifo
+  import rla_pkg::*;
+(
+  input  logic        clk_line,
+  input  logic        line_rst_n,
+  input  logic        in_valid,
+  input  logic        in_start,
+  input  logic [9:0]  in_chan,
+  input  logic [31:0] in_data,
+
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  output logic        out_valid,
+  output lane_word_t  out_word,
+  input  logic        out_pop,
+  output logic [31:0] lost_count,
+  output logic        lost_valid,
+  output logic        parity_err
+);
+
+  localparam int BUFFER_DEPTH = 3;
+
+  function automatic logic [5:0] bin_to_gray(input logic [5:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [5:0] gray_to_bin(input logic [5:0] value);
+    logic [5:0] result;
+    result[5] = value[5];
+    for (int i = 4; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [45:0] with_parity(input lane_word_t word);
+    logic [1:0] parity;
+    parity[1] = ^{word.lost, word.start, word.chan, word.data[31:16]};
+    parity[0] = ^word.data[15:0];
+    return {parity, word};
+  endfunction
+
+  logic        ram_we;
+  logic [4:0]  ram_waddr;
+  logic [45:0] ram_wdata;
+  logic        ram_re;
+  logic [4:0]  ram_raddr;
+  logic [45:0] ram_rdata;
+
+  regfile_32x46 u_ram (
+    .wclk  (clk_line),
+    .we    (ram_we),
+    .waddr (ram_waddr),
+    .wdata (ram_wdata),
+    .rclk  (clk),
+    .re    (ram_re),
+    .raddr (ram_raddr),
+    .rdata (ram_rdata)
+  );
+
+  logic        lane_valid;
+  lane_word_t  lane_word;
+  logic        wr_idle;
+  logic        reset_held;
+  logic        flush_seen;
+  logic [5:0]  wr_ptr;
+  logic [5:0]  wr_gray;
+  logic        rd_active_line;
+  logic [5:0]  rd_gray_line;
+  logic [5:0]  rd_ptr_line;
+  logic        full;
+  logic        marker_pending;
+  logic [9:0]  marker_chan;
+  logic [31:0] drop_count;
+  logic [31:0] drop_count_next;
+  logic        write_marker;
+  logic        write_word;
+  logic        drop_word;
+  lane_word_t  marker_word;
+  logic        line_up;
+  logic        wr_idle_core;
+  logic [5:0]  wr_gray_core;
+  logic [5:0]  wr_ptr_core;
+  logic        rd_active;
+  logic        running;
+  logic [5:0]  rd_ptr;
+  logic [5:0]  rd_gray;
+  logic [2:0]  issued;
+  logic        issue;
+  logic        fetch_valid;
+  logic        fetch_bad;
+  lane_word_t  fetch_word;
+  lane_word_t  buffer [BUFFER_DEPTH];
+  logic [2:0]  buffer_count;
+  logic [1:0]  buffer_wr_idx;
+  logic [1:0]  buffer_rd_idx;
+  logic        flush;
+  logic        pop;
+  logic [5:0]  held;
+
+  // Lane input register (clk_line)
+  always_ff @(posedge clk_line) begin
+    if (!line_rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk_line) begin
+    lane_word.lost <= 1'b0;
+    lane_word.start <= in_start;
+    lane_word.chan <= in_chan;
+    lane_word.data <= in_data;
+  end
+
+  // Read side state into clk_line. The read side's active flag is synchronized without a reset,
+  // so the write side sees the read side's flush during its own reset and restarts without delay.
+  sync_bit u_rd_active_sync (
+    .clk   (clk_line),
+    .rst_n (1'b1),
+    .d     (rd_active),
+    .q     (rd_active_line)
+  );
+
+  for (genvar i = 0; i < 6; i++) begin : g_rd_gray_sync
+    sync_bit u_sync (
+      .clk   (clk_line),
+      .rst_n (line_rst_n),
+      .d     (rd_gray[i]),
+      .q     (rd_gray_line[i])
+    );
+  end
+
+  assign rd_ptr_line = gray_to_bin(rd_gray_line);
+  assign full = (wr_ptr[5] != rd_ptr_line[5]) && (wr_ptr[4:0] == rd_ptr_line[4:0]);
+
+  // Write decision. After a line reset the write side stays idle until it has seen the read side
+  // idle, so a reset too short for the read side to notice cannot leave the pointers apart.
+  assign write_marker = !wr_idle && marker_pending && !full;
+  assign write_word = !wr_idle && !marker_pending && lane_valid && !full;
+  assign drop_word = lane_valid && !write_word;
+  assign drop_count_next = (drop_count == 32'hFFFF_FFFF) ? drop_count : drop_count + 32'd1;
+
+  // A lane word that arrives while the marker is written is dropped and counted in that marker,
+  // because a lane at full rate leaves no spare write slot for the marker.
+  always_comb begin
+    marker_word.lost = 1'b1;
+    marker_word.start = 1'b0;
+    marker_word.chan = marker_chan;
+    marker_word.data = lane_valid ? drop_count_next : drop_count;
+  end
+
+  always_ff @(posedge clk_line) begin
+    if (!line_rst_n) begin
+      reset_held <= 1'b1;
+      flush_seen <= (reset_held && flush_seen) || !rd_active_line;
+      wr_idle <= 1'b1;
+      wr_ptr <= '0;
+      wr_gray <= '0;
+      ram_we <= 1'b0;
+      marker_pending <= 1'b0;
+      drop_count <= '0;
+    end else begin
+      reset_held <= 1'b0;
+      flush_seen <= flush_seen || !rd_active_line;
+      wr_idle <= !(rd_active_line && flush_seen);
+      wr_gray <= bin_to_gray(wr_ptr);
+      ram_we <= write_marker || write_word;
+
+      if (wr_idle) begin
+        wr_ptr <= '0;
+      end else if (write_marker || write_word) begin
+        wr_ptr <= wr_ptr + 6'd1;
+      end
+
+      if (write_marker) begin
+        marker_pending <= 1'b0;
+        drop_count <= '0;
+      end else if (drop_word) begin
+        marker_pending <= 1'b1;
+        drop_count <= marker_pending ? drop_count_next : 32'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_line) begin
+    ram_waddr <= wr_ptr[4:0];
+    ram_wdata <= with_parity(write_marker ? marker_word : lane_word);
+    if (drop_word && !marker_pending) begin
+      marker_chan <= lane_word.chan;
+    end
+  end
+
+  // Write side state into clk_core
+  sync_bit u_line_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (line_rst_n),
+    .q     (line_up)
+  );
+
+  sync_bit u_wr_idle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (wr_idle),
+    .q     (wr_idle_core)
+  );
+
+  for (genvar i = 0; i < 6; i++) begin : g_wr_gray_sync
+    sync_bit u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (wr_gray[i]),
+      .q     (wr_gray_core[i])
+    );
+  end
+
+  // Read sequencing. The read side idles with its pointers at zero until it sees the write side
+  // idle, then waits for the write side to start. The line reset flag comes straight from its
+  // flop, so it arrives a clk_line cycle ahead of the write pointer's jump to zero, and the jump
+  // is never read.
+  assign flush = running && (!line_up || wr_idle_core);
+
+  // A pop frees its buffer place for a read issued in the same cycle, so three places cover the
+  // two-cycle read latency at a word a cycle.
+  assign issue = running && (wr_ptr_core != rd_ptr) && ((issued != 3'(BUFFER_DEPTH)) || pop);
+  assign out_valid = running && line_up && !wr_idle_core && (buffer_count != 3'd0);
+  assign pop = out_valid && out_pop;
+  assign out_word = buffer[buffer_rd_idx];
+  assign held = wr_ptr_core - rd_ptr + 6'(issued);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_active <= 1'b0;
+      running <= 1'b0;
+    end else if (!rd_active) begin
+      rd_active <= wr_idle_core;
+    end else if (!running) begin
+      running <= !wr_idle_core;
+    end else if (flush) begin
+      rd_active <= 1'b0;
+      running <= 1'b0;
+    end
+  end
+
+  // Read pointers and the show-ahead buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running || flush) begin
+      rd_ptr <= '0;
+      rd_gray <= '0;
+      ram_re <= 1'b0;
+      fetch_valid <= 1'b0;
+      issued <= '0;
+      buffer_count <= '0;
+      buffer_wr_idx <= '0;
+      buffer_rd_idx <= '0;
+    end else begin
+      rd_gray <= bin_to_gray(rd_ptr);
+      ram_re <= issue;
+      fetch_valid <= ram_re;
+
+      if (issue) begin
+        rd_ptr <= rd_ptr + 6'd1;
+      end
+
+      issued <= issued + 3'(issue) - 3'(pop);
+      buffer_count <= buffer_count + 3'(fetch_valid) - 3'(pop);
+
+      if (fetch_valid) begin
+        buffer_wr_idx <= (buffer_wr_idx == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_wr_idx + 2'd1;
+      end
+
+      if (pop) begin
+        buffer_rd_idx <= (buffer_rd_idx == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_rd_idx + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_ptr_core <= gray_to_bin(wr_gray_core);
+    ram_raddr <= rd_ptr[4:0];
+  end
+
+  // Parity check; a bad word leaves as a loss marker of its channel with a zero count
+  assign fetch_bad = (^{ram_rdata[45], ram_rdata[43:16]}) || (^{ram_rdata[44], ram_rdata[15:0]});
+
+  always_comb begin
+    fetch_word = ram_rdata[43:0];
+    if (fetch_bad) begin
+      fetch_word.lost = 1'b1;
+      fetch_word.start = 1'b0;
+      fetch_word.data = '0;
+    end
+  end
+
+  // Buffer places, each behind its own clock gate
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+    logic       place_clk;
+    lane_word_t word_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_valid && (buffer_wr_idx == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      word_q <= fetch_word;
+    end
+
+    assign buffer[e] = word_q;
+  end
+
+  // Loss counts: a popped marker adds its count, a flush adds the words still held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_valid <= 1'b0;
+      parity_err <= 1'b0;
+    end else begin
+      lost_valid <= (pop && out_word.lost) || (flush && (held != 6'd0));
+      parity_err <= fetch_valid && fetch_bad && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lost_count <= flush ? 32'(held) : out_word.data;
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+// Output queue of closed plain pages of one slice, 32 entries
+module page_store_plain_queue (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       offer,
+  input  logic       push,
+  input  logic [6:0] push_page,
+  output logic       full,
+  output logic       head_valid,
+  output logic [6:0] head_page,
+  input  logic       pop
+);
+
+  logic [6:0] entry [32];
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic [5:0] count;
+
+  // The entry at the write pointer is free, so it is written whenever a page is on offer, before
+  // the grant is known. Only the push moves the pointer.
+  always_ff @(posedge clk) begin
+    if (offer) begin
+      entry[write_pointer] <= push_page;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + {4'd0, push};
+      read_pointer <= read_pointer + {4'd0, pop};
+      // Push and pop arrive late, so they pick among counts prepared in parallel
+      if (push && !pop) begin
+        count <= count + 6'd1;
+      end else if (pop && !push) begin
+        count <= count - 6'd1;
+      end
+    end
+  end
+
+  assign full = count[5];
+  assign head_valid = count != 6'd0;
+  assign head_page = entry[read_pointer];
+
+  // Checks
+  assert property (@(posedge clk) disable iff (!rst_n) !push || (offer && !full));
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+
+endmodule

@@ -1,0 +1,1211 @@
+// Engine slice: terminates the 256 channels whose number ends in SLICE_INDEX
+//
+// A pass issues every even cycle and runs S0 issue, S1 decode, S2 pack, S3 CRC, S4 frame and
+// S5 write-back, one stage a cycle. Every stage register holds for two cycles, so a stage may
+// also read the register of the stage before it. A channel's next pass can issue two cycles
+// after its last, so each context field is taken from the newest older pass of the channel:
+// S1 takes the whole context from the pass in S3 (its S1 and S2 fields are final), else from
+// the pass in S5, else from the macro; S3 takes the residue and the S4 fields from the pass in S5.
+// S4 changes only S4 fields, which is what makes this enough. A word whose decoder may stop at a
+// flag with data behind it is issued again in the next slot, and dropped there if it need not be.
+module slice
+  import rla_pkg::*;
+#(
+  parameter int SLICE_INDEX = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // Slice queue
+  input  logic                 q_valid,
+  input  slice_word_t          q_word,
+  output logic                 q_pop,
+
+  // Register operations
+  input  logic                 op_valid,
+  input  logic                 op_write,
+  input  logic [7:0]           op_index,
+  input  chan_cfg_t            op_wdata,
+  output logic                 op_done,
+  output chan_cfg_t            op_rdata,
+
+  // Configuration
+  input  logic [6:0]           low_watermark,
+  input  logic                 sweep_start,
+  input  logic [127:0][1:0]    bundle_format,
+
+  // Page allocation
+  input  logic                 alloc_valid,
+  input  logic [6:0]           alloc_page,
+  input  logic [7:0]           free_count,
+  input  logic                 quota_ok,
+  output logic                 alloc_take,
+  output logic                 alloc_member,
+
+  // Bank writes
+  output logic                 bank_we,
+  output logic                 bank_sel,
+  output logic [7:0]           bank_row,
+  output logic [127:0]         bank_data,
+
+  // Events
+  output logic [1:0]           ev_valid,
+  output slice_event_t [1:0]   ev_entry,
+  input  logic                 ev_room,
+
+  // Status
+  output logic                 ready,
+  output slice_counts_t        counts
+);
+
+  localparam logic [1:0] PASS_WORD = 2'd0;
+  localparam logic [1:0] PASS_AGAIN = 2'd1;
+  localparam logic [1:0] PASS_OP = 2'd2;
+  localparam logic [1:0] PASS_SWEEP = 2'd3;
+
+  // State context word. Per mode, spare fields hold other state:
+  //   plain HDLC: bundle[0] = frame continued on a later page, bundle[1] = sweep mark
+  //   member:     residue[31:25] head page, [24] head registered, [23] sweep mark, [22] continued
+  //   ATM:        {fill[0], crc32, proto, bundle, member} = decoder state,
+  //               fill[1] = continued, fill[2] = sweep mark
+  // The line context holds the partial line, first byte in bits 127:120, each byte as sent. ATM
+  // keeps the last word in bits 127:96 while the line is empty and its cell count in bits 7:0.
+  typedef struct packed {
+    logic [3:0]  proto;
+    logic [6:0]  fill;
+    logic [2:0]  lines;
+    logic [6:0]  page;
+    logic [31:0] residue;
+    logic [6:0]  bundle;
+    logic        member;
+    logic        crc32;
+    logic [1:0]  mode;
+  } state_t;
+
+  // ---------------------------------------------------------------------------------------------
+  // Phase, reset sweep, context sweep
+  // ---------------------------------------------------------------------------------------------
+
+  logic       odd;
+  logic       init_busy;
+  logic [7:0] init_index;
+  logic       sweep_active;
+  logic [7:0] sweep_index;
+
+  logic       issue_again;
+  logic       issue_op;
+  logic       issue_word;
+  logic       issue_sweep;
+  logic       issue_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd <= 1'b0;
+      init_busy <= 1'b1;
+      init_index <= '0;
+      ready <= 1'b0;
+      sweep_active <= 1'b0;
+      sweep_index <= '0;
+    end else begin
+      odd <= !odd;
+      if (init_busy) begin
+        init_index <= init_index + 8'd1;
+        if (init_index == 8'd255) begin
+          init_busy <= 1'b0;
+          ready <= 1'b1;
+        end
+      end
+      if (sweep_start && !sweep_active && ready) begin
+        sweep_active <= 1'b1;
+        sweep_index <= '0;
+      end else if (odd && issue_sweep) begin
+        sweep_index <= sweep_index + 8'd1;
+        if (sweep_index == 8'd255) begin
+          sweep_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Stage registers
+  // ---------------------------------------------------------------------------------------------
+
+  // S0: loaded into even cycles, read by S0 and S1
+  logic        s0_valid;
+  logic [1:0]  s0_kind;
+  logic        s0_lost;
+  logic        s0_start;
+  logic [7:0]  s0_index;
+  logic [31:0] s0_data;
+  logic        s0_op_write;
+  chan_cfg_t   s0_op_cfg;
+
+  // S0 results for S1
+  logic        s1_from_s3;
+  logic        s1_from_s5;
+  logic        s1_decode_from_s3;
+  logic        s1_decode_from_s5;
+  logic        s1_decode_restart;
+  logic [4:0]  s1_start_pos;
+  logic        s1_octet_flag;
+  logic        s1_bit_flag;
+  logic [2:0]  s1_lead_ones;
+
+  // S2: loaded into even cycles
+  logic         s2_valid;
+  logic [1:0]   s2_kind;
+  logic [7:0]   s2_index;
+  state_t       s2_state;
+  logic [127:0] s2_line;
+  logic [31:0]  s2_payload;
+  logic [5:0]   s2_bits;
+  logic         s2_close;
+  logic         s2_abort;
+  logic         s2_again;
+  logic [4:0]   s2_again_pos;
+  logic         s2_cell_done;
+  logic         s2_hec_bad;
+  logic         s2_cell_drop;
+  logic         s2_sync_lost;
+  logic [31:0]  s2_hold;
+  logic         s2_restart;
+  logic [1:0]   s2_old_mode;
+  logic         s2_old_member;
+  logic [6:0]   s2_old_bundle;
+  logic [2:0]   s2_flag_prefix;
+
+  // S3: loaded into odd cycles, read by S3 and S4
+  logic         s3_valid;
+  logic [1:0]   s3_kind;
+  logic [7:0]   s3_index;
+  state_t       s3_state;
+  logic [127:0] s3_line;
+  logic [31:0]  s3_line_head;
+  logic         s3_full;
+  logic         s3_close;
+  logic         s3_abort;
+  logic         s3_again;
+  logic         s3_hec_bad;
+  logic         s3_cell_drop;
+  logic         s3_sync_lost;
+  logic         s3_restart;
+  logic [1:0]   s3_old_mode;
+  logic         s3_old_member;
+  logic [6:0]   s3_old_bundle;
+  logic [3:0]   s3_tail_bytes;
+  logic         s3_odd_bits;
+  logic [7:0]   s3_cells;
+  logic [2:0]   s3_crc_count;
+  logic         s3_crc32;
+  logic [31:0]  s3_data_placed;
+  logic [31:0]  s3_own_residue;
+  logic         s3_from_s5;
+  logic         s3_forward_residue;
+
+  // S4: loaded into even cycles
+  logic         s4_valid;
+  logic [31:0]  s4_residue;
+  logic [6:0]   s4_page;
+  logic [2:0]   s4_lines;
+  logic         s4_continued;
+  logic         s4_mark;
+  logic [6:0]   s4_head;
+  logic         s4_registered;
+  logic         s4_length_ok;
+  logic         s4_fragment;
+  logic [25:0]  s4_fragment_header;
+  logic         s4_low_pages;
+
+  // S5: the context macro inputs
+  logic         ctx_ce;
+  logic         ctx_we;
+  logic [7:0]   ctx_addr;
+  state_t       s5_state;
+  logic [127:0] s5_line;
+
+  // ---------------------------------------------------------------------------------------------
+  // Context macros
+  // ---------------------------------------------------------------------------------------------
+
+  logic [127:0] line_rdata;
+  logic [63:0]  state_rdata;
+
+  ram_256x128 u_ctx_line (
+    .clk   (clk),
+    .ce    (ctx_ce),
+    .we    (ctx_we),
+    .addr  (ctx_addr),
+    .wdata (s5_line),
+    .rdata (line_rdata)
+  );
+
+  ram_256x64 u_ctx_state (
+    .clk   (clk),
+    .ce    (ctx_ce),
+    .we    (ctx_we),
+    .addr  (ctx_addr),
+    .wdata (s5_state),
+    .rdata (state_rdata)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // S0: second-pass prediction and forwarding compares
+  // ---------------------------------------------------------------------------------------------
+
+  // The issue decision for the next slot is made while this pass is in S1, before its decoder
+  // result is known, so S0 flags every word that could close a frame with data behind it.
+  logic [4:0]  s0_start_pos;
+  logic [3:0]  octet_flag_byte;
+  logic [2:0]  octet_data_after;
+  logic        octet_flag;
+  logic [31:0] stream;
+  logic        bit_flag;
+  logic [2:0]  lead_ones;
+
+  assign s0_start_pos = (s0_kind == PASS_AGAIN) ? s2_again_pos : 5'd0;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      octet_flag_byte[b] = s0_data[31 - 8 * b -: 8] == 8'h7E;
+    end
+    octet_flag = 1'b0;
+    for (int b = 0; b < 3; b++) begin
+      octet_data_after[b] = 1'b0;
+      for (int after = b + 1; after < 4; after++) begin
+        octet_data_after[b] = octet_data_after[b] | !octet_flag_byte[after];
+      end
+      if (2'(b) >= s0_start_pos[1:0]) begin
+        octet_flag = octet_flag | (octet_flag_byte[b] & octet_data_after[b]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      stream[i] = s0_data[24 - 8 * (i / 8) + i % 8];
+    end
+    bit_flag = 1'b0;
+    for (int e = 6; e < 31; e++) begin
+      if (5'(e) >= s0_start_pos) begin
+        bit_flag = bit_flag | (&stream[e - 6 +: 6] & !stream[e]);
+      end
+    end
+    lead_ones = 3'd7;
+    for (int i = 6; i >= 0; i--) begin
+      if (!stream[i]) begin
+        lead_ones = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_from_s3 <= s2_valid && s2_index == s0_index;
+    s1_from_s5 <= s3_valid && s3_index == s0_index;
+    s1_decode_from_s3 <= s2_valid && s2_index == s0_index && !s0_kind[1];
+    s1_decode_from_s5 <= s3_valid && s3_index == s0_index && !s0_kind[1];
+    s1_decode_restart <= s0_kind == PASS_WORD && s0_start;
+    s1_start_pos <= s0_start_pos;
+    s1_octet_flag <= octet_flag;
+    s1_bit_flag <= bit_flag;
+    s1_lead_ones <= lead_ones;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // S1: context select and decode
+  // ---------------------------------------------------------------------------------------------
+
+  state_t       source_state;
+  logic [127:0] source_line;
+
+  // Decoders give octet and ATM bytes most significant bit first; the pack wants stream order
+  function automatic logic [31:0] reverse_in_bytes(input logic [31:0] value);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        reverse_in_bytes[8 * b + k] = value[8 * b + 7 - k];
+      end
+    end
+  endfunction
+
+  always_comb begin
+    if (s1_from_s3) begin
+      source_state = s3_state;
+      source_line = s3_context_line;
+    end else if (s1_from_s5) begin
+      source_state = s5_state;
+      source_line = s5_line;
+    end else begin
+      source_state = state_rdata;
+      source_line = line_rdata;
+    end
+  end
+
+  // A copy of the select with a light load for the decoder inputs, which lead the S1 path
+  logic [1:0]  decode_mode;
+  logic [3:0]  decode_proto;
+  logic [13:0] decode_atm;
+  logic [31:0] decode_hold;
+
+  always_comb begin
+    if (s1_decode_from_s3) begin
+      decode_mode = s3_state.mode;
+      decode_proto = s3_state.proto;
+      decode_atm = {s3_state.fill[0], s3_state.crc32, s3_state.proto, s3_state.bundle, s3_state.member};
+      decode_hold = s3_line[127:96];
+    end else if (s1_decode_from_s5) begin
+      decode_mode = s5_state.mode;
+      decode_proto = s5_state.proto;
+      decode_atm = {s5_state.fill[0], s5_state.crc32, s5_state.proto, s5_state.bundle, s5_state.member};
+      decode_hold = s5_line[127:96];
+    end else begin
+      decode_mode = state_rdata[1:0];
+      decode_proto = state_rdata[63:60];
+      decode_atm = {state_rdata[53], state_rdata[2], state_rdata[63:60], state_rdata[10:4], state_rdata[3]};
+      decode_hold = line_rdata[127:96];
+    end
+  end
+
+  // Pass kind and restart
+  logic       s1_kill;
+  logic       s1_live;
+  logic       word_pass;
+  logic       again_pass;
+  logic       op_pass;
+  logic       op_store;
+  logic       op_change;
+  logic       s1_restart;
+  logic       decode;
+  logic [1:0] mode;
+  logic       hdlc;
+
+  assign s1_kill = (s0_kind == PASS_AGAIN) && !(s3_valid && s3_again);
+  assign s1_live = s0_valid && !s1_kill;
+  assign word_pass = s0_kind == PASS_WORD;
+  assign again_pass = s0_kind == PASS_AGAIN;
+  assign op_pass = s0_kind == PASS_OP;
+  assign mode = source_state.mode;
+  assign hdlc = mode == MODE_BIT || mode == MODE_OCTET;
+
+  assign op_store = op_pass && s0_op_write;
+  assign op_change = op_store
+                     && (mode != s0_op_cfg.mode
+                         || (hdlc && (source_state.member != s0_op_cfg.member
+                                      || (!source_state.member && source_state.crc32 != s0_op_cfg.crc32)
+                                      || (source_state.member && source_state.bundle != s0_op_cfg.bundle))));
+  assign s1_restart = (word_pass && (s0_start || s0_lost)) || op_change;
+  assign decode = (word_pass || again_pass) && !s0_lost && decode_mode != MODE_OFF;
+
+  // Decoders
+  logic [4:0]  start_pos;
+  logic [3:0]  bit_state_in;
+  logic [1:0]  octet_state_in;
+  logic [13:0] atm_state_in;
+  logic [31:0] hold_in;
+
+  assign start_pos = s1_start_pos;
+  // Only a word pass decodes, so the restart of the decoders comes straight from the start flag
+  assign bit_state_in = s1_decode_restart ? 4'b0111 : decode_proto;
+  assign octet_state_in = s1_decode_restart ? 2'b00 : decode_proto[1:0];
+  assign atm_state_in = s1_decode_restart ? 14'd0 : decode_atm;
+  assign hold_in = s1_decode_restart ? 32'd0 : decode_hold;
+
+  logic [31:0] bit_payload;
+  logic [5:0]  bit_count;
+  logic        bit_close;
+  logic        bit_abort;
+  logic        bit_again;
+  logic [4:0]  bit_again_pos;
+  logic [3:0]  bit_state_out;
+
+  hdlc_bit_decode u_bit_decode (
+    .data      (s0_data),
+    .start_pos (start_pos),
+    .state_in  (bit_state_in),
+    .payload   (bit_payload),
+    .count     (bit_count),
+    .close     (bit_close),
+    .abort     (bit_abort),
+    .again     (bit_again),
+    .again_pos (bit_again_pos),
+    .state_out (bit_state_out)
+  );
+
+  logic [31:0] octet_payload;
+  logic [2:0]  octet_count;
+  logic        octet_close;
+  logic        octet_abort;
+  logic        octet_again;
+  logic [1:0]  octet_again_pos;
+  logic [1:0]  octet_state_out;
+
+  hdlc_octet_decode u_octet_decode (
+    .data      (s0_data),
+    .start_pos (start_pos[1:0]),
+    .state_in  (octet_state_in),
+    .payload   (octet_payload),
+    .count     (octet_count),
+    .close     (octet_close),
+    .abort     (octet_abort),
+    .again     (octet_again),
+    .again_pos (octet_again_pos),
+    .state_out (octet_state_out)
+  );
+
+  logic [31:0] atm_payload;
+  logic [2:0]  atm_count;
+  logic        atm_cell_done;
+  logic        atm_sdu_end;
+  logic        atm_hec_bad;
+  logic        atm_cell_drop;
+  logic        atm_sync_lost;
+  logic [31:0] atm_hold_out;
+  logic [13:0] atm_state_out;
+
+  atm_decode u_atm_decode (
+    .data      (s0_data),
+    .hold_in   (hold_in),
+    .state_in  (atm_state_in),
+    .payload   (atm_payload),
+    .count     (atm_count),
+    .cell_done (atm_cell_done),
+    .sdu_end   (atm_sdu_end),
+    .hec_bad   (atm_hec_bad),
+    .cell_drop (atm_cell_drop),
+    .sync_lost (atm_sync_lost),
+    .hold_out  (atm_hold_out),
+    .state_out (atm_state_out)
+  );
+
+  // Second pass: a flag inside the word with bits behind it, or a flag completed by the ones
+  // carried in from the previous word. The second case also gives the flag bits that the
+  // previous pass emitted as data, which S2 takes off the frame's length.
+  logic       carry_flag;
+  logic [2:0] flag_prefix;
+  logic       maybe_again;
+
+  assign carry_flag = word_pass && s1_lead_ones <= 3'd6 && bit_state_in[2:0] == 3'd6 - s1_lead_ones;
+  assign flag_prefix = (carry_flag && bit_state_in[2:0] <= 3'd5) ? bit_state_in[2:0] + 3'd1 : 3'd0;
+  assign maybe_again = s1_live && decode
+                       && ((decode_mode == MODE_OCTET && s1_octet_flag)
+                           || (decode_mode == MODE_BIT && (s1_bit_flag || carry_flag)));
+
+  // Decoder results
+  logic [31:0] s1_payload;
+  logic [5:0]  s1_bits;
+  logic        s1_close;
+  logic        s1_abort;
+  logic        s1_again;
+  logic [4:0]  s1_again_pos;
+  logic        s1_cell_done;
+  logic        s1_hec_bad;
+  logic        s1_cell_drop;
+  logic        s1_sync_lost;
+  logic [31:0] s1_hold;
+  state_t      s1_state;
+
+  always_comb begin
+    s1_payload = '0;
+    s1_bits = '0;
+    s1_close = 1'b0;
+    s1_abort = 1'b0;
+    s1_again = 1'b0;
+    s1_again_pos = '0;
+    s1_cell_done = 1'b0;
+    s1_hec_bad = 1'b0;
+    s1_cell_drop = 1'b0;
+    s1_sync_lost = 1'b0;
+    s1_hold = source_line[127:96];
+    s1_state = source_state;
+
+    if (decode) begin
+      case (decode_mode)
+        MODE_BIT: begin
+          s1_payload = bit_payload;
+          s1_bits = bit_count;
+          s1_close = bit_close;
+          s1_abort = bit_abort;
+          s1_again = bit_again;
+          s1_again_pos = bit_again_pos;
+          s1_state.proto = bit_state_out;
+        end
+        MODE_OCTET: begin
+          s1_payload = reverse_in_bytes(octet_payload);
+          s1_bits = {octet_count, 3'd0};
+          s1_close = octet_close;
+          s1_abort = octet_abort;
+          s1_again = octet_again;
+          s1_again_pos = {3'd0, octet_again_pos};
+          s1_state.proto = {2'd0, octet_state_out};
+        end
+        default: begin
+          s1_payload = reverse_in_bytes(atm_payload);
+          s1_bits = {atm_count, 3'd0};
+          s1_close = atm_cell_done && atm_sdu_end;
+          s1_cell_done = atm_cell_done;
+          s1_hec_bad = atm_hec_bad;
+          s1_cell_drop = atm_cell_drop;
+          s1_sync_lost = atm_sync_lost;
+          s1_hold = atm_hold_out;
+          {s1_state.fill[0], s1_state.crc32, s1_state.proto, s1_state.bundle, s1_state.member} = atm_state_out;
+        end
+      endcase
+    end else if (s1_restart) begin
+      s1_hold = '0;
+      if (mode == MODE_BIT) begin
+        s1_state.proto = 4'b0111;
+      end else if (mode == MODE_OCTET) begin
+        s1_state.proto = 4'b0000;
+      end else if (mode == MODE_ATM) begin
+        {s1_state.fill[0], s1_state.crc32, s1_state.proto, s1_state.bundle, s1_state.member} = '0;
+      end
+    end
+
+    // A configuration write; a change of anything the frame depends on starts the channel over
+    if (op_store && (op_change || mode == MODE_OFF)) begin
+      s1_state.mode = s0_op_cfg.mode;
+      s1_state.crc32 = s0_op_cfg.crc32;
+      s1_state.member = s0_op_cfg.member;
+      s1_state.bundle = s0_op_cfg.bundle;
+      s1_state.proto = (s0_op_cfg.mode == MODE_BIT) ? 4'b0111 : 4'b0000;
+      s1_state.fill[0] = 1'b0;
+      if (s0_op_cfg.mode == MODE_ATM) begin
+        s1_state.crc32 = 1'b0;
+        s1_state.member = 1'b0;
+        s1_state.bundle = '0;
+      end else if (s0_op_cfg.mode != MODE_OFF && !s0_op_cfg.member) begin
+        s1_state.bundle = '0;
+      end
+    end else if (op_store && hdlc) begin
+      s1_state.crc32 = s0_op_cfg.crc32;
+    end
+  end
+
+  // Issue decision for the next slot: second pass, register operation, queue word, sweep
+  logic op_busy;
+  logic [7:0] issue_index;
+
+  assign issue_again = maybe_again;
+  assign issue_op = !issue_again && ready && op_valid && !op_busy && ev_room;
+  assign issue_word = !issue_again && !issue_op && ready && q_valid && ev_room;
+  assign issue_sweep = !issue_again && !issue_op && !issue_word && ready && sweep_active && ev_room;
+  assign issue_any = issue_again || issue_op || issue_word || issue_sweep;
+
+  always_comb begin
+    issue_index = sweep_index;
+    if (issue_again) begin
+      issue_index = s0_index;
+    end else if (issue_op) begin
+      issue_index = op_index;
+    end else if (issue_word) begin
+      issue_index = q_word.index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+      s0_kind <= PASS_WORD;
+      s0_lost <= 1'b0;
+      s0_start <= 1'b0;
+      op_busy <= 1'b0;
+      q_pop <= 1'b0;
+    end else begin
+      if (odd) begin
+        s0_valid <= issue_any;
+        s0_lost <= issue_word && q_word.lost;
+        s0_start <= issue_word && q_word.start;
+        if (issue_again) begin
+          s0_kind <= PASS_AGAIN;
+        end else if (issue_op) begin
+          s0_kind <= PASS_OP;
+        end else if (issue_word) begin
+          s0_kind <= PASS_WORD;
+        end else begin
+          s0_kind <= PASS_SWEEP;
+        end
+      end
+      q_pop <= odd && issue_word;
+      if (odd && issue_op) begin
+        op_busy <= 1'b1;
+      end else if (op_done) begin
+        op_busy <= 1'b0;
+      end
+    end
+  end
+
+  logic issue_clk;
+  logic word_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (odd && (issue_op || issue_word || issue_sweep)),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (odd && issue_word),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    s0_index <= issue_index;
+    s0_op_write <= op_write;
+    s0_op_cfg <= op_wdata;
+  end
+
+  always_ff @(posedge word_clk) begin
+    s0_data <= q_word.data;
+  end
+
+  // Register read results
+  chan_cfg_t read_cfg;
+
+  always_comb begin
+    read_cfg.mode = mode;
+    read_cfg.crc32 = (mode != MODE_ATM) && source_state.crc32;
+    read_cfg.member = (mode != MODE_ATM) && source_state.member;
+    read_cfg.bundle = (mode == MODE_OFF || (hdlc && source_state.member)) ? source_state.bundle : 7'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_done <= 1'b0;
+    end else begin
+      op_done <= odd && s1_live && op_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd && s1_live && op_pass) begin
+      op_rdata <= read_cfg;
+    end
+  end
+
+  // S1 to S2
+  logic s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (odd && s1_live),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= odd && s1_live;
+    end
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_kind <= s0_kind;
+    s2_index <= s0_index;
+    s2_state <= s1_state;
+    s2_line <= source_line;
+    s2_payload <= s1_payload;
+    s2_bits <= s1_bits;
+    s2_close <= s1_close;
+    s2_abort <= s1_abort;
+    s2_again <= s1_again;
+    s2_again_pos <= s1_again_pos;
+    s2_cell_done <= s1_cell_done;
+    s2_hec_bad <= s1_hec_bad;
+    s2_cell_drop <= s1_cell_drop;
+    s2_sync_lost <= s1_sync_lost;
+    s2_hold <= s1_hold;
+    s2_restart <= s1_restart;
+    s2_old_mode <= source_state.mode;
+    s2_old_member <= source_state.member;
+    s2_old_bundle <= source_state.bundle;
+    s2_flag_prefix <= flag_prefix;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // S2: pack
+  // ---------------------------------------------------------------------------------------------
+
+  logic         s2_crc32;
+  logic         pack_full;
+  logic [31:0]  pack_line_head;
+  logic [127:0] pack_line_next;
+  logic [6:0]   pack_fill_next;
+  logic [3:0]   pack_tail_bytes;
+  logic         pack_odd_bits;
+  logic [7:0]   pack_cells;
+  logic [2:0]   pack_crc_count;
+  logic [31:0]  pack_data_placed;
+  logic [31:0]  pack_own_residue;
+
+  assign s2_crc32 = s2_state.mode == MODE_ATM
+                    || (s2_state.mode != MODE_OFF && !s2_state.member && s2_state.crc32);
+
+  slice_pack u_pack (
+    .mode        (s2_state.mode),
+    .crc32       (s2_crc32),
+    .restart     (s2_restart),
+    .fill        (s2_state.fill),
+    .line        (s2_line),
+    .payload     (s2_payload),
+    .bits        (s2_bits),
+    .close       (s2_close),
+    .abort       (s2_abort),
+    .flag_prefix (s2_flag_prefix),
+    .cell_done   (s2_cell_done),
+    .hold        (s2_hold),
+    .residue     (s2_state.residue),
+    .line_full   (pack_full),
+    .line_head   (pack_line_head),
+    .line_next   (pack_line_next),
+    .fill_next   (pack_fill_next),
+    .tail_bytes  (pack_tail_bytes),
+    .odd_bits    (pack_odd_bits),
+    .cells       (pack_cells),
+    .crc_count   (pack_crc_count),
+    .data_placed (pack_data_placed),
+    .own_residue (pack_own_residue)
+  );
+
+  // S2 to S3
+  logic s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (!odd && s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else if (!odd) begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge s3_clk) begin
+    s3_kind <= s2_kind;
+    s3_index <= s2_index;
+    s3_state <= s2_state;
+    if (s2_state.mode == MODE_ATM) begin
+      s3_state.fill <= {pack_fill_next[6:3], s2_state.fill[2:0]};
+    end else begin
+      s3_state.fill <= pack_fill_next;
+    end
+    s3_line <= pack_line_next;
+    s3_line_head <= pack_line_head;
+    s3_full <= pack_full;
+    s3_close <= s2_close;
+    s3_abort <= s2_abort;
+    s3_again <= s2_again;
+    s3_hec_bad <= s2_hec_bad;
+    s3_cell_drop <= s2_cell_drop;
+    s3_sync_lost <= s2_sync_lost;
+    s3_restart <= s2_restart;
+    s3_old_mode <= s2_old_mode;
+    s3_old_member <= s2_old_member;
+    s3_old_bundle <= s2_old_bundle;
+    s3_tail_bytes <= pack_tail_bytes;
+    s3_odd_bits <= pack_odd_bits;
+    s3_cells <= pack_cells;
+    s3_crc_count <= pack_crc_count;
+    s3_crc32 <= s2_crc32;
+    s3_data_placed <= pack_data_placed;
+    s3_own_residue <= pack_own_residue;
+    s3_from_s5 <= s3_valid && s3_index == s2_index;
+    s3_forward_residue <= s3_valid && s3_index == s2_index && !s2_restart;
+  end
+
+  // The completed line, and the line context with the ATM cell count in its last byte
+  logic [127:0] s3_line_full;
+  logic [127:0] s3_context_line;
+
+  assign s3_line_full = {s3_line_head, s3_line[95:0]};
+
+  always_comb begin
+    s3_context_line = s3_line;
+    if (s3_state.mode == MODE_ATM) begin
+      s3_context_line[7:0] = (s3_close || s3_sync_lost) ? 8'd0 : s3_cells;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // S3: residue loop, frame state from S5, length and header checks
+  // ---------------------------------------------------------------------------------------------
+
+  logic [31:0] fold_residue;
+
+  slice_crc u_crc (
+    .crc32           (s3_crc32),
+    .count           (s3_crc_count),
+    .forward         (s3_forward_residue),
+    .forward_residue (s5_state.residue),
+    .own_residue     (s3_own_residue),
+    .data_placed     (s3_data_placed),
+    .residue         (fold_residue)
+  );
+
+  // Frame state as the channel's format at the start of the pass holds it
+  state_t     frame_source;
+  logic [6:0] frame_page;
+  logic [2:0] frame_lines;
+  logic       frame_continued;
+  logic       frame_mark;
+  logic [6:0] frame_head;
+  logic       frame_registered;
+
+  assign frame_source = s3_from_s5 ? s5_state : s3_state;
+
+  always_comb begin
+    frame_page = frame_source.page;
+    frame_lines = (s3_old_mode == MODE_OFF) ? 3'd0 : frame_source.lines;
+    frame_continued = 1'b0;
+    frame_mark = 1'b0;
+    frame_head = '0;
+    frame_registered = 1'b0;
+    if (s3_old_mode == MODE_ATM) begin
+      frame_continued = frame_source.fill[1];
+      frame_mark = frame_source.fill[2];
+    end else if (s3_old_mode != MODE_OFF && s3_old_member) begin
+      frame_head = frame_source.residue[31:25];
+      frame_registered = frame_source.residue[24];
+      frame_mark = frame_source.residue[23];
+      frame_continued = frame_source.residue[22];
+    end else if (s3_old_mode != MODE_OFF) begin
+      frame_continued = frame_source.bundle[0];
+      frame_mark = frame_source.bundle[1];
+    end
+  end
+
+  // AAL5 length: 0 < L <= total - 8 and total - 8 - L < 48, with the total known modulo 4096
+  logic [15:0] sdu_length;
+  logic [11:0] length_slack;
+  logic        length_ok;
+
+  assign sdu_length = s3_line_full[47:32];
+  assign length_slack = {s3_cells, 4'd0} - 12'd8 - sdu_length[11:0];
+  assign length_ok = sdu_length != 16'd0 && length_slack < 12'd48;
+
+  // Multilink header of the frame's first line
+  logic [127:0] first_line;
+  logic [7:0]   header [8];
+  logic [1:0]   header_format;
+  logic         fragment;
+  logic [25:0]  fragment_header;
+
+  assign first_line = s3_full ? s3_line_full : s3_line;
+  assign header_format = bundle_format[s3_old_bundle];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      header[b] = first_line[127 - 8 * b -: 8];
+    end
+    fragment = 1'b0;
+    fragment_header = '0;
+    case (header_format)
+      FMT_MLPPP_LONG: begin
+        fragment = header[0] == 8'hFF && header[1] == 8'h03 && header[2] == 8'h00 && header[3] == 8'h3D;
+        fragment_header = {header[4][7:6], header[5], header[6], header[7]};
+      end
+      FMT_MLPPP_SHORT: begin
+        fragment = header[0] == 8'hFF && header[1] == 8'h03 && header[2] == 8'h00 && header[3] == 8'h3D;
+        fragment_header = {header[4][7:6], 12'd0, header[4][3:0], header[5]};
+      end
+      FMT_MLFR: begin
+        fragment = !header[0][5];
+        fragment_header = {header[0][7:6], 12'd0, header[0][3:0], header[1]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // S3 to S4
+  logic s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (odd && s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= odd && s3_valid;
+    end
+  end
+
+  always_ff @(posedge s4_clk) begin
+    s4_residue <= fold_residue;
+    s4_page <= frame_page;
+    s4_lines <= frame_lines;
+    s4_continued <= frame_continued;
+    s4_mark <= frame_mark;
+    s4_head <= frame_head;
+    s4_registered <= frame_registered;
+    s4_length_ok <= length_ok;
+    s4_fragment <= fragment;
+    s4_fragment_header <= fragment_header;
+    s4_low_pages <= free_count < {1'b0, low_watermark};
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // S4: frame
+  // ---------------------------------------------------------------------------------------------
+
+  logic          crc_ok;
+  logic [6:0]    next_page;
+  logic [2:0]    next_lines;
+  logic          next_continued;
+  logic          next_mark;
+  logic [6:0]    next_head;
+  logic          next_registered;
+  logic          frame_end;
+  logic          take;
+  logic          take_member;
+  logic          write_a;
+  logic [7:0]    write_a_row;
+  logic          write_a_sel;
+  logic          write_b;
+  logic [7:0]    write_b_row;
+  logic          write_b_sel;
+  logic          event_x_valid;
+  slice_event_t  event_x;
+  logic          event_c_valid;
+  slice_event_t  event_c;
+  logic          event_m_valid;
+  slice_event_t  event_m;
+  slice_counts_t frame_counts;
+
+  assign crc_ok = s3_crc32 ? (s4_residue == 32'hDEBB_20E3) : (s4_residue[15:0] == 16'hF0B8);
+
+  slice_frame #(
+    .SLICE_INDEX (SLICE_INDEX)
+  ) u_frame (
+    .sweep           (s3_kind == PASS_SWEEP),
+    .index           (s3_index),
+    .atm             (s3_old_mode == MODE_ATM),
+    .member          (s3_old_member),
+    .bundle          (s3_old_bundle),
+    .restart         (s3_restart),
+    .line_full       (s3_full),
+    .close           (s3_close),
+    .abort           (s3_abort),
+    .tail_bytes      (s3_tail_bytes),
+    .odd_bits        (s3_odd_bits),
+    .crc_ok          (crc_ok),
+    .length_ok       (s4_length_ok),
+    .hec_bad         (s3_hec_bad),
+    .cell_drop       (s3_cell_drop),
+    .sync_lost       (s3_sync_lost),
+    .fragment        (s4_fragment),
+    .fragment_header (s4_fragment_header),
+    .page_in         (s4_page),
+    .lines_in        (s4_lines),
+    .continued_in    (s4_continued),
+    .mark_in         (s4_mark),
+    .head_in         (s4_head),
+    .registered_in   (s4_registered),
+    .page_out        (next_page),
+    .lines_out       (next_lines),
+    .continued_out   (next_continued),
+    .mark_out        (next_mark),
+    .head_out        (next_head),
+    .registered_out  (next_registered),
+    .frame_end       (frame_end),
+    .alloc_valid     (alloc_valid),
+    .alloc_page      (alloc_page),
+    .low_pages       (s4_low_pages),
+    .quota_ok        (quota_ok),
+    .alloc_take      (take),
+    .alloc_member    (take_member),
+    .write_a         (write_a),
+    .write_a_row     (write_a_row),
+    .write_a_sel     (write_a_sel),
+    .write_b         (write_b),
+    .write_b_row     (write_b_row),
+    .write_b_sel     (write_b_sel),
+    .event_x_valid   (event_x_valid),
+    .event_x         (event_x),
+    .event_c_valid   (event_c_valid),
+    .event_c         (event_c),
+    .event_m_valid   (event_m_valid),
+    .event_m         (event_m),
+    .counts          (frame_counts)
+  );
+
+  // Context for write-back, in the format of the channel's configuration after the pass
+  state_t next_state;
+  logic   next_crc32;
+
+  assign next_crc32 = s3_state.mode == MODE_ATM
+                      || (s3_state.mode != MODE_OFF && !s3_state.member && s3_state.crc32);
+
+  always_comb begin
+    next_state = s3_state;
+    next_state.page = next_page;
+    next_state.lines = next_lines;
+    if (frame_end) begin
+      next_state.residue = next_crc32 ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+    end else begin
+      next_state.residue = next_crc32 ? s4_residue : {16'd0, s4_residue[15:0]};
+    end
+    if (s3_state.mode == MODE_ATM) begin
+      next_state.fill[1] = next_continued;
+      next_state.fill[2] = next_mark;
+    end else if (s3_state.mode != MODE_OFF && s3_state.member) begin
+      next_state.residue[31:16] = {next_head, next_registered, next_mark, next_continued, 6'd0};
+    end else if (s3_state.mode != MODE_OFF) begin
+      next_state.bundle = {5'd0, next_mark, next_continued};
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // S5: write-back, and the macro port for reads and the reset sweep
+  // ---------------------------------------------------------------------------------------------
+
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (init_busy || s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_ce <= 1'b0;
+      ctx_we <= 1'b0;
+      ctx_addr <= '0;
+    end else if (init_busy) begin
+      ctx_ce <= 1'b1;
+      ctx_we <= 1'b1;
+      ctx_addr <= init_index;
+    end else if (odd) begin
+      ctx_ce <= issue_any;
+      ctx_we <= 1'b0;
+      ctx_addr <= issue_index;
+    end else begin
+      ctx_ce <= s3_valid;
+      ctx_we <= s3_valid;
+      ctx_addr <= s3_index;
+    end
+  end
+
+  // The reset sweep clears only the configuration: a channel that is off ignores the rest of its
+  // context, and switching it on starts every field over.
+  always_ff @(posedge write_clk) begin
+    s5_state <= next_state;
+    s5_line <= s3_context_line;
+    if (init_busy) begin
+      s5_state.mode <= MODE_OFF;
+      s5_state.crc32 <= 1'b0;
+      s5_state.member <= 1'b0;
+      s5_state.bundle <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Outputs: events, bank writes, allocation, counters
+  // ---------------------------------------------------------------------------------------------
+
+  // A pass's events X and C leave together and M in the next cycle; its line A leaves first and
+  // its line B in the next cycle, from the write-back register. That cycle is free because the
+  // next pass reaches S4 two cycles later.
+  logic         end_pending;
+  slice_event_t end_event;
+  logic         tail_pending;
+  logic         tail_sel;
+  logic [7:0]   tail_row;
+  logic         event_clk;
+  logic         bank_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (s4_valid || end_pending),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_valid <= '0;
+      end_pending <= 1'b0;
+      alloc_take <= 1'b0;
+      alloc_member <= 1'b0;
+      counts <= '0;
+      bank_we <= 1'b0;
+      tail_pending <= 1'b0;
+    end else if (s4_valid) begin
+      ev_valid <= {event_c_valid, event_x_valid};
+      end_pending <= event_m_valid;
+      alloc_take <= take;
+      alloc_member <= take_member;
+      counts <= frame_counts;
+      bank_we <= write_a;
+      tail_pending <= write_b;
+    end else begin
+      ev_valid <= {1'b0, end_pending};
+      end_pending <= 1'b0;
+      alloc_take <= 1'b0;
+      alloc_member <= 1'b0;
+      counts <= '0;
+      bank_we <= tail_pending;
+      tail_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    if (s4_valid) begin
+      ev_entry[0] <= event_x;
+      ev_entry[1] <= event_c;
+      end_event <= event_m;
+    end else begin
+      ev_entry[0] <= end_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      bank_sel <= write_a_sel;
+      bank_row <= write_a_row;
+      tail_sel <= write_b_sel;
+      tail_row <= write_b_row;
+    end else begin
+      bank_sel <= tail_sel;
+      bank_row <= tail_row;
+    end
+  end
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      ((s4_valid && s3_full) || tail_pending),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    bank_data <= s4_valid ? s3_line_full : s5_line;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------------------------
+
+  // Every second pass that the decoder asks for must have been issued
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (odd && s1_live && decode && mode == MODE_BIT && bit_again) |-> maybe_again);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (odd && s1_live && decode && mode == MODE_OCTET && octet_again) |-> maybe_again);
+
+endmodule

@@ -1,0 +1,390 @@
+// S4 of the slice: places the pass's lines in pages and ends, drops or splits frames
+//
+// A pass brings at most two lines: the line it completed (A) and, when a frame ends, the frame's
+// last partial line (B). Each goes into the open page, or into a newly allocated one, and a page
+// closes when full, at the frame end, after every line below the low watermark, or on a sweep.
+// A fragment's full page waits without a slot until the next page is known, because the slot
+// carries the link. Events have fixed places: X (a link, a registration or a mid-frame close),
+// then C (the closing slot or an end-only burst), then M (the fragment end). At most one
+// allocation is made: a page taken for A always has room for B and stays open to the frame end.
+module slice_frame
+  import rla_pkg::*;
+#(
+  parameter int SLICE_INDEX = 0
+) (
+  input  logic          sweep,
+  input  logic [7:0]    index,
+  input  logic          atm,
+  input  logic          member,
+  input  logic [6:0]    bundle,
+
+  // Pass results
+  input  logic          restart,
+  input  logic          line_full,
+  input  logic          close,
+  input  logic          abort,
+  input  logic [3:0]    tail_bytes,
+  input  logic          odd_bits,
+  input  logic          crc_ok,
+  input  logic          length_ok,
+  input  logic          hec_bad,
+  input  logic          cell_drop,
+  input  logic          sync_lost,
+  input  logic          fragment,
+  input  logic [25:0]   fragment_header,
+
+  // Frame state
+  input  logic [6:0]    page_in,
+  input  logic [2:0]    lines_in,
+  input  logic          continued_in,
+  input  logic          mark_in,
+  input  logic [6:0]    head_in,
+  input  logic          registered_in,
+  output logic [6:0]    page_out,
+  output logic [2:0]    lines_out,
+  output logic          continued_out,
+  output logic          mark_out,
+  output logic [6:0]    head_out,
+  output logic          registered_out,
+  output logic          frame_end,
+
+  // Page pool
+  input  logic          alloc_valid,
+  input  logic [6:0]    alloc_page,
+  input  logic          low_pages,
+  input  logic          quota_ok,
+  output logic          alloc_take,
+  output logic          alloc_member,
+
+  // Bank writes: A leaves first, B in the next cycle
+  output logic          write_a,
+  output logic [7:0]    write_a_row,
+  output logic          write_a_sel,
+  output logic          write_b,
+  output logic [7:0]    write_b_row,
+  output logic          write_b_sel,
+
+  // Events, in the order X, C, M
+  output logic          event_x_valid,
+  output slice_event_t  event_x,
+  output logic          event_c_valid,
+  output slice_event_t  event_c,
+  output logic          event_m_valid,
+  output slice_event_t  event_m,
+
+  output slice_counts_t counts
+);
+
+  // Line state: no page, a page with 1 to 3 lines, a full page, or dropping the rest of a frame
+  // whose error was already delivered (DROP_END) or is still to be delivered (DROP_PEND)
+  localparam logic [2:0] LS_NONE = 3'd0;
+  localparam logic [2:0] LS_FULL = 3'd4;
+  localparam logic [2:0] LS_DROP_PEND = 3'd5;
+  localparam logic [2:0] LS_DROP_END = 3'd6;
+
+  logic [9:0] channel;
+
+  assign channel = {index, 2'(SLICE_INDEX)};
+
+  function automatic logic [8:0] global_page(input logic [6:0] page);
+    return {2'(SLICE_INDEX), page};
+  endfunction
+
+  function automatic logic has_room(input logic [2:0] state);
+    return state != LS_NONE && state < LS_FULL;
+  endfunction
+
+  function automatic logic page_open(input logic [2:0] state);
+    return state != LS_NONE && state <= LS_FULL;
+  endfunction
+
+  function automatic logic dropping(input logic [2:0] state);
+    return state == LS_DROP_PEND || state == LS_DROP_END;
+  endfunction
+
+  // Pass kind
+  logic data_pass;
+  logic post_end;
+  logic end_now;
+
+  assign data_pass = !restart && !sweep;
+  assign post_end = data_pass && !close && atm && (hec_bad || sync_lost);
+  assign end_now = close || restart || post_end;
+
+  // Line A
+  logic       a_do;
+  logic       a_room;
+  logic       a_member;
+  logic       a_need;
+  logic       a_ok;
+  logic       a_alloc;
+  logic       a_fail;
+  logic       a_link;
+  logic       a_register;
+  logic       a_plain_close;
+  logic       keep_full;
+  logic [6:0] a_page;
+  logic [2:0] a_lines;
+
+  assign a_do = line_full && data_pass && !dropping(lines_in);
+  assign a_room = has_room(lines_in);
+  assign a_member = registered_in || (lines_in == LS_NONE && !continued_in && member && fragment);
+  assign a_need = a_do && !a_room;
+  assign a_ok = alloc_valid && (!a_member || quota_ok);
+  assign a_alloc = a_need && a_ok;
+  assign a_fail = a_need && !a_ok;
+  assign a_link = a_alloc && lines_in == LS_FULL;
+  assign a_register = a_alloc && a_member && !registered_in;
+  assign write_a = a_do && (a_room || a_ok);
+  assign a_page = a_room ? page_in : alloc_page;
+  assign a_lines = a_room ? lines_in + 3'd1 : 3'd1;
+  assign write_a_row = {a_page, a_room ? lines_in[1] : 1'b0};
+  assign write_a_sel = a_room ? lines_in[0] : 1'b0;
+
+  // A full page, or below the watermark any plain page, closes unless the frame ends in this
+  // pass; then the tail line can still use the page and the end closes it.
+  assign keep_full = end_now && !(close && tail_bytes != 4'd0);
+  assign a_plain_close = write_a && !registered_in && !a_register
+                         && ((a_lines == LS_FULL && !keep_full) || (!end_now && low_pages));
+
+  // State after A
+  logic [6:0] page_1;
+  logic [2:0] lines_1;
+  logic       continued_1;
+  logic       registered_1;
+  logic [6:0] head_1;
+
+  always_comb begin
+    page_1 = write_a ? a_page : page_in;
+    lines_1 = lines_in;
+    continued_1 = continued_in || a_link;
+    registered_1 = registered_in || a_register;
+    head_1 = a_register ? alloc_page : head_in;
+    if (a_plain_close) begin
+      lines_1 = LS_NONE;
+      continued_1 = 1'b1;
+    end else if (write_a) begin
+      lines_1 = a_lines;
+    end else if (a_fail) begin
+      lines_1 = a_member ? LS_DROP_END : LS_DROP_PEND;
+      registered_1 = 1'b0;
+    end
+  end
+
+  // Line B: the tail of a frame that closes here
+  logic b_unpaged;
+  logic b_runt;
+  logic b_do;
+  logic b_room;
+  logic b_member;
+  logic b_need;
+  logic b_ok;
+  logic b_alloc;
+  logic b_fail;
+  logic b_link;
+  logic b_register;
+
+  assign b_unpaged = lines_1 == LS_NONE && !continued_1 && !registered_1;
+  assign b_runt = close && data_pass && !dropping(lines_1) && b_unpaged && tail_bytes < 4'd4;
+  assign b_do = close && data_pass && !dropping(lines_1) && tail_bytes != 4'd0 && !b_runt;
+  assign b_room = has_room(lines_1);
+  assign b_member = registered_1 || (b_unpaged && member && fragment);
+  assign b_need = b_do && !b_room;
+  assign b_ok = alloc_valid && (!b_member || quota_ok);
+  assign b_alloc = b_need && b_ok;
+  assign b_fail = b_need && !b_ok;
+  assign b_link = b_alloc && lines_1 == LS_FULL;
+  assign b_register = b_alloc && b_member && !registered_1;
+  assign write_b = b_do && (b_room || b_ok);
+  assign write_b_row = {b_room ? page_1 : alloc_page, b_room ? lines_1[1] : 1'b0};
+  assign write_b_sel = b_room ? lines_1[0] : 1'b0;
+
+  // State after B
+  logic [6:0] page_2;
+  logic [2:0] lines_2;
+  logic       continued_2;
+  logic       registered_2;
+  logic [6:0] head_2;
+
+  assign page_2 = (write_b && !b_room) ? alloc_page : page_1;
+  assign lines_2 = write_b ? (b_room ? lines_1 + 3'd1 : 3'd1) : lines_1;
+  assign continued_2 = continued_1 || b_link;
+  assign registered_2 = registered_1 || b_register;
+  assign head_2 = b_register ? alloc_page : head_1;
+
+  // Frame end
+  logic end_err;
+  logic end_close;
+  logic end_only;
+  logic end_only_alloc;
+  logic delivered;
+
+  assign end_err = restart || post_end || abort || !crc_ok || odd_bits || (atm && !length_ok) || b_fail
+                   || lines_1 == LS_DROP_PEND;
+  assign end_close = end_now && page_open(lines_2);
+  assign end_only = end_now && !page_open(lines_2) && lines_2 != LS_DROP_END
+                    && (continued_2 || lines_2 == LS_DROP_PEND);
+  assign end_only_alloc = end_only && alloc_valid;
+  assign delivered = end_close || end_only || (end_now && b_fail);
+
+  // Sweep
+  logic sweep_close;
+
+  assign sweep_close = sweep && page_open(lines_in) && mark_in;
+
+  // A fragment that finds no page for A ends here, with its full page as the last one
+  logic quota_close;
+
+  assign quota_close = a_fail && a_member && registered_in;
+
+  // Event X
+  slot_t x_slot;
+
+  always_comb begin
+    x_slot = '0;
+    x_slot.next = NULL_PAGE;
+    x_slot.lines = LS_FULL;
+    x_slot.start = !continued_in;
+    x_slot.tag = {3'd0, bundle};
+    x_slot.bundle_tag = 1'b1;
+    event_x = '0;
+    event_x.bundle = bundle;
+    if (a_plain_close) begin
+      x_slot.tag = channel;
+      x_slot.bundle_tag = 1'b0;
+      x_slot.lines = a_lines;
+      event_x.kind = EV_SLOT_OUT;
+      event_x.page = global_page(a_page);
+      event_x.data = x_slot;
+    end else if (a_link || b_link) begin
+      x_slot.next = global_page(alloc_page);
+      event_x.kind = EV_SLOT;
+      event_x.page = global_page(page_in);
+      event_x.data = x_slot;
+    end else begin
+      event_x.kind = EV_ML_REG;
+      event_x.page = global_page(alloc_page);
+      event_x.data = {6'd0, fragment_header};
+    end
+  end
+
+  assign event_x_valid = a_plain_close || a_link || b_link || a_register || b_register;
+
+  // Event C
+  slot_t c_slot;
+  logic  c_fragment;
+
+  always_comb begin
+    c_fragment = registered_2;
+    c_slot = '0;
+    c_slot.next = NULL_PAGE;
+    c_slot.lines = lines_2;
+    c_slot.start = !continued_2;
+    c_slot.last_end = 1'b1;
+    c_slot.err = end_err;
+    c_slot.last_bytes = write_b ? tail_bytes : 4'd0;
+    event_c = '0;
+    event_c.page = global_page(page_2);
+    if (sweep) begin
+      c_fragment = registered_in;
+      c_slot.lines = lines_in;
+      c_slot.start = !continued_in;
+      c_slot.last_end = registered_in;
+      c_slot.err = registered_in;
+      c_slot.last_bytes = 4'd0;
+      event_c.page = global_page(page_in);
+    end else if (quota_close) begin
+      c_fragment = 1'b1;
+      c_slot.lines = LS_FULL;
+      c_slot.start = !continued_in;
+      c_slot.err = 1'b1;
+      c_slot.last_bytes = 4'd0;
+      event_c.page = global_page(page_in);
+    end else if (!end_close) begin
+      c_fragment = 1'b0;
+      c_slot.lines = 3'd0;
+      c_slot.start = 1'b0;
+      c_slot.last_bytes = 4'd0;
+      event_c.page = global_page(alloc_page);
+    end
+    c_slot.tag = c_fragment ? {3'd0, bundle} : channel;
+    c_slot.bundle_tag = c_fragment;
+    event_c.kind = c_fragment ? EV_SLOT : EV_SLOT_OUT;
+    event_c.data = c_slot;
+    event_c.bundle = bundle;
+  end
+
+  assign event_c_valid = sweep_close || quota_close || end_close || end_only_alloc;
+
+  // Event M
+  always_comb begin
+    event_m = '0;
+    event_m.kind = EV_ML_END;
+    event_m.bundle = bundle;
+    if (sweep || quota_close) begin
+      event_m.page = global_page(head_in);
+      event_m.data = {23'd0, global_page(page_in)};
+      event_m.err = 1'b1;
+    end else begin
+      event_m.page = global_page(head_2);
+      event_m.data = {23'd0, global_page(page_2)};
+      event_m.err = end_err;
+    end
+  end
+
+  assign event_m_valid = ((sweep_close || quota_close) && registered_in) || (end_close && registered_2);
+
+  // Allocation
+  assign alloc_take = a_alloc || b_alloc || end_only_alloc;
+  assign alloc_member = (a_alloc && a_member) || (b_alloc && b_member);
+
+  // State written back
+  logic in_progress;
+
+  assign in_progress = lines_in != LS_NONE || continued_in || write_a;
+
+  always_comb begin
+    page_out = page_2;
+    lines_out = lines_2;
+    continued_out = continued_2;
+    mark_out = mark_in && !write_a;
+    head_out = head_2;
+    registered_out = registered_2;
+    if (sweep) begin
+      page_out = page_in;
+      lines_out = lines_in;
+      continued_out = continued_in;
+      registered_out = registered_in;
+      head_out = head_in;
+      mark_out = page_open(lines_in) && !mark_in;
+      if (sweep_close) begin
+        lines_out = registered_in ? LS_DROP_END : LS_NONE;
+        continued_out = !registered_in;
+        registered_out = 1'b0;
+      end
+    end else if (end_now) begin
+      lines_out = (post_end && hec_bad && in_progress) ? LS_DROP_END : LS_NONE;
+      continued_out = 1'b0;
+      registered_out = 1'b0;
+      mark_out = 1'b0;
+    end
+  end
+
+  assign frame_end = close || post_end;
+
+  // Counters
+  always_comb begin
+    counts = '0;
+    counts.hec_err = hec_bad;
+    counts.cell_drop = cell_drop;
+    counts.abort = close && abort;
+    counts.sweep_close = sweep_close;
+    counts.no_page = (a_fail && !a_member) || (b_fail && !b_member);
+    counts.ml_quota = (a_fail && a_member) || (b_fail && b_member);
+    counts.runt = (b_runt || (restart && close && tail_bytes < 4'd4)) && tail_bytes != 4'd0 && !abort;
+    counts.frame_ok = delivered && !end_err;
+    counts.frame_err = (delivered && end_err) || (a_fail && a_member) || (sweep_close && registered_in);
+    counts.crc_err = delivered && close && data_pass && !abort && !crc_ok && lines_1 != LS_DROP_PEND;
+  end
+
+endmodule

@@ -1,0 +1,160 @@
+// S2 of the slice: packs the decoded bits into the partial line and lines up the bytes for S3
+//
+// The pack works in stream order, first bit at line bit 127; the context keeps each byte
+// with its first bit in the LSB, which is the byte as sent, so lines go to the banks as they are.
+// The new bits enter as a 64-bit window at the 32-bit word that holds the fill: only that word
+// of the old line is masked and merged, the words before it are kept and the words after it
+// are left as they are, because everything beyond the fill is ignored by every reader.
+// The bytes completed by this pass are cut from the same window and placed for the fold.
+module slice_pack
+  import rla_pkg::*;
+(
+  input  logic [1:0]   mode,
+  input  logic         crc32,
+  input  logic         restart,
+  input  logic [6:0]   fill,
+  input  logic [127:0] line,
+  input  logic [31:0]  payload,
+  input  logic [5:0]   bits,
+  input  logic         close,
+  input  logic         abort,
+  input  logic [2:0]   flag_prefix,
+  input  logic         cell_done,
+  input  logic [31:0]  hold,
+  input  logic [31:0]  residue,
+  output logic         line_full,
+  output logic [31:0]  line_head,
+  output logic [127:0] line_next,
+  output logic [6:0]   fill_next,
+  output logic [3:0]   tail_bytes,
+  output logic         odd_bits,
+  output logic [7:0]   cells,
+  output logic [2:0]   crc_count,
+  output logic [31:0]  data_placed,
+  output logic [31:0]  own_residue
+);
+
+  function automatic logic [127:0] reverse_in_bytes(input logic [127:0] value);
+    for (int b = 0; b < 16; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        reverse_in_bytes[8 * b + k] = value[8 * b + 7 - k];
+      end
+    end
+  endfunction
+
+  logic atm;
+
+  assign atm = mode == MODE_ATM;
+
+  // Fill and the word that holds it
+  logic [6:0]  fill_in;
+  logic [1:0]  word;
+  logic [4:0]  offset;
+  logic [127:0] stream_line;
+  logic [31:0] old_words [4];
+  logic [31:0] partial_word;
+  logic [31:0] new_bits;
+  logic [31:0] first_word;
+  logic [31:0] spill_word;
+
+  assign fill_in = restart ? 7'd0 : {fill[6:3], atm ? 3'd0 : fill[2:0]};
+  assign word = fill_in[6:5];
+  assign offset = fill_in[4:0];
+  assign stream_line = reverse_in_bytes(line);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      old_words[k] = stream_line[127 - 32 * k -: 32];
+    end
+  end
+
+  assign partial_word = old_words[word] & ~(32'hFFFF_FFFF >> offset);
+  assign new_bits = payload & ~(32'hFFFF_FFFF >> bits);
+  assign {first_word, spill_word} = {partial_word, 32'd0} | ({new_bits, 32'd0} >> offset);
+
+  // Merged line and the word beyond it
+  logic [31:0]  merged [5];
+  logic [7:0]   total;
+  logic [127:0] stream_rest;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (2'(k) < word) begin
+        merged[k] = old_words[k];
+      end else if (2'(k) == word) begin
+        merged[k] = first_word;
+      end else if (2'(k) == word + 2'd1) begin
+        merged[k] = spill_word;
+      end else begin
+        merged[k] = old_words[k];
+      end
+    end
+    merged[4] = (word == 2'd3) ? spill_word : 32'd0;
+  end
+
+  assign total = {1'b0, fill_in} + {2'd0, bits};
+  assign line_full = total[7];
+  assign stream_rest = {line_full ? merged[4] : merged[0], merged[1], merged[2], merged[3]};
+  assign fill_next = close ? 7'd0 : total[6:0];
+  assign tail_bytes = total[6:3];
+
+  // A bit-stuffed frame must close on a byte boundary once the flag prefix is taken off
+  assign odd_bits = (mode == MODE_BIT) && close && !abort
+                    && (total[2:0] != ((bits == 6'd0) ? flag_prefix : 3'd0));
+
+  // A completed line differs from the next partial line only in its first word
+  assign line_head = reverse_in_bytes({merged[0], 96'd0})[127:96];
+
+  // ATM cell count in 16-byte units, modulo 256, and the last word while the line is empty
+  logic [7:0] cells_in;
+
+  assign cells_in = restart ? 8'd0 : line[7:0];
+  assign cells = cells_in + (cell_done ? 8'd3 : 8'd0);
+
+  always_comb begin
+    line_next = reverse_in_bytes(stream_rest);
+    if (atm && fill_next == 7'd0) begin
+      line_next[127:96] = hold;
+    end
+  end
+
+  // Completed bytes start at the byte of the fill in the window
+  logic [63:0] window;
+  logic [31:0] completed;
+  logic [5:0]  completed_bits;
+  logic [31:0] data;
+
+  assign window = {first_word, spill_word};
+  assign completed = window[63 - 8 * offset[4:3] -: 32];
+  assign completed_bits = {3'd0, offset[2:0]} + bits;
+  assign crc_count = completed_bits[5:3];
+
+  // Fold order, first byte in bits 7:0; AAL5 runs its CRC most significant bit first
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        data[8 * b + k] = atm ? completed[24 - 8 * b + k] : completed[31 - 8 * b - k];
+      end
+    end
+  end
+
+  always_comb begin
+    case (crc_count)
+      3'd1: data_placed = {data[7:0], 24'd0};
+      3'd2: data_placed = {data[15:0], 16'd0};
+      3'd3: data_placed = {data[23:0], 8'd0};
+      3'd4: data_placed = data;
+      default: data_placed = '0;
+    endcase
+  end
+
+  // Own residue, or the initial value when this pass starts the frame over
+  always_comb begin
+    if (restart) begin
+      own_residue = crc32 ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+    end else begin
+      own_residue = crc32 ? residue : {16'd0, residue[15:0]};
+    end
+  end
+
+endmodule
