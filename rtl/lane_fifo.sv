@@ -2,8 +2,9 @@
 // The write side adds two parity bits and writes one word per clk_line cycle. A word that finds the
 // FIFO full is dropped, and a loss marker naming the first channel that lost a word follows as soon
 // as there is room. The read side keeps a three-word show-ahead buffer filled from the registered
-// macro read port, so a word a cycle streams out while the FIFO holds several. A reset of either
-// side idles both sides with both pointers at zero before words flow again.
+// macro read port, so a word a cycle streams out while the FIFO holds several. A core reset idles
+// both sides with both pointers at zero, while a line reset leaves the pointers alone and the read
+// side reads out and counts every word written before it.
 module lane_fifo
   import rla_pkg::*;
 (
@@ -26,6 +27,7 @@ module lane_fifo
 );
 
   localparam int BUFFER_DEPTH = 3;
+  localparam int SETTLE_CYCLES = 5;
 
   function automatic logic [5:0] bin_to_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -68,8 +70,8 @@ module lane_fifo
   logic        lane_valid;
   lane_word_t  lane_word;
   logic        wr_idle;
-  logic        reset_held;
-  logic        flush_seen;
+  logic        line_wait;
+  logic        write_enable;
   logic [5:0]  wr_ptr;
   logic [5:0]  wr_gray;
   logic        rd_active_line;
@@ -90,6 +92,12 @@ module lane_fifo
   logic [5:0]  wr_ptr_core;
   logic        rd_active;
   logic        running;
+  logic        line_hold;
+  logic        flushing;
+  logic [2:0]  settle;
+  logic [5:0]  flush_end;
+  logic [5:0]  read_limit;
+  logic        discard;
   logic [5:0]  rd_ptr;
   logic [5:0]  rd_gray;
   logic [2:0]  issued;
@@ -101,16 +109,16 @@ module lane_fifo
   logic [2:0]  buffer_count;
   logic [1:0]  buffer_wr_idx;
   logic [1:0]  buffer_rd_idx;
-  logic        flush;
   logic        pop;
-  logic [5:0]  held;
 
   // Lane input register (clk_line)
   always_ff @(posedge clk_line) begin
     if (!line_rst_n) begin
       lane_valid <= 1'b0;
+      line_wait <= 1'b1;
     end else begin
       lane_valid <= in_valid;
+      line_wait <= 1'b0;
     end
   end
 
@@ -121,8 +129,8 @@ module lane_fifo
     lane_word.data <= in_data;
   end
 
-  // Read side state into clk_line. The read side's active flag is synchronized without a reset,
-  // so the write side sees the read side's flush during its own reset and restarts without delay.
+  // Read side state into clk_line. These synchronizers have no reset, because the write side keeps
+  // its pointer and follows the read side through a line reset.
   sync_bit u_rd_active_sync (
     .clk   (clk_line),
     .rst_n (1'b1),
@@ -133,7 +141,7 @@ module lane_fifo
   for (genvar i = 0; i < 6; i++) begin : g_rd_gray_sync
     sync_bit u_sync (
       .clk   (clk_line),
-      .rst_n (line_rst_n),
+      .rst_n (1'b1),
       .d     (rd_gray[i]),
       .q     (rd_gray_line[i])
     );
@@ -142,11 +150,13 @@ module lane_fifo
   assign rd_ptr_line = gray_to_bin(rd_gray_line);
   assign full = (wr_ptr[5] != rd_ptr_line[5]) && (wr_ptr[4:0] == rd_ptr_line[4:0]);
 
-  // Write decision. After a line reset the write side stays idle until it has seen the read side
-  // idle, so a reset too short for the read side to notice cannot leave the pointers apart.
-  assign write_marker = !wr_idle && marker_pending && !full;
-  assign write_word = !wr_idle && !marker_pending && lane_valid && !full;
-  assign drop_word = lane_valid && !write_word;
+  // Write decision. Nothing is written in a line reset or in the cycle after it, which the flush on
+  // the read side depends on. A word still in the input register when the reset starts is dropped
+  // without a count, as are words offered while the write side idles for a core reset.
+  assign write_enable = line_rst_n && !line_wait && !wr_idle;
+  assign write_marker = write_enable && marker_pending && !full;
+  assign write_word = write_enable && !marker_pending && lane_valid && !full;
+  assign drop_word = write_enable && lane_valid && !write_word;
   assign drop_count_next = (drop_count == 32'hFFFF_FFFF) ? drop_count : drop_count + 32'd1;
 
   // A lane word that arrives while the marker is written is dropped and counted in that marker,
@@ -158,26 +168,21 @@ module lane_fifo
     marker_word.data = lane_valid ? drop_count_next : drop_count;
   end
 
+  // Pointer and marker state. The write side idles while the read side does and is set up by that
+  // handshake, not by line_rst_n, so it needs the core reset at power-up. The pointer goes to zero
+  // one cycle after wr_idle rises and its Gray copy a cycle later, so the read side always sees
+  // wr_idle before the pointer moves. A marker pending at a line reset is written after it.
   always_ff @(posedge clk_line) begin
-    if (!line_rst_n) begin
-      reset_held <= 1'b1;
-      flush_seen <= (reset_held && flush_seen) || !rd_active_line;
-      wr_idle <= 1'b1;
+    wr_idle <= !rd_active_line;
+    wr_gray <= bin_to_gray(wr_ptr);
+    ram_we <= write_marker || write_word;
+
+    if (wr_idle) begin
       wr_ptr <= '0;
-      wr_gray <= '0;
-      ram_we <= 1'b0;
       marker_pending <= 1'b0;
       drop_count <= '0;
     end else begin
-      reset_held <= 1'b0;
-      flush_seen <= flush_seen || !rd_active_line;
-      wr_idle <= !(rd_active_line && flush_seen);
-      wr_gray <= bin_to_gray(wr_ptr);
-      ram_we <= write_marker || write_word;
-
-      if (wr_idle) begin
-        wr_ptr <= '0;
-      end else if (write_marker || write_word) begin
+      if (write_marker || write_word) begin
         wr_ptr <= wr_ptr + 6'd1;
       end
 
@@ -223,20 +228,10 @@ module lane_fifo
     );
   end
 
-  // Read sequencing. The read side idles with its pointers at zero until it sees the write side
-  // idle, then waits for the write side to start. The line reset flag comes straight from its
-  // flop, so it arrives a clk_line cycle ahead of the write pointer's jump to zero, and the jump
-  // is never read.
-  assign flush = running && (!line_up || wr_idle_core);
-
-  // A pop frees its buffer place for a read issued in the same cycle, so three places cover the
-  // two-cycle read latency at a word a cycle.
-  assign issue = running && (wr_ptr_core != rd_ptr) && ((issued != 3'(BUFFER_DEPTH)) || pop);
-  assign out_valid = running && line_up && !wr_idle_core && (buffer_count != 3'd0);
-  assign pop = out_valid && out_pop;
-  assign out_word = buffer[buffer_rd_idx];
-  assign held = wr_ptr_core - rd_ptr + 6'(issued);
-
+  // Core reset handshake. The read side idles with its pointers at zero until it sees the write side
+  // idle too, and starts reading once the write side runs again. The write side idles only in
+  // answer to the read side, so the read side never waits for an idle phase that has passed
+  // unseen. A running read side that sees wr_idle drops back before the pointer jump reaches it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_active <= 1'b0;
@@ -245,15 +240,54 @@ module lane_fifo
       rd_active <= wr_idle_core;
     end else if (!running) begin
       running <= !wr_idle_core;
-    end else if (flush) begin
+    end else if (wr_idle_core) begin
       rd_active <= 1'b0;
       running <= 1'b0;
     end
   end
 
+  // Line reset flush. From the first cycle line_up is low, words go to the loss count instead of
+  // out. The write pointer's Gray copy stops in the first clk_line cycle of the reset and moves
+  // again three clk_line cycles after the release at the earliest, so we take the flush limit
+  // SETTLE_CYCLES cycles after line_up returns: the last step before the reset has crossed by then
+  // and the first one after it cannot have. This counts on the clock periods (3215 and 1176 ps).
+  // With every synchronizer resolving a cycle late the window is 3 to 8 cycles, and we sit at 5.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running) begin
+      line_hold <= 1'b0;
+      flushing <= 1'b0;
+      settle <= '0;
+    end else if (!line_up) begin
+      line_hold <= 1'b1;
+      flushing <= 1'b1;
+      settle <= '0;
+    end else if (line_hold) begin
+      line_hold <= (settle != 3'(SETTLE_CYCLES - 1));
+      settle <= settle + 3'd1;
+    end else if ((rd_ptr == flush_end) && (issued == 3'd0)) begin
+      flushing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_hold) begin
+      flush_end <= wr_ptr_core;
+    end
+  end
+
+  assign read_limit = (flushing && !line_hold) ? flush_end : wr_ptr_core;
+
+  // A pop frees its buffer place for a read issued in the same cycle, so three places cover the
+  // two-cycle read latency at a word a cycle.
+  assign out_valid = running && line_up && !flushing && !wr_idle_core && (buffer_count != 3'd0);
+  assign discard = flushing && (buffer_count != 3'd0);
+  assign pop = (out_valid && out_pop) || discard;
+  assign issue = running && (read_limit != rd_ptr) && ((issued != 3'(BUFFER_DEPTH)) || pop);
+  assign out_word = buffer[buffer_rd_idx];
+
   // Read pointers and the show-ahead buffer
   always_ff @(posedge clk) begin
-    if (!rst_n || !running || flush) begin
+    if (!rst_n || !running) begin
       rd_ptr <= '0;
       rd_gray <= '0;
       ram_re <= 1'b0;
@@ -320,19 +354,21 @@ module lane_fifo
     assign buffer[e] = word_q;
   end
 
-  // Loss counts: a popped marker adds its count, a flush adds the words still held
+  // Loss counts: a marker taken out or flushed adds its count, any other flushed word adds one.
+  // A word with bad parity is a marker with a zero count, so it shows in PARITY_ERR only.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lost_valid <= 1'b0;
       parity_err <= 1'b0;
     end else begin
-      lost_valid <= (pop && out_word.lost) || (flush && (held != 6'd0));
-      parity_err <= fetch_valid && fetch_bad && !flush;
+      lost_valid <= (out_valid && out_pop && out_word.lost) || discard;
+      parity_err <= fetch_valid && fetch_bad;
     end
   end
 
   always_ff @(posedge clk) begin
-    lost_count <= flush ? 32'(held) : out_word.data;
+    lost_count <= (discard && !out_word.lost) ? 32'd1 : out_word.data;
   end
 
 endmodule

@@ -6,8 +6,10 @@
 // after its last, so each context field is taken from the newest older pass of the channel:
 // S1 takes the whole context from the pass in S3 (its S1 and S2 fields are final), else from
 // the pass in S5, else from the macro; S3 takes the residue and the S4 fields from the pass in S5.
-// S4 changes only S4 fields, which is what makes this enough. A word whose decoder may stop at a
-// flag with data behind it is issued again in the next slot, and dropped there if it need not be.
+// S4 changes only S4 fields, which is what makes this enough. A word whose decoder stops at a flag
+// with data of the next frame behind it (again) is issued once more, in the next slot with room.
+// That decision is due while the pass is in S1, so S0 runs the decoders' again logic ahead for
+// every incoming state and S1 only picks the result for the actual state.
 module slice
   import rla_pkg::*;
 #(
@@ -65,10 +67,15 @@ module slice
   localparam logic [1:0] PASS_SWEEP = 2'd3;
 
   // State context word. Per mode, spare fields hold other state:
-  //   plain HDLC: bundle[0] = frame continued on a later page, bundle[1] = sweep mark
-  //   member:     residue[31:25] head page, [24] head registered, [23] sweep mark, [22] continued
-  //   ATM:        {fill[0], crc32, proto, bundle, member} = decoder state,
-  //               fill[1] = continued, fill[2] = sweep mark
+  //   plain HDLC: bundle[0] = frame continued on a later page, bundle[1] = sweep mark,
+  //               bundle[2] = lead zero (bit mode)
+  //   member:     residue[31:25] head page, [24] head registered, [23] sweep mark, [22] continued,
+  //               [21] lead zero (bit mode)
+  //   ATM:        {fill[0], crc32, proto, bundle, member} = decoder state, whose two top bits the
+  //               decoder leaves at zero, so fill[0] holds the SDU open flag and crc32 the SDU
+  //               errored flag instead; fill[1] = continued, fill[2] = sweep mark
+  // The lead zero records that the zero before the ones ending the last word was handed out as
+  // data, so that a flag or abort completed by the next word takes back exactly its own bits.
   // The line context holds the partial line, first byte in bits 127:120, each byte as sent. ATM
   // keeps the last word in bits 127:96 while the line is empty and its cell count in bits 7:0.
   typedef struct packed {
@@ -149,9 +156,12 @@ module slice
   logic        s1_decode_from_s5;
   logic        s1_decode_restart;
   logic [4:0]  s1_start_pos;
-  logic        s1_octet_flag;
-  logic        s1_bit_flag;
   logic [2:0]  s1_lead_ones;
+  logic        s1_tail_zero;
+  logic        s1_bit_again;
+  logic [6:0]  s1_bit_head_again;
+  logic [2:0]  s1_octet_again;
+  logic        s1_octet_opens;
 
   // S2: loaded into even cycles
   logic         s2_valid;
@@ -163,7 +173,6 @@ module slice
   logic [5:0]   s2_bits;
   logic         s2_close;
   logic         s2_abort;
-  logic         s2_again;
   logic [4:0]   s2_again_pos;
   logic         s2_cell_done;
   logic         s2_hec_bad;
@@ -174,7 +183,7 @@ module slice
   logic [1:0]   s2_old_mode;
   logic         s2_old_member;
   logic [6:0]   s2_old_bundle;
-  logic [2:0]   s2_flag_prefix;
+  logic [2:0]   s2_prefix;
 
   // S3: loaded into odd cycles, read by S3 and S4
   logic         s3_valid;
@@ -186,15 +195,16 @@ module slice
   logic         s3_full;
   logic         s3_close;
   logic         s3_abort;
-  logic         s3_again;
   logic         s3_hec_bad;
   logic         s3_cell_drop;
   logic         s3_sync_lost;
+  logic         s3_sdu_err;
   logic         s3_restart;
   logic [1:0]   s3_old_mode;
   logic         s3_old_member;
   logic [6:0]   s3_old_bundle;
   logic [3:0]   s3_tail_bytes;
+  logic         s3_tail_short;
   logic         s3_odd_bits;
   logic [7:0]   s3_cells;
   logic [2:0]   s3_crc_count;
@@ -203,6 +213,8 @@ module slice
   logic [31:0]  s3_own_residue;
   logic         s3_from_s5;
   logic         s3_forward_residue;
+  logic [127:0] s3_line_full;
+  logic [127:0] s3_context_line;
 
   // S4: loaded into even cycles
   logic         s4_valid;
@@ -251,46 +263,21 @@ module slice
   );
 
   // ---------------------------------------------------------------------------------------------
-  // S0: second-pass prediction and forwarding compares
+  // S0: forwarding compares and bit-mode word edges
   // ---------------------------------------------------------------------------------------------
 
-  // The issue decision for the next slot is made while this pass is in S1, before its decoder
-  // result is known, so S0 flags every word that could close a frame with data behind it.
   logic [4:0]  s0_start_pos;
-  logic [3:0]  octet_flag_byte;
-  logic [2:0]  octet_data_after;
-  logic        octet_flag;
   logic [31:0] stream;
-  logic        bit_flag;
   logic [2:0]  lead_ones;
+  logic        tail_zero;
 
   assign s0_start_pos = (s0_kind == PASS_AGAIN) ? s2_again_pos : 5'd0;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      octet_flag_byte[b] = s0_data[31 - 8 * b -: 8] == 8'h7E;
-    end
-    octet_flag = 1'b0;
-    for (int b = 0; b < 3; b++) begin
-      octet_data_after[b] = 1'b0;
-      for (int after = b + 1; after < 4; after++) begin
-        octet_data_after[b] = octet_data_after[b] | !octet_flag_byte[after];
-      end
-      if (2'(b) >= s0_start_pos[1:0]) begin
-        octet_flag = octet_flag | (octet_flag_byte[b] & octet_data_after[b]);
-      end
-    end
-  end
-
+  // Leading ones of the word, and whether the last zero before the trailing ones (at most five)
+  // is a data bit of this pass: not stuffed, not the end of a flag and not before the start
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       stream[i] = s0_data[24 - 8 * (i / 8) + i % 8];
-    end
-    bit_flag = 1'b0;
-    for (int e = 6; e < 31; e++) begin
-      if (5'(e) >= s0_start_pos) begin
-        bit_flag = bit_flag | (&stream[e - 6 +: 6] & !stream[e]);
-      end
     end
     lead_ones = 3'd7;
     for (int i = 6; i >= 0; i--) begin
@@ -298,6 +285,98 @@ module slice
         lead_ones = 3'(i);
       end
     end
+    tail_zero = 1'b0;
+    for (int t = 0; t < 6; t++) begin
+      logic run;
+      run = !stream[31 - t];
+      for (int j = 32 - t; j < 32; j++) begin
+        run = run & stream[j];
+      end
+      if (run && !(&stream[26 - t +: 5]) && 5'(31 - t) >= s0_start_pos) begin
+        tail_zero = 1'b1;
+      end
+    end
+  end
+
+  // Second pass for each incoming state. The bit decoder run with seven carried ones sees only the
+  // flags inside the word, whose answer does not depend on the state; a flag that the carried ones
+  // complete is followed by data when the bit after its closing zero is a data bit of the word.
+  logic       probe_bit_again;
+  logic [6:0] head_again;
+  logic [2:0] probe_octet_again;
+  logic [2:0] probe_octet_count;
+  logic       probe_octet_close;
+
+  hdlc_bit_decode u_bit_probe (
+    .data      (s0_data),
+    .start_pos (s0_start_pos),
+    .state_in  (4'b0111),
+    .payload   (),
+    .count     (),
+    .close     (),
+    .abort     (),
+    .again     (probe_bit_again),
+    .again_pos (),
+    .state_out ()
+  );
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      logic lead;
+      logic next_data;
+      lead = !stream[6 - k];
+      for (int i = 0; i < 6 - k; i++) begin
+        lead = lead & stream[i];
+      end
+      next_data = stream[7 - k] ? !(&stream[7 - k +: 6]) : !(&stream[8 - k +: 6]);
+      head_again[k] = s0_start_pos == 5'd0 && lead && next_data;
+    end
+  end
+
+  hdlc_octet_decode u_hunt_probe (
+    .data      (s0_data),
+    .start_pos (s0_start_pos[1:0]),
+    .state_in  (2'b00),
+    .payload   (),
+    .count     (probe_octet_count),
+    .close     (probe_octet_close),
+    .abort     (),
+    .again     (probe_octet_again[0]),
+    .again_pos (),
+    .state_out ()
+  );
+
+  hdlc_octet_decode u_open_probe (
+    .data      (s0_data),
+    .start_pos (s0_start_pos[1:0]),
+    .state_in  (2'b10),
+    .payload   (),
+    .count     (),
+    .close     (),
+    .abort     (),
+    .again     (probe_octet_again[1]),
+    .again_pos (),
+    .state_out ()
+  );
+
+  hdlc_octet_decode u_escape_probe (
+    .data      (s0_data),
+    .start_pos (s0_start_pos[1:0]),
+    .state_in  (2'b11),
+    .payload   (),
+    .count     (),
+    .close     (),
+    .abort     (),
+    .again     (probe_octet_again[2]),
+    .again_pos (),
+    .state_out ()
+  );
+
+  always_ff @(posedge clk) begin
+    s1_bit_again <= probe_bit_again;
+    s1_bit_head_again <= head_again;
+    s1_octet_again <= probe_octet_again;
+    s1_octet_opens <= probe_octet_count != 3'd0 || probe_octet_close;
   end
 
   always_ff @(posedge clk) begin
@@ -307,9 +386,8 @@ module slice
     s1_decode_from_s5 <= s3_valid && s3_index == s0_index && !s0_kind[1];
     s1_decode_restart <= s0_kind == PASS_WORD && s0_start;
     s1_start_pos <= s0_start_pos;
-    s1_octet_flag <= octet_flag;
-    s1_bit_flag <= bit_flag;
     s1_lead_ones <= lead_ones;
+    s1_tail_zero <= tail_zero;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -367,7 +445,6 @@ module slice
   end
 
   // Pass kind and restart
-  logic       s1_kill;
   logic       s1_live;
   logic       word_pass;
   logic       again_pass;
@@ -379,8 +456,7 @@ module slice
   logic [1:0] mode;
   logic       hdlc;
 
-  assign s1_kill = (s0_kind == PASS_AGAIN) && !(s3_valid && s3_again);
-  assign s1_live = s0_valid && !s1_kill;
+  assign s1_live = s0_valid;
   assign word_pass = s0_kind == PASS_WORD;
   assign again_pass = s0_kind == PASS_AGAIN;
   assign op_pass = s0_kind == PASS_OP;
@@ -477,25 +553,49 @@ module slice
     .state_out (atm_state_out)
   );
 
-  // Second pass: a flag inside the word with bits behind it, or a flag completed by the ones
-  // carried in from the previous word. The second case also gives the flag bits that the
-  // previous pass emitted as data, which S2 takes off the frame's length.
-  logic       carry_flag;
-  logic [2:0] flag_prefix;
-  logic       maybe_again;
+  // Second pass, exactly when the decoder asks for it. A restarted octet-stuffed word that opens a
+  // frame is also replayed from its first byte, so that the pass that ends the old frame carries
+  // no bytes of the new one. A restarted bit-stuffed or ATM word never carries any.
+  logic replay;
+  logic bit_again_early;
+  logic octet_again_early;
+  logic want_again;
+  logic again_hold;
 
-  assign carry_flag = word_pass && s1_lead_ones <= 3'd6 && bit_state_in[2:0] == 3'd6 - s1_lead_ones;
-  assign flag_prefix = (carry_flag && bit_state_in[2:0] <= 3'd5) ? bit_state_in[2:0] + 3'd1 : 3'd0;
-  assign maybe_again = s1_live && decode
-                       && ((decode_mode == MODE_OCTET && s1_octet_flag)
-                           || (decode_mode == MODE_BIT && (s1_bit_flag || carry_flag)));
+  assign bit_again_early = s1_bit_again || (bit_state_in[2:0] != 3'd7 && s1_bit_head_again[bit_state_in[2:0]]);
+  assign octet_again_early = octet_state_in == 2'b10 ? s1_octet_again[1]
+                             : octet_state_in == 2'b11 ? s1_octet_again[2] : s1_octet_again[0];
+  assign replay = s1_decode_restart && s1_octet_opens;
+  assign want_again = (s1_live && decode
+                       && ((decode_mode == MODE_BIT && bit_again_early)
+                           || (decode_mode == MODE_OCTET && (octet_again_early || replay))))
+                      || again_hold;
+
+  // Bits taken back at a flag or abort that the ones carried in from the previous word begin:
+  // those ones, and the zero before them if it was handed out as data. A run of six carried
+  // ones was not handed out at all.
+  logic [2:0] carried_ones;
+  logic       head_close;
+  logic       lead_zero_in;
+  logic [2:0] prefix;
+
+  assign carried_ones = bit_state_in[2:0];
+  assign head_close = decode && decode_mode == MODE_BIT && s1_start_pos == 5'd0 && carried_ones <= 3'd5
+                      && {1'b0, carried_ones} + {1'b0, s1_lead_ones} >= 4'd6;
+  assign lead_zero_in = source_state.member ? source_state.residue[21] : source_state.bundle[2];
+  assign prefix = head_close ? carried_ones + {2'd0, lead_zero_in} : 3'd0;
+
+  // The lead zero for the next word: this pass ran open to the end of the word
+  logic lead_zero_out;
+
+  assign lead_zero_out = bit_state_in[3] && !bit_close && s1_tail_zero;
+
 
   // Decoder results
   logic [31:0] s1_payload;
   logic [5:0]  s1_bits;
   logic        s1_close;
   logic        s1_abort;
-  logic        s1_again;
   logic [4:0]  s1_again_pos;
   logic        s1_cell_done;
   logic        s1_hec_bad;
@@ -509,7 +609,6 @@ module slice
     s1_bits = '0;
     s1_close = 1'b0;
     s1_abort = 1'b0;
-    s1_again = 1'b0;
     s1_again_pos = '0;
     s1_cell_done = 1'b0;
     s1_hec_bad = 1'b0;
@@ -525,18 +624,25 @@ module slice
           s1_bits = bit_count;
           s1_close = bit_close;
           s1_abort = bit_abort;
-          s1_again = bit_again;
           s1_again_pos = bit_again_pos;
           s1_state.proto = bit_state_out;
+          if (source_state.member) begin
+            s1_state.residue[21] = lead_zero_out;
+          end else begin
+            s1_state.bundle[2] = lead_zero_out;
+          end
         end
         MODE_OCTET: begin
-          s1_payload = reverse_in_bytes(octet_payload);
-          s1_bits = {octet_count, 3'd0};
-          s1_close = octet_close;
-          s1_abort = octet_abort;
-          s1_again = octet_again;
-          s1_again_pos = {3'd0, octet_again_pos};
-          s1_state.proto = {2'd0, octet_state_out};
+          if (replay) begin
+            s1_state.proto = 4'b0000;
+          end else begin
+            s1_payload = reverse_in_bytes(octet_payload);
+            s1_bits = {octet_count, 3'd0};
+            s1_close = octet_close;
+            s1_abort = octet_abort;
+            s1_again_pos = {3'd0, octet_again_pos};
+            s1_state.proto = {2'd0, octet_state_out};
+          end
         end
         default: begin
           s1_payload = reverse_in_bytes(atm_payload);
@@ -548,12 +654,23 @@ module slice
           s1_sync_lost = atm_sync_lost;
           s1_hold = atm_hold_out;
           {s1_state.fill[0], s1_state.crc32, s1_state.proto, s1_state.bundle, s1_state.member} = atm_state_out;
+          {s1_state.fill[0], s1_state.crc32} = atm_state_in[13:12];
         end
       endcase
-    end else if (s1_restart) begin
+    end
+    if (s1_restart) begin
+      s1_close = 1'b0;
+      s1_abort = 1'b0;
+    end
+    if (!decode && s1_restart) begin
       s1_hold = '0;
       if (mode == MODE_BIT) begin
         s1_state.proto = 4'b0111;
+        if (source_state.member) begin
+          s1_state.residue[21] = 1'b0;
+        end else begin
+          s1_state.bundle[2] = 1'b0;
+        end
       end else if (mode == MODE_OCTET) begin
         s1_state.proto = 4'b0000;
       end else if (mode == MODE_ATM) begin
@@ -569,6 +686,7 @@ module slice
       s1_state.bundle = s0_op_cfg.bundle;
       s1_state.proto = (s0_op_cfg.mode == MODE_BIT) ? 4'b0111 : 4'b0000;
       s1_state.fill[0] = 1'b0;
+      s1_state.residue[21] = 1'b0;
       if (s0_op_cfg.mode == MODE_ATM) begin
         s1_state.crc32 = 1'b0;
         s1_state.member = 1'b0;
@@ -585,10 +703,11 @@ module slice
   logic op_busy;
   logic [7:0] issue_index;
 
-  assign issue_again = maybe_again;
-  assign issue_op = !issue_again && ready && op_valid && !op_busy && ev_room;
-  assign issue_word = !issue_again && !issue_op && ready && q_valid && ev_room;
-  assign issue_sweep = !issue_again && !issue_op && !issue_word && ready && sweep_active && ev_room;
+  // A second pass waits for room like any other, and nothing else issues before it
+  assign issue_again = want_again && ev_room;
+  assign issue_op = !want_again && ready && op_valid && !op_busy && ev_room;
+  assign issue_word = !want_again && !issue_op && ready && q_valid && ev_room;
+  assign issue_sweep = !want_again && !issue_op && !issue_word && ready && sweep_active && ev_room;
   assign issue_any = issue_again || issue_op || issue_word || issue_sweep;
 
   always_comb begin
@@ -610,8 +729,10 @@ module slice
       s0_start <= 1'b0;
       op_busy <= 1'b0;
       q_pop <= 1'b0;
+      again_hold <= 1'b0;
     end else begin
       if (odd) begin
+        again_hold <= want_again && !ev_room;
         s0_valid <= issue_any;
         s0_lost <= issue_word && q_word.lost;
         s0_start <= issue_word && q_word.start;
@@ -712,7 +833,6 @@ module slice
     s2_bits <= s1_bits;
     s2_close <= s1_close;
     s2_abort <= s1_abort;
-    s2_again <= s1_again;
     s2_again_pos <= s1_again_pos;
     s2_cell_done <= s1_cell_done;
     s2_hec_bad <= s1_hec_bad;
@@ -723,7 +843,7 @@ module slice
     s2_old_mode <= source_state.mode;
     s2_old_member <= source_state.member;
     s2_old_bundle <= source_state.bundle;
-    s2_flag_prefix <= flag_prefix;
+    s2_prefix <= prefix;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -736,6 +856,7 @@ module slice
   logic [127:0] pack_line_next;
   logic [6:0]   pack_fill_next;
   logic [3:0]   pack_tail_bytes;
+  logic         pack_tail_short;
   logic         pack_odd_bits;
   logic [7:0]   pack_cells;
   logic [2:0]   pack_crc_count;
@@ -747,6 +868,7 @@ module slice
 
   slice_pack u_pack (
     .mode        (s2_state.mode),
+    .old_mode    (s2_old_mode),
     .crc32       (s2_crc32),
     .restart     (s2_restart),
     .fill        (s2_state.fill),
@@ -755,7 +877,7 @@ module slice
     .bits        (s2_bits),
     .close       (s2_close),
     .abort       (s2_abort),
-    .flag_prefix (s2_flag_prefix),
+    .prefix      (s2_prefix),
     .cell_done   (s2_cell_done),
     .hold        (s2_hold),
     .residue     (s2_state.residue),
@@ -764,12 +886,22 @@ module slice
     .line_next   (pack_line_next),
     .fill_next   (pack_fill_next),
     .tail_bytes  (pack_tail_bytes),
+    .tail_short  (pack_tail_short),
     .odd_bits    (pack_odd_bits),
     .cells       (pack_cells),
     .crc_count   (pack_crc_count),
     .data_placed (pack_data_placed),
     .own_residue (pack_own_residue)
   );
+
+  // AAL5 SDU open from its first accepted cell, and errored by a cell discarded while it is open,
+  // up to its last cell or a loss of delineation. Both flags are settled here rather than in S1,
+  // which keeps them off the HEC check path.
+  logic sdu_open;
+  logic sdu_err;
+
+  assign sdu_open = s2_state.fill[0] || s2_cell_done;
+  assign sdu_err = s2_state.crc32 || (s2_hec_bad && s2_state.fill[0]);
 
   // S2 to S3
   logic s3_clk;
@@ -794,7 +926,8 @@ module slice
     s3_index <= s2_index;
     s3_state <= s2_state;
     if (s2_state.mode == MODE_ATM) begin
-      s3_state.fill <= {pack_fill_next[6:3], s2_state.fill[2:0]};
+      s3_state.fill <= {pack_fill_next[6:3], s2_state.fill[2:1], sdu_open && !s2_sync_lost && !s2_close};
+      s3_state.crc32 <= sdu_err && !s2_sync_lost && !s2_close;
     end else begin
       s3_state.fill <= pack_fill_next;
     end
@@ -803,15 +936,16 @@ module slice
     s3_full <= pack_full;
     s3_close <= s2_close;
     s3_abort <= s2_abort;
-    s3_again <= s2_again;
     s3_hec_bad <= s2_hec_bad;
     s3_cell_drop <= s2_cell_drop;
     s3_sync_lost <= s2_sync_lost;
+    s3_sdu_err <= s2_state.mode == MODE_ATM && sdu_err;
     s3_restart <= s2_restart;
     s3_old_mode <= s2_old_mode;
     s3_old_member <= s2_old_member;
     s3_old_bundle <= s2_old_bundle;
     s3_tail_bytes <= pack_tail_bytes;
+    s3_tail_short <= pack_tail_short;
     s3_odd_bits <= pack_odd_bits;
     s3_cells <= pack_cells;
     s3_crc_count <= pack_crc_count;
@@ -823,9 +957,6 @@ module slice
   end
 
   // The completed line, and the line context with the ATM cell count in its last byte
-  logic [127:0] s3_line_full;
-  logic [127:0] s3_context_line;
-
   assign s3_line_full = {s3_line_head, s3_line[95:0]};
 
   always_comb begin
@@ -892,15 +1023,17 @@ module slice
   assign length_slack = {s3_cells, 4'd0} - 12'd8 - sdu_length[11:0];
   assign length_ok = sdu_length != 16'd0 && length_slack < 12'd48;
 
-  // Multilink header of the frame's first line
+  // Multilink header of the frame's first line; a frame shorter than the header is plain
   logic [127:0] first_line;
   logic [7:0]   header [8];
   logic [1:0]   header_format;
+  logic [3:0]   header_bytes;
   logic         fragment;
   logic [25:0]  fragment_header;
 
   assign first_line = s3_full ? s3_line_full : s3_line;
   assign header_format = bundle_format[s3_old_bundle];
+  assign header_bytes = s3_full ? 4'd15 : s3_tail_bytes;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -910,15 +1043,17 @@ module slice
     fragment_header = '0;
     case (header_format)
       FMT_MLPPP_LONG: begin
-        fragment = header[0] == 8'hFF && header[1] == 8'h03 && header[2] == 8'h00 && header[3] == 8'h3D;
+        fragment = header[0] == 8'hFF && header[1] == 8'h03 && header[2] == 8'h00 && header[3] == 8'h3D
+                   && header_bytes >= 4'd8;
         fragment_header = {header[4][7:6], header[5], header[6], header[7]};
       end
       FMT_MLPPP_SHORT: begin
-        fragment = header[0] == 8'hFF && header[1] == 8'h03 && header[2] == 8'h00 && header[3] == 8'h3D;
+        fragment = header[0] == 8'hFF && header[1] == 8'h03 && header[2] == 8'h00 && header[3] == 8'h3D
+                   && header_bytes >= 4'd6;
         fragment_header = {header[4][7:6], 12'd0, header[4][3:0], header[5]};
       end
       FMT_MLFR: begin
-        fragment = !header[0][5];
+        fragment = !header[0][5] && header_bytes >= 4'd2;
         fragment_header = {header[0][7:6], 12'd0, header[0][3:0], header[1]};
       end
       default: begin
@@ -994,19 +1129,21 @@ module slice
     .sweep           (s3_kind == PASS_SWEEP),
     .index           (s3_index),
     .atm             (s3_old_mode == MODE_ATM),
-    .member          (s3_old_member),
+    .member          (s3_old_member && (s3_old_mode == MODE_BIT || s3_old_mode == MODE_OCTET)),
     .bundle          (s3_old_bundle),
     .restart         (s3_restart),
     .line_full       (s3_full),
     .close           (s3_close),
     .abort           (s3_abort),
     .tail_bytes      (s3_tail_bytes),
+    .tail_short      (s3_tail_short),
     .odd_bits        (s3_odd_bits),
     .crc_ok          (crc_ok),
     .length_ok       (s4_length_ok),
     .hec_bad         (s3_hec_bad),
     .cell_drop       (s3_cell_drop),
     .sync_lost       (s3_sync_lost),
+    .sdu_err         (s3_sdu_err),
     .fragment        (s4_fragment),
     .fragment_header (s4_fragment_header),
     .page_in         (s4_page),
@@ -1063,9 +1200,9 @@ module slice
       next_state.fill[1] = next_continued;
       next_state.fill[2] = next_mark;
     end else if (s3_state.mode != MODE_OFF && s3_state.member) begin
-      next_state.residue[31:16] = {next_head, next_registered, next_mark, next_continued, 6'd0};
+      next_state.residue[31:16] = {next_head, next_registered, next_mark, next_continued, s3_state.residue[21], 5'd0};
     end else if (s3_state.mode != MODE_OFF) begin
-      next_state.bundle = {5'd0, next_mark, next_continued};
+      next_state.bundle = {4'd0, s3_state.bundle[2], next_mark, next_continued};
     end
   end
 
@@ -1119,9 +1256,10 @@ module slice
   // Outputs: events, bank writes, allocation, counters
   // ---------------------------------------------------------------------------------------------
 
-  // A pass's events X and C leave together and M in the next cycle; its line A leaves first and
-  // its line B in the next cycle, from the write-back register. That cycle is free because the
-  // next pass reaches S4 two cycles later.
+  // A pass's events X and C leave together and M in the next cycle. Its first line (A, or B when
+  // there is no A) leaves first; B after A leaves in the next cycle, from the write-back register.
+  // That cycle is free because the next pass reaches S4 two cycles later. B alone is taken from
+  // the completed-line register because an ATM context line already holds the next hold word.
   logic         end_pending;
   slice_event_t end_event;
   logic         tail_pending;
@@ -1152,8 +1290,8 @@ module slice
       alloc_take <= take;
       alloc_member <= take_member;
       counts <= frame_counts;
-      bank_we <= write_a;
-      tail_pending <= write_b;
+      bank_we <= write_a || write_b;
+      tail_pending <= write_a && write_b;
     end else begin
       ev_valid <= {1'b0, end_pending};
       end_pending <= 1'b0;
@@ -1177,8 +1315,8 @@ module slice
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      bank_sel <= write_a_sel;
-      bank_row <= write_a_row;
+      bank_sel <= write_a ? write_a_sel : write_b_sel;
+      bank_row <= write_a ? write_a_row : write_b_row;
       tail_sel <= write_b_sel;
       tail_row <= write_b_row;
     end else begin
@@ -1189,7 +1327,7 @@ module slice
 
   clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      ((s4_valid && s3_full) || tail_pending),
+    .enable      ((s4_valid && (s3_full || s3_tail_bytes != 4'd0)) || tail_pending),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
   );
@@ -1202,10 +1340,23 @@ module slice
   // Checks
   // ---------------------------------------------------------------------------------------------
 
-  // Every second pass that the decoder asks for must have been issued
+  // A second pass starts right after a flag, as the decoders require
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (odd && s1_live && decode && mode == MODE_BIT && bit_again) |-> maybe_again);
+                   !(odd && s1_live && again_pass && decode_mode == MODE_BIT) || bit_state_in == 4'b1000);
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (odd && s1_live && decode && mode == MODE_OCTET && octet_again) |-> maybe_again);
+                   !(odd && s1_live && again_pass && decode_mode == MODE_OCTET)
+                   || octet_state_in == ((s1_start_pos == 5'd0) ? 2'b00 : 2'b10));
+
+  // The early second-pass decision is the decoders' own
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(odd && s1_live && decode && decode_mode == MODE_BIT) || bit_again_early == bit_again);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(odd && s1_live && decode && decode_mode == MODE_OCTET) || octet_again_early == octet_again);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(odd && s1_live && decode && decode_mode == MODE_OCTET && s1_decode_restart)
+                   || s1_octet_opens == (octet_count != 3'd0 || octet_close));
+
+  // A pass that restarts the frame takes no new bits
+  assert property (@(posedge clk) disable iff (!rst_n) !(odd && s1_live && s1_restart) || s1_bits == 6'd0);
 
 endmodule

@@ -7,6 +7,8 @@
 // carries the link. Events have fixed places: X (a link, a registration or a mid-frame close),
 // then C (the closing slot or an end-only burst), then M (the fragment end). At most one
 // allocation is made: a page taken for A always has room for B and stays open to the frame end.
+// A page is taken as a member page exactly when it is taken for a registered fragment, and every
+// slot of such a page carries bundle_tag, which is what the page store counts member pages by.
 module slice_frame
   import rla_pkg::*;
 #(
@@ -24,12 +26,14 @@ module slice_frame
   input  logic          close,
   input  logic          abort,
   input  logic [3:0]    tail_bytes,
+  input  logic          tail_short,
   input  logic          odd_bits,
   input  logic          crc_ok,
   input  logic          length_ok,
   input  logic          hec_bad,
   input  logic          cell_drop,
   input  logic          sync_lost,
+  input  logic          sdu_err,
   input  logic          fragment,
   input  logic [25:0]   fragment_header,
 
@@ -102,13 +106,13 @@ module slice_frame
     return state == LS_DROP_PEND || state == LS_DROP_END;
   endfunction
 
-  // Pass kind
+  // Pass kind. A restart or a loss of cell delineation ends the frame as far as it was received.
   logic data_pass;
   logic post_end;
   logic end_now;
 
   assign data_pass = !restart && !sweep;
-  assign post_end = data_pass && !close && atm && (hec_bad || sync_lost);
+  assign post_end = data_pass && !close && atm && sync_lost;
   assign end_now = close || restart || post_end;
 
   // Line A
@@ -143,7 +147,7 @@ module slice_frame
 
   // A full page, or below the watermark any plain page, closes unless the frame ends in this
   // pass; then the tail line can still use the page and the end closes it.
-  assign keep_full = end_now && !(close && tail_bytes != 4'd0);
+  assign keep_full = end_now && tail_bytes == 4'd0;
   assign a_plain_close = write_a && !registered_in && !a_register
                          && ((a_lines == LS_FULL && !keep_full) || (!end_now && low_pages));
 
@@ -185,8 +189,9 @@ module slice_frame
   logic b_register;
 
   assign b_unpaged = lines_1 == LS_NONE && !continued_1 && !registered_1;
-  assign b_runt = close && data_pass && !dropping(lines_1) && b_unpaged && tail_bytes < 4'd4;
-  assign b_do = close && data_pass && !dropping(lines_1) && tail_bytes != 4'd0 && !b_runt;
+  assign b_runt = close && data_pass && !abort && !atm && !dropping(lines_1) && b_unpaged
+                  && tail_bytes != 4'd0 && tail_bytes < 4'd4;
+  assign b_do = end_now && !dropping(lines_1) && tail_bytes != 4'd0 && !b_runt;
   assign b_room = has_room(lines_1);
   assign b_member = registered_1 || (b_unpaged && member && fragment);
   assign b_need = b_do && !b_room;
@@ -219,8 +224,8 @@ module slice_frame
   logic end_only_alloc;
   logic delivered;
 
-  assign end_err = restart || post_end || abort || !crc_ok || odd_bits || (atm && !length_ok) || b_fail
-                   || lines_1 == LS_DROP_PEND;
+  assign end_err = restart || post_end || abort || !crc_ok || odd_bits || (atm && (!length_ok || sdu_err))
+                   || b_fail || lines_1 == LS_DROP_PEND;
   assign end_close = end_now && page_open(lines_2);
   assign end_only = end_now && !page_open(lines_2) && lines_2 != LS_DROP_END
                     && (continued_2 || lines_2 == LS_DROP_PEND);
@@ -282,7 +287,7 @@ module slice_frame
     c_slot.start = !continued_2;
     c_slot.last_end = 1'b1;
     c_slot.err = end_err;
-    c_slot.last_bytes = write_b ? tail_bytes : 4'd0;
+    c_slot.last_bytes = write_b ? tail_bytes : (tail_short ? 4'd15 : 4'd0);
     event_c = '0;
     event_c.page = global_page(page_2);
     if (sweep) begin
@@ -339,10 +344,6 @@ module slice_frame
   assign alloc_member = (a_alloc && a_member) || (b_alloc && b_member);
 
   // State written back
-  logic in_progress;
-
-  assign in_progress = lines_in != LS_NONE || continued_in || write_a;
-
   always_comb begin
     page_out = page_2;
     lines_out = lines_2;
@@ -363,7 +364,7 @@ module slice_frame
         registered_out = 1'b0;
       end
     end else if (end_now) begin
-      lines_out = (post_end && hec_bad && in_progress) ? LS_DROP_END : LS_NONE;
+      lines_out = LS_NONE;
       continued_out = 1'b0;
       registered_out = 1'b0;
       mark_out = 1'b0;
@@ -372,19 +373,26 @@ module slice_frame
 
   assign frame_end = close || post_end;
 
-  // Counters
+  // Counters. A close of a frame without a whole byte is idle and counts nothing, and a frame
+  // whose error was already counted (LS_DROP_END) counts nothing at its end.
+  logic has_bytes;
+
+  assign has_bytes = lines_in != LS_DROP_END
+                     && (lines_in != LS_NONE || continued_in || registered_in || write_a || tail_bytes != 4'd0);
+
   always_comb begin
     counts = '0;
     counts.hec_err = hec_bad;
     counts.cell_drop = cell_drop;
-    counts.abort = close && abort;
+    counts.abort = close && abort && data_pass && has_bytes;
     counts.sweep_close = sweep_close;
     counts.no_page = (a_fail && !a_member) || (b_fail && !b_member);
     counts.ml_quota = (a_fail && a_member) || (b_fail && b_member);
-    counts.runt = (b_runt || (restart && close && tail_bytes < 4'd4)) && tail_bytes != 4'd0 && !abort;
+    counts.runt = b_runt;
     counts.frame_ok = delivered && !end_err;
     counts.frame_err = (delivered && end_err) || (a_fail && a_member) || (sweep_close && registered_in);
-    counts.crc_err = delivered && close && data_pass && !abort && !crc_ok && lines_1 != LS_DROP_PEND;
+    counts.crc_err = delivered && close && data_pass && !abort && !crc_ok && !odd_bits && !(atm && sdu_err)
+                     && lines_1 != LS_DROP_PEND;
   end
 
 endmodule

@@ -6,10 +6,12 @@
 // of the old line is masked and merged, the words before it are kept and the words after it
 // are left as they are, because everything beyond the fill is ignored by every reader.
 // The bytes completed by this pass are cut from the same window and placed for the fold.
+// A restart takes no new bits and hands the old frame's whole bytes out as its tail.
 module slice_pack
   import rla_pkg::*;
 (
   input  logic [1:0]   mode,
+  input  logic [1:0]   old_mode,
   input  logic         crc32,
   input  logic         restart,
   input  logic [6:0]   fill,
@@ -18,7 +20,7 @@ module slice_pack
   input  logic [5:0]   bits,
   input  logic         close,
   input  logic         abort,
-  input  logic [2:0]   flag_prefix,
+  input  logic [2:0]   prefix,
   input  logic         cell_done,
   input  logic [31:0]  hold,
   input  logic [31:0]  residue,
@@ -27,6 +29,7 @@ module slice_pack
   output logic [127:0] line_next,
   output logic [6:0]   fill_next,
   output logic [3:0]   tail_bytes,
+  output logic         tail_short,
   output logic         odd_bits,
   output logic [7:0]   cells,
   output logic [2:0]   crc_count,
@@ -43,10 +46,12 @@ module slice_pack
   endfunction
 
   logic atm;
+  logic old_atm;
 
   assign atm = mode == MODE_ATM;
+  assign old_atm = old_mode == MODE_ATM;
 
-  // Fill and the word that holds it
+  // Fill and the word that holds it. A channel that was off has no frame to hand out.
   logic [6:0]  fill_in;
   logic [1:0]  word;
   logic [4:0]  offset;
@@ -57,7 +62,7 @@ module slice_pack
   logic [31:0] first_word;
   logic [31:0] spill_word;
 
-  assign fill_in = restart ? 7'd0 : {fill[6:3], atm ? 3'd0 : fill[2:0]};
+  assign fill_in = (restart && old_mode == MODE_OFF) ? 7'd0 : {fill[6:3], old_atm ? 3'd0 : fill[2:0]};
   assign word = fill_in[6:5];
   assign offset = fill_in[4:0];
   assign stream_line = reverse_in_bytes(line);
@@ -95,12 +100,19 @@ module slice_pack
   assign total = {1'b0, fill_in} + {2'd0, bits};
   assign line_full = total[7];
   assign stream_rest = {line_full ? merged[4] : merged[0], merged[1], merged[2], merged[3]};
-  assign fill_next = close ? 7'd0 : total[6:0];
-  assign tail_bytes = total[6:3];
+  assign fill_next = (close || restart) ? 7'd0 : total[6:0];
 
-  // A bit-stuffed frame must close on a byte boundary once the flag prefix is taken off
-  assign odd_bits = (mode == MODE_BIT) && close && !abort
-                    && (total[2:0] != ((bits == 6'd0) ? flag_prefix : 3'd0));
+  // Frame bits at the end: the bits of a flag or abort begun in the previous word were handed out
+  // as data and are taken off again. Only whole bytes are kept. When the frame's own bits stop
+  // short of a byte boundary the frame is in error, also when the taken-off bits reach back into
+  // a line that is already written (the difference is then negative, modulo 8 it still holds);
+  // that line then ends one byte early (tail_short).
+  logic [7:0] frame_bits;
+
+  assign frame_bits = total - {5'd0, prefix};
+  assign tail_short = total < {5'd0, prefix};
+  assign tail_bytes = tail_short ? 4'd0 : frame_bits[6:3];
+  assign odd_bits = (mode == MODE_BIT) && close && !abort && frame_bits[2:0] != 3'd0;
 
   // A completed line differs from the next partial line only in its first word
   assign line_head = reverse_in_bytes({merged[0], 96'd0})[127:96];
