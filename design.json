@@ -91,7 +91,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hdlc",
+      "+test=atm",
+      "+test=boundaries",
+      "+test=pool",
+      "+test=overflow",
+      "+test=resets",
+      "+test=multilink",
+      "+test=window",
+      "+test=quota",
+      "+test=reprovision",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",
