@@ -15,7 +15,7 @@ all: place
 
 # RTL simulation with the project's own model of the clock gate
 SIM_DIR := $(BUILD)/sim
-TEST ?= smoke
+TEST ?= workload
 
 $(SIM_DIR)/obj/Vrla_tb: $(RTL_FILES) $(TB_FILES) tb/kit/ICGx1_ASAP7_75t_R.sv
 	mkdir -p $(SIM_DIR)
@@ -28,14 +28,16 @@ sim: $(SIM_DIR)/obj/Vrla_tb
 	$(SIM_DIR)/obj/Vrla_tb +test=$(TEST) +period_ns=1.17647
 
 # Sign-off groups used while working
+SIGNOFF_JOBS ?= 4
+
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 early: $(BUILD)/rla/place/rla.odb
-	$(SIGNOFF) --early $(BUILD)/rla/place/rla.odb --out $(BUILD)/signoff/early
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(BUILD)/rla/place/rla.odb --out $(BUILD)/signoff/early
 
 floorplan-check: $(BUILD)/rla/place/rla.odb
 	python3 scripts/check_floorplan.py $(BUILD)/rla/place/rla.odb
@@ -43,8 +45,12 @@ floorplan-check: $(BUILD)/rla/place/rla.odb
 model-test:
 	python3 -m model.selftest
 
--include flow/flow.mk
--include model/model.mk
+include flow/flow.mk
+include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/rla $(BUILD)/signoff
+
+# Landing check, aimed at 20 minutes
+ci:
+	scripts/ci_steps.sh

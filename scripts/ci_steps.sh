@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# CI steps: the sign-off bench and mutant groups run beside the layout flow, then the checks that need
+# the placed database. One line a step and a closing count.
+set -uo pipefail
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+report() {
+  local name=$1 status=$2 seconds=$3 log=$4
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($seconds s), last lines of $log:"
+    tail -30 "$log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  "$@" > build/ci/$name.log 2>&1
+  report "$name" $? $((SECONDS - started)) build/ci/$name.log
+}
+
+# Bench, mutants and lock on 6 cores in the background
+started=$SECONDS
+make mutants SIGNOFF_JOBS=6 > build/ci/mutants.log 2>&1 &
+mutants_pid=$!
+
+# Layout flow through placement on 8 cores, then its checks
+step place make place THREADS=8
+step early make early
+step floorplan make floorplan-check
+step model make model-test
+
+wait $mutants_pid
+report mutants $? $((SECONDS - started)) build/ci/mutants.log
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
