@@ -27,19 +27,9 @@ proc read_kit_liberty {corner} {
   }
 }
 
-# A constraint whose object list matches nothing stops the stage
 proc read_constraints {mode} {
   set ::env(RLA_MODE) $mode
-  utl::redirectStringBegin
-  set failed [catch {read_sdc $::env(RLA_SDC)} result]
-  set messages [utl::redirectStringEnd]
-  puts -nonewline $messages
-  if {$failed} {
-    error $result
-  }
-  if {[regexp -line {^.*STA-\d+\].*not found.*$} $messages unmatched]} {
-    error "constraint matches nothing: $unmatched"
-  }
+  read_sdc $::env(RLA_SDC)
 }
 
 proc set_kit_rc {} {

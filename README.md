@@ -1,0 +1,90 @@
+# Receive link aggregator (rla)
+
+The receive link aggregator terminates the receive side of one OC-768 port of an
+edge-router line card: 1,024 channels of bit- or octet-stuffed HDLC (PPP, Frame
+Relay) and ATM with AAL5 arrive on four 32-bit lanes from the framer, and leave as
+checked, channel-tagged bursts of 64-byte pages on a 128-bit link to the network
+processor, with MLPPP and MLFR fragments put back in sequence. It is built in
+ASAP7 for 850 MHz with four engine slices, 23 SRAM macros and four clocks.
+
+![Placed layout, run P1](runs/place.png)
+
+Cells by unit are coloured (slices red, page store blue, resequencer olive, NP
+link green, registers cyan, lane FIFOs ochre, distributor violet); macros are grey
+with their pin edge in yellow; the square west of centre is the monitor keep-out.
+
+**Status: not signed off.** The design is placed; clock tree, routing and the
+whole sign-off run are the next work. Open items are in `signoff/pending` and
+below.
+
+## Targets and results
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | bench, 108882e |
+| clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +28.4 ps | P1, 7ec217d |
+| Setup at SS after routing, both modes | 0 | not run | |
+| Hold at SS, TT, FF, both modes | 0 | not run | |
+| Size | about 50,000 cells | 94,105 cells | P1, 7ec217d |
+| Utilization | 53% | 53.88% | P1, 7ec217d |
+| Outline | 1.2:1 | 290.358 x 243.000 um | P1, 7ec217d |
+| SLVT share of cells | at most 28% | 19.5% (placed) | P1, 7ec217d |
+| Insertion delay, clk_core and clk_pkt | at most 350 ps, within 40 ps | not run | |
+| Skew per domain | at most 80 ps | not run | |
+| Hold-buffer area | at most 10% of cell area | not run | |
+| Static IR drop per rail | at most 3% | not run | |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | bench, 108882e |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 22 of 30, 14 of 20 | bench, 108882e |
+
+Figures through the fake SRAMs rest on their typical-only views and are
+estimates. The run records are in `runs/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds our simulation models of the kit's SRAMs |
+| `tb/` | the self-checking top-level testbench and its reference of every framing |
+| `model/` | the Python reference model and the Murphi models of the multilink rules |
+| `constraints/` | `rla.sdc`, one file with the modes `func`, `shift` and the flow's own |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
+| `signoff/` | the sign-off configuration; `rla.limits.toml` is the specification's and is never edited |
+| `scripts/` | the project's own checks and helpers |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/cases/` | test inputs the project writes, including the bad inputs of its own checks |
+
+## Tools
+
+The machine's tools are used where they are installed: the `signoff` command
+(the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME/platforms/asap7` (read in place, nothing copied). `make model` also
+needs Debian's `rumur`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: the sign-off bench and mutant groups beside the flow through placement, the early sign-off run, the floorplan check and the model self-test |
+| `make sim TEST=workload` | one testbench run in Verilator (runs: workload hdlc atm boundaries pool overflow resets multilink window quota reprovision registers) |
+| `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
+| `make early` | `signoff run --early` on the placed database |
+| `make mutants` | the sign-off groups lock, design, bench and mutants |
+| `make model` | model checking of the multilink rules (about 2 minutes) |
+
+`build/` holds every result and can be a link to a cache folder; a clean checkout
+rebuilds everything from committed files.
+
+## Open items
+
+- The design is about twice the planned 50,000 cells (94,105); the page store
+  alone is 22,743 against 2,500 planned (run P1).
+- Multilink members are limited to CRC-16, which the requirements do not allow
+  (second review, case 5).
+- Pages are not packed two bursts to a page when the pool runs low (second
+  review, case 2); a line that finds no page is counted and its frame ends with
+  `np_err`.
+- The mutant check catches 22 of 30 mutants against 26 needed.
+- Clock tree, routing, hold, IR drop, DRC and LVS have not been run, and RTL
+  freeze is not declared.
