@@ -13,8 +13,11 @@ engines whose per-channel state lives in memory and is packed tightly.
 
 This document is the design. What is seen at the ports and registers, with the
 rules the testbench checks, is in the interface specification
-(``interface.rst``). Figures marked as estimates rest on the typical-only
-views of the kit's fake SRAMs or on cell counts before the first synthesis.
+(``interface.rst``), and what the chip team needs to place the block is in the
+integration notes (``integration.rst``). Measured figures come from run P1,
+the synthesis and placement of RTL commit 3ae6ea7 with the flow of commit
+7ec217d, recorded in ``runs/``. Every other figure is an estimate, and so is
+every figure that rests on the typical-only views of the kit's fake SRAMs.
 
 Data flow
 ---------
@@ -30,49 +33,76 @@ the resequencer, which releases whole fragments in sequence order. The output
 reader sends each page as a burst of one to four 128-bit beats across the
 synchronous boundary into clk_pkt and out on the NP link.
 
-.. list-table:: Units
+.. list-table:: Units, cells as planned and as synthesized in run P1
    :header-rows: 1
 
    * - Unit
      - Module
      - Clock
-     - Cells (estimate)
+     - Plan (estimate)
+     - Run P1
    * - Lane FIFO, four
      - ``lane_fifo``
      - line, core
      - 4 x 300
+     - 1,529 to 1,568 each
    * - Distributor and slice queues
      - ``distributor``
      - core
      - 2,500
+     - 3,749
    * - Slice, ``NUM_SLICES``
      - ``slice``
      - core
      - 4 x 8,500
+     - 10,670 to 10,832 each
    * - Page store
      - ``page_store``
      - core
      - 2,500
+     - 22,743
    * - Resequencer
      - ``resequencer``
      - core
      - 3,000
+     - 5,819
    * - Output reader and NP link
      - ``np_tx``
      - core, pkt
      - 3,500
-   * - Register port, configuration, counters
-     - ``reg_port``, ``regs``
+     - 3,411
+   * - Register port
+     - ``reg_port``
      - reg, core
-     - 3,500
+     - 3,500 with ``regs``
+     - 804
+   * - Configuration and counters
+     - ``regs``
+     - core
+     -
+     - 8,258
    * - Total
      - ``rla``
      -
      - about 50,000
+     - 94,105
 
-``NUM_SLICES`` is 4. It may be set to 3 after the first synthesis, in which
-case words of channels with ``chan[1:0]`` = 3 are dropped and counted. Each
-slice carries 256 channels and 13.6 Gb/s.
+Run P1 came out at 94,105 cells and 15,939 flops, 12,035 um2 before the flops
+are swapped for scan flops. The total includes 137 tie cells and buffers that
+are added after the units are counted. The slices are a quarter over their
+estimate. The page store is nine times its estimate, because its per-slice
+event queues (16 entries of 40 bits), output queues (32 pages) and free maps
+are all flops, about 4,000 of its 4,962. The count stays under the sign-off
+ceiling of 100,000 cells but is an open item against the plan. After
+placement and repair there are 96,079 cells, of which 19.5% are SLVT, 20.9%
+LVT and 59.6% RVT, against the SLVT limit of 28% (19.8% in synthesis).
+
+``NUM_SLICES`` stays at 4. Three slices would remove one slice and a quarter
+of the page store, leaving about 80,000 cells, and they are guaranteed only
+32.6 Gb/s (see Slice burst bound), below the 39.8 Gb/s that the workload run
+must reach. With four slices the workload run gives ``FIGURE line_gbps`` 39.81
+with no word lost on the RTL of run P1. Each slice carries 256 channels and
+13.6 Gb/s.
 
 Memories
 --------
@@ -134,13 +164,17 @@ straight from a register and every read output is used in the next stage only.
 
 Every macro has a clock-to-output delay of 218 ps and a setup time of 50 ps in
 its only (typical) view. We add a 10% derate to both, so timing through a
-macro is budgeted at 240 ps and 55 ps.
+macro is budgeted at 240 ps and 55 ps (estimate).
 
 A lane FIFO word holds data (32 bits), channel (10), start, lost and two even
 parity bits. The lanes have no back-pressure, so a full FIFO drops words and
 counts them. As soon as it has room again it writes a loss marker naming the
-first channel that lost a word. That channel's frame then ends in error, and
-other channels that lost words in the same overflow are caught by their CRC.
+first channel that lost a word and carrying the count. A word that arrives in
+the cycle the marker is written is dropped and counted in that marker, because
+a lane at full rate leaves no spare write slot. The named channel's frame then
+ends in error, and other channels that lost words in the same overflow are
+caught by their CRC. A word with bad parity leaves the FIFO as a marker of its
+own channel with a count of zero.
 
 Slice ``s`` owns pages ``128s`` to ``128s+127``. Line ``l`` of page ``p`` lies
 in bank ``2s + l[0]`` at row ``{p[6:0], l[1]}``, so a burst alternates banks.
@@ -171,22 +205,25 @@ modes share bits.
      - 4
 
 Each mode lends its unused bits to the flags it needs. A plain HDLC channel
-keeps its first-page flag and its sweep mark in the bundle bits. A multilink
-member is limited to CRC-16 and keeps the head page of its open fragment, a
-head-registered flag and its sweep mark in residue bits 31:16. ATM keeps its
-delineation state, consecutive-cell count, cell byte offset and first-page
-flag in the member, bundle and protocol bits, and its sweep mark in fill bits
-that byte packing leaves free.
+keeps its first-page flag, its sweep mark and the bit-mode lead-zero flag in
+the bundle bits. A multilink member is limited to CRC-16 and keeps the head
+page of its open fragment, a head-registered flag, its sweep mark, the
+first-page flag and the lead-zero flag in residue bits 31:21. ATM keeps its
+delineation state (phase, consecutive-HEC count, cell byte offset, accept and
+last-cell flags) in the member, bundle and protocol bits, the open and errored
+flags of the AAL5 frame in fill bit 0 and the CRC-32 bit, and its first-page
+flag and sweep mark in fill bits that byte packing leaves free. The lead-zero
+flag records that the 0 before a run of 1s at the end of a word was handed out
+as data, so that a flag or abort completed by the next word takes back exactly
+its own bits. This is what makes the bit count check of a bit-stuffed frame
+exact.
 
 The line context holds the partial line. An ATM channel in HUNT keeps its last
 four bytes there for the header search. A reorder slot holds the burst tag
-(channel, or bundle with a flag), the line count (zero for an end-only burst),
-the bytes in the last line, start, end and error flags and the next page of
-the same fragment. A bundle state word holds the expected sequence number
-(24 bits) and a window of four fragment heads, each a page and a complete
-flag. That is exactly 64 bits, so "no expected number yet" has to be coded in
-a combination that is otherwise unused, for instance a null page with its
-complete flag set in window slot 0. Bundle format and enable are registers.
+(channel, or bundle with ``bundle_tag`` set), the line count (zero for an
+end-only burst), the bytes in the last line, start, end and error flags and the
+next page of the same fragment. The bundle state word is described under
+Resequencer. Bundle format and enable are registers.
 
 Slice pipeline
 --------------
@@ -204,7 +241,7 @@ a queue word or a step of the context sweep.
    * - S0 issue
      - 0, even
      - Pop the slice queue, read both context macros at ``chan[9:2]``, compare
-       the channel with the words in S2 and S4
+       the channel with the passes ahead
    * - S1 context
      - 1
      - Select the newest context. Destuff, unescape or delineate
@@ -233,27 +270,28 @@ Forwarding
 ~~~~~~~~~~
 
 A channel's next word can issue two cycles after its last, long before the
-older word writes back. Every field is therefore taken from the newest older
-word of the same channel, at the last stage where that word still holds it:
+older pass writes back. Each field is therefore taken from the newest older
+pass of the same channel, at a stage where that pass already holds it in final
+form:
 
-- A field made in S1, S2 or S3 is taken in the stage that uses it, from the
-  older word two stages ahead.
-- A field made in S4 (open page, line state, head page, first-page flag) is
-  taken at S3 from the older word in S5, because that word leaves the pipeline
-  before the younger one reaches S4.
-- When the only older word is four cycles ahead, the word in S5, whose fields
-  are all final, supplies every field at S1.
-- The macro's value is used only when no older word of the channel is in
+- S1 takes the whole context from the older pass in S3, whose S1 and S2 fields
+  (protocol state, fill and partial line) are final.
+- With no older pass in S3, S1 takes the whole context from the pass in S5,
+  whose fields are all final.
+- S3 takes the residue and the S4 fields (open page, line state, head page,
+  first-page flag) from the older pass in S5, because that pass leaves the
+  pipeline before the younger one reaches S4.
+- The macro's value is used only when no older pass of the channel is in
   flight.
 
-For example, let words A and B of channel 17 issue in cycles 0 and 2. In
-cycle 3, B is in S1 and takes A's protocol state from S3. In cycle 4, B is in S2
-and takes A's fill and partial line from S4. In cycle 5, B is in S3 and takes
-A's residue and A's page and line state from S5. If B had issued in cycle 4
-instead, it would find A in S5 at its own S1 and take everything there. A word
-issued in cycle 6 reads what A wrote in cycle 5. The S0 compare against S2 and
-S4 finds these cases, and its result is registered, so the selects are ready
-at the start of each stage.
+S4 changes only S4 fields, which is what makes these sources enough. For
+example, let words A and B of channel 17 issue in cycles 0 and 2. In cycle 3,
+B is in S1 and takes A's protocol state, fill and partial line from S3. In
+cycle 5, B is in S3 and takes A's residue and A's page and line state from S5.
+If B had issued in cycle 4 instead, it would find A in S5 at its own S1 and
+take everything there. A word issued in cycle 6 reads what A wrote in cycle 5.
+The compare at issue is registered, so the selects are ready at the start of
+each stage.
 
 A register operation enters an issue slot like a word, so it is ordered with
 the channel's words and is forwarded the same way. A change of a field that
@@ -268,8 +306,12 @@ shared and frames follow back to back. The decoder then reports ``again`` with
 the bit or byte position after the closing flag, and the slice issues the same
 word once more in its next slot. Such a word costs two issue slots. With
 octet-stuffed frames of L bytes and one shared flag, three frames in four end
-like this, so up to one word in (L + 1)/4 takes two slots. The throughput and
-the slice burst bound below count slots, not words.
+like this, so up to one word in (L + 1)/4 takes two slots. The decision is due
+while the pass is in S1, so S0 runs the decoders' ``again`` logic ahead for
+every incoming state and S1 only picks the result. A word of idle flags takes
+one slot in both HDLC modes, except that a flag pair which does not line up
+with the word's bytes can still take two in bit mode. The throughput and the
+slice burst bound below count slots, not words.
 
 Pages
 ~~~~~
@@ -288,11 +330,21 @@ rule does not apply to it. Pages held by fragments are capped at
 ``MEMBER_QUOTA`` per slice (96 of 128 at reset). A fragment that cannot get a
 page ends in error and its pages are freed.
 
-After ``rst_core_n`` each slice writes all 256 contexts to off (512 cycles)
-before it accepts words or register operations. A timer starts a context sweep
-every ``CTX_SWEEP`` x 1,024 cycles. The sweep visits every context in idle
-issue slots and closes a page that has seen no line since the previous pass,
-so a stalled channel cannot hold pages.
+A page is a member page exactly when the slice takes it for a fragment that
+has registered (``alloc_member``), and every slot written for such a page
+carries ``bundle_tag``. Plain frames on member channels, end-only bursts and
+ATM pages carry ``bundle_tag`` = 0. The page store counts a slice's member
+pages up at allocation and down when a page whose slot carries ``bundle_tag``
+is freed, so the count always matches the pages that fragments hold.
+
+After ``rst_core_n`` each slice writes all 256 contexts in 256 cycles, both
+macros in every cycle, before it accepts words or register operations. Only
+the configuration is cleared, because a channel in mode off ignores the rest
+of its context and switching it on starts every field over. A timer starts a
+context sweep every ``CTX_SWEEP`` x 1,024 cycles. The sweep visits every
+context in idle issue slots and closes a page that has seen no line since the
+previous pass, so a stalled channel cannot hold pages. A full member page that
+is waiting for its link counts as idle too.
 
 Page store
 ----------
@@ -304,10 +356,9 @@ per slice, a member bit per page and a member-page count per slice.
   one cycle later, always in an odd cycle. A bank write wins over a read of the
   same bank in the same cycle, and the read is retried.
 - A page freed in cycle t can be allocated from cycle t + 2 on.
-- Each slice has an eight-entry event queue (slot writes, multilink
-  registrations and ends) and a 32-entry plain output queue. A slice issues a
-  queue word or a sweep step only while its event queue has six free entries.
-  When the output queue is full, that slice's event queue stops draining.
+- Each slice has a 16-entry event queue (slot writes, multilink registrations
+  and ends) and a 32-entry plain output queue. When the output queue is full,
+  that slice's event queue stops draining.
 - One arbiter serves both slot macros (even pages in ``u_slot0``, odd pages in
   ``u_slot1``, row ``page[8:1]``) for the slice event queues, the output reader
   and the resequencer. A page reaches the output queue or the resequencer only
@@ -315,65 +366,147 @@ per slice, a member bit per page and a member-page count per slice.
 - Multilink events of a slice are passed to the resequencer only after all
   earlier entries of that slice are done.
 
-Resequencer and multilink
--------------------------
+The event queue depth follows from the issue rule. A pass pushes at most three
+entries from S4: a link slot write, a registration or a mid-frame close first,
+then the closing slot or an end-only burst, then the fragment end in the next
+cycle. The slice decides each issue in the odd cycle before S0, from a room flag
+that the queue registers a cycle earlier, so up to four passes are past issue
+and have not yet pushed: the three in S0 to S4 and the one being issued. The
+queue therefore gives room only with at least 12 free entries. We made it 16
+deep so that the slice still issues while four entries wait for the slot
+macros.
 
-A member channel (``member`` = 1, bundle b) carries fragments of bundle b and
-may also carry plain frames. A frame is a fragment when its first four bytes
-are FF 03 00 3D (MLPPP formats) or when its first byte has C (bit 5) = 0
-(MLFR). Otherwise it is a plain frame of the channel.
+Resequencer
+-----------
 
-.. list-table:: Multilink headers
+The multilink rules as seen at the ports (fragment test, header formats,
+window, late, duplicate and lost fragments, bundle sweep, counters) are given
+in the interface, section Multilink. This section says how the resequencer
+applies them.
+
+The slice registers a fragment at its first line, or at its end when it is
+shorter (bundle, sequence number, head page), and reports its end with the
+head page, the last page and the error status. A frame shorter than its
+multilink header is never a fragment. The B and E bits are carried but not
+used, because ordering does not need them.
+
+Bundle state word
+~~~~~~~~~~~~~~~~~
+
+The word of bundle b holds the expected number E in bits 63:40 and four window
+slots of 10 bits, each {done, head page}.
+
+.. list-table:: Window slot codes
    :header-rows: 1
 
-   * - Format
-     - Header
-     - Sequence space
-   * - MLPPP long
-     - byte 4 = {B, E, 6'b0}, bytes 5 to 7 = seq[23:0]
-     - 2^24
-   * - MLPPP short
-     - byte 4 = {B, E, 2'b0, seq[11:8]}, byte 5 = seq[7:0]
-     - 2^12
-   * - MLFR
-     - byte 0 = {B, E, C, 1'b0, seq[11:8]}, byte 1 = seq[7:0]
-     - 2^12
+   * - Slot
+     - Code
+   * - Empty
+     - {0, 511}
+   * - Open (registered, end not seen)
+     - {0, head page}
+   * - Complete
+     - {1, head page}
+   * - Failed (ended in error, pages already freed)
+     - {1, 511}
 
-The slice registers a fragment at its first line (bundle, sequence number, B
-and E, head page) and reports its end with the head page, the last page and
-the error status. The resequencer reads the bundle's state word, updates it and
-writes it back, taking one event every two cycles with the same forwarding rule
-as a slice. It applies these rules:
+A failed slot is passed over as soon as it reaches slot 0, so {1, 511} never
+rests in slot 0 of a live window and can mean "no expected number yet". The
+reset sweep (128 words in 256 cycles) and a ``BUNDLE_CFG`` write leave every
+word in that state.
 
-- The first fragment after the bundle is enabled, or after a write to
-  ``BUNDLE_CFG``, sets the expected number E.
-- A fragment numbered n with E <= n <= E+3 takes window slot n-E. If that slot
-  has already started, the newcomer is a duplicate, dropped and counted in
-  ``ML_LATE``.
-- A fragment numbered before E (within half the sequence space) is late,
-  dropped and counted in ``ML_LATE``.
-- A fragment numbered n >= E+4 declares E lost (``ML_LOST``) if slot 0 has not
-  started, and the window moves up by one, releasing complete fragments in
-  order. This repeats until n fits or slot 0 has started. If slot 0 has
-  started, the newcomer is dropped (``ML_WINDOW``).
-- When slot 0 is complete, it is released and the window moves up.
-- A disabled bundle drops its fragments (``ML_DROP_ERR``). A fragment ended by
-  a CRC error, an abort, the quota or the sweep is dropped and counted in
-  ``ML_DROP_ERR``, and its number is later declared lost.
-- Pages of a fragment that is still open are never freed. A dropped or lost
-  fragment's chain is freed when its end event arrives, by walking its slots.
+Events
+~~~~~~
 
-A released fragment leaves whole, all its pages back to back in page order,
-with ``np_bundle`` = 1 and ``np_chan`` = {3'b0, b}. A timer starts a bundle
-sweep every ``BUNDLE_SWEEP`` x 1,024 cycles. Each bundle has an activity bit.
-A bundle that has seen no event for a whole interval, whose slot 0 has not
-started and which has a complete fragment behind it, gets E declared lost
-(``ML_LOST``). A started expected fragment is never timed out this way, so a
-slow member link is waited for.
+- A registration of number n compares n with E modulo 2^24 or 2^12. Before E
+  within half the space it is late. In [E, E+3] it takes slot n - E, unless
+  that slot is in use (duplicate). Beyond the window the window advances as
+  far as needed: complete slots are released, failed and empty slots are
+  declared lost, and an open slot stops it. If n still does not fit, the
+  newcomer is dropped, and the losses already declared stand. When the window
+  empties on the way, E jumps to n - 3, so n takes slot 3, and the numbers
+  passed count as lost in one step.
+- An end event is matched to the window by its head page, among the open
+  slots only. Without an error the slot becomes complete, and a complete
+  slot 0 is released with any complete slots behind it. With an error the slot
+  becomes failed and the fragment's chain is freed at once. With no match the
+  fragment was dropped at registration or by a ``BUNDLE_CFG`` write, and its
+  chain is walked and freed without a count.
+- A sweep visit comes from the bundle sweep timer, one bundle per idle slot.
+  Every registration and end of a bundle, accepted or not, sets its activity
+  bit, and a visit clears it. A visit that finds the bit clear, the bundle
+  enabled, E set, slot 0 empty and a complete fragment behind it declares every
+  number up to that fragment lost and releases it.
+- A clear operation (any write of ``BUNDLE_CFG[b]``) sets the word to "no E".
+  The chains of complete fragments are walked and freed at once. Open
+  fragments keep their pages until their end events, which then find no slot.
 
-Members use CRC-16 only. The CRC-32 select of a member is ignored, because
-residue bits 31:16 hold the head page of the open fragment. This is an open
-deviation from the requirements (see Open items).
+One event can release up to four fragments (an end that completes slot 0 with
+slots 1 to 3 complete), so the resequencer keeps its releases in groups of up
+to four and takes an event only while its release queue has room for one more
+group. The frees of dropped chains are queued the same way. A jump can declare many
+numbers lost at once. The count is held and passed to ``ML_LOST`` one a cycle.
+
+Pipeline
+~~~~~~~~
+
+The resequencer reads a bundle's word, updates it and writes it back, taking
+one event every two cycles.
+
+.. list-table:: Bundle-state pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Issue
+     - odd
+     - Choose the event (reset sweep, register operation, slice event, sweep
+       visit) and load the macro's input registers
+   * - R0
+     - even
+     - Read ``u_bundle_ram``
+   * - R1
+     - odd
+     - Take the macro output or, when the event two cycles ahead is of the
+       same bundle, the write-data register. Read the valid and activity flops
+   * - R2
+     - even
+     - Compute the new word, releases, frees and counts. Write the flops and
+       load the macro write
+   * - R3
+     - odd
+     - Write the macro
+
+There is one bypass source, and it must compare the bundle. The valid and
+activity flops need no bypass because they are read at R1, after the event
+ahead has written them in its R2. Model checking found each of these three
+rules (see Model checking).
+
+Sequence space
+~~~~~~~~~~~~~~
+
+Numbers are compared within half the sequence space, 8,388,608 for MLPPP long
+and 2,048 for MLPPP short and MLFR. A registration that arrives more than half
+the space after numbers that registered before it is taken as new and can be
+released out of order. The skew limit of the window (Supported multilink load)
+keeps ordinary traffic far inside this. The case that remains is an expected
+fragment that stays open. Later fragments are then dropped (``ML_WINDOW``,
+and ``ML_LATE`` once they are more than half the space ahead). After a whole
+space less four numbers they would fall into the window again and be accepted
+in the wrong place. The context sweep ends a stalled fragment within two
+``CTX_SWEEP`` intervals, 2.47 ms at the reset value. A bundle with 12-bit
+numbers must therefore send fewer than 4,092 fragments in that time, which is
+850 Mb/s of 64-byte fragments. A faster bundle needs the long format or a
+shorter ``CTX_SWEEP``.
+
+Members use CRC-16 only
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A member channel checks every frame, fragment or plain, with CRC-16, because
+residue bits 31:21 hold the head page of the open fragment and its flags. The
+CRC-32 select of a member is stored but ignored. This is an open deviation
+from the requirements (see Open items).
 
 Supported multilink load
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,9 +517,9 @@ register (its first 16 bytes received, or its end if it is shorter) before
 every fragment numbered n-4 or lower has ended. With three or four member
 links of one rate, equal fragments and round-robin sending, that leaves a
 differential delay between the links of less than the time of 16 bytes on one
-link (83 us on a T1, 62 us on an E1). With two links it leaves one fragment time more. Fragments of unequal
-length use up the same margin, because a link that sends a short fragment runs
-ahead by the difference.
+link (83 us on a T1, 62 us on an E1). With two links it leaves one fragment
+time more. Fragments of unequal length use up the same margin, because a link
+that sends a short fragment runs ahead by the difference.
 
 As an example of the failure, take four T1 members with 256-byte fragments
 and link 0 delayed by 100 us. Fragments n+5 to n+7 register on links 1 to 3
@@ -407,27 +540,32 @@ Output reader and NP link
 -------------------------
 
 The output reader takes bursts round-robin from the four plain queues and from
-the fragments released by the resequencer. For each burst it reads the slot,
-then one line every two core cycles, which matches one beat per clk_pkt cycle.
-The slot of the next burst must be read while the lines of the current burst
-are read, so bursts follow each other without a gap. Otherwise every burst
-costs a beat time more, and 40-byte frames would need 486 M beat times per
-second against 425 M.
+the fragments released by the resequencer. A fragment is followed through its
+slot links, page by page, before the next burst is taken, so its pages leave
+back to back. For each burst the reader reads the slot, then one line every
+two core cycles, which matches one beat per clk_pkt cycle. The slot of the
+next burst is read while the lines of the current burst are read, so bursts
+follow each other without a gap. Otherwise every burst would cost a beat time
+more, and 40-byte frames would need 486 M beat times per second against 425 M.
 
 Since the slices write their banks in odd cycles only, the reader places its
 bank reads in even cycles and no read is retried in normal operation.
 
-Beats enter a four-entry synchronous FIFO read on clk_pkt. All core to pkt
-paths are timed as single core cycles, without multicycle paths. A skid buffer
-at the pins keeps ``np_ready`` on a few registers near the east edge, and every
-``np_`` output comes from a register.
+Beats enter a four-entry beat buffer that is written on clk_core and read on
+clk_pkt. All core to pkt paths are timed as single core cycles, without
+multicycle paths. The buffer keeps each beat until the NP takes it, so it is
+also the skid store and there is no separate skid buffer. The output register
+loads through a clock gate whenever it is empty or its beat is taken, so
+``np_ready`` reaches only the gate enable, ``np_valid`` and the three flops of
+the commit pointer. Every ``np_`` output comes from a register.
 
-A page is freed only when the NP has taken its last beat (``np_valid`` and
-``np_ready``), which is reported back into clk_core. The reader keeps the pages
-that are sent but not yet taken, at most eight. The count of beats taken is
-kept in registers that ``rst_pkt_n`` does not clear, so after a pkt reset the
-link resumes at the first beat that the NP has not taken. The core reset clears
-them (synchronized into clk_pkt).
+A page is freed only when the NP has taken its last beat, which is reported
+back into clk_core. The pages that are sent but not yet taken are therefore the
+ones in the beat buffer, at most four. The commit pointer counts the beats
+taken and is cleared by the core reset only, not by ``rst_pkt_n``, so after a
+pkt reset the link resumes at the first beat that the NP has not taken. The
+core reset reaches it from a clk_core flop directly, because the two clocks
+are one synchronous pair.
 
 Throughput
 ----------
@@ -564,14 +702,39 @@ With three slices the same bound holds per slice. The guaranteed load is then
 Timing budgets
 --------------
 
-All figures are at SS (0.63 V, 100 C) with the kit's RVT cells unless stated,
-using delays read from the Liberty tables at the loads and slews of each step.
-They are estimates until the first synthesis.
+The budgets below were derived before the first synthesis, at SS (0.63 V,
+100 C) with the kit's RVT cells, using delays read from the Liberty tables at
+the loads and slews of each step. They are estimates. Run P1 measured the
+placed design against them.
+
+.. list-table:: Setup slack after placement, run P1 (SS, estimated wire
+   parasitics, ideal clocks, 5% OCV, 10% macro derate, uncertainty)
+   :header-rows: 1
+
+   * - Clock or path group
+     - Worst slack (ps)
+   * - clk_core
+     - +28.4 (TNS 0)
+   * - clk_pkt
+     - +698.3
+   * - clk_line
+     - +1,871.9
+   * - clk_reg
+     - +3,149.0
+   * - Crossings (``set_max_delay``)
+     - +876.3
+
+The worst clk_core paths start at the output of the core reset synchronizer
+and fan out to register and clock-gate enables (+28 to +120 ps). Next come the
+lane FIFO valid through the distributor's round-robin to a pop (+32 ps), the
+slices' internal paths (+100 ps), the context macro read into S1 (+140 ps) and
+the page store to the resequencer (+209 ps). Clock trees, hold and the other
+corners were not run in P1.
 
 S3 residue loop
 ~~~~~~~~~~~~~~~
 
-The residue loop runs from the residue register of the older word in S5 back
+The residue loop runs from the residue register of the older pass in S5 back
 into the S3 output register. Folding four bytes through CRC-32 makes each new
 residue bit the XOR of up to 17 old residue bits and 17 data bits. The data
 part does not depend on the residue and is reduced in parallel from the S2
@@ -579,7 +742,7 @@ register, so the loop sees a tree of 18 leaves. A residue bit fans out to about
 100 XOR inputs over the nine results (no byte, one to four bytes of CRC-16 or
 CRC-32), which are then selected by the byte count and the CRC select.
 
-.. list-table:: S3 loop, one clk_core cycle
+.. list-table:: S3 loop, one clk_core cycle (estimate)
    :header-rows: 1
 
    * - Step
@@ -612,7 +775,7 @@ CRC-32), which are then selected by the byte count and the CRC select.
 The loop closes in RVT with 254 ps, about four gate levels, to spare. In LVT
 the same total is 685 ps. Nothing that can be computed without the residue is
 left in S3, and the frame check against the good residue is done in S4 from the
-registered residue.
+registered residue. The slice's internal paths came out at +100 ps in run P1.
 
 S1 path from the context macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -620,7 +783,7 @@ S1 path from the context macros
 S1 starts at the read outputs of the context macros and ends in the S2
 registers, so the macro's clock-to-output delay takes the place of a register.
 
-.. list-table:: S1 path, one clk_core cycle
+.. list-table:: S1 path, one clk_core cycle (estimate)
    :header-rows: 1
 
    * - Step
@@ -646,8 +809,8 @@ registers (see Clocks), which adds about one level once the clock tree shows
 it. The newest-context select takes two of these levels, so the decoders have
 about 12 RVT levels or 16 LVT levels. If the flow applies the 5% OCV on top of
 the macro derate, the macro takes 252 ps and the budget loses a quarter of a
-level. The resequencer's bundle-state stage after ``u_bundle_ram`` has the same
-budget.
+level. The resequencer's R1 stage after ``u_bundle_ram`` has the same budget.
+Run P1 placed this path at +140 ps with ideal clocks.
 
 Other paths
 ~~~~~~~~~~~
@@ -656,38 +819,35 @@ Other paths
   setup, plus 50 ps for the early macro clock, about 220 ps of 1,176.
 - clk_core to clk_pkt: one core period less the uncertainty and up to 40 ps of
   insertion difference between the two trees, about 950 ps for logic and wire.
-- Ports: see the table below.
+- Ports: the budgets outside the block are given in the integration notes.
+  What they leave inside is below.
 
-.. list-table:: Port budgets
+.. list-table:: Port budgets inside the block (estimate)
    :header-rows: 1
 
    * - Ports
      - Clock (ps)
-     - Outside the block (ps)
      - Left inside (ps)
    * - ``lane_*`` inputs
      - clk_line, 3,215
-     - 1,125
      - 1,993 after 97 ps uncertainty
    * - ``np_*`` outputs
      - clk_pkt, 2,353
-     - 1,175
      - 1,107 for clock insertion, clock to Q and wire
    * - ``np_ready`` input
      - clk_pkt, 2,353
-     - 1,295
      - 987 after 71 ps uncertainty
    * - ``reg_*`` inputs and outputs
      - clk_reg, 20,000
-     - 8,000
      - 11,400 after 600 ps uncertainty
 
 The external minimum delays are zero, so every input register whose clock
 arrives later than the input needs hold delay at FF. If the port registers see
 about 200 ps of insertion at FF, each input needs about four HB4xp67 cells
-(0.4 um2), about 100 um2 over the 230 or so data inputs. That is a quarter of
-the hold-buffer allowance of 10% of cell area (estimate). The 2,500 macro
-inputs get their hold margin from the early macro clock instead.
+(0.4 um2), about 100 um2 over the 230 or so data inputs. That is under 1% of
+the 13,540 um2 of cells placed in run P1, against the hold-buffer allowance of
+10% of cell area. The 2,500 macro inputs get their hold margin from the early
+macro clock instead.
 
 Clocks
 ------
@@ -736,9 +896,10 @@ clk_core. Macro clock pins are tapped about 50 ps ahead of the registers that
 drive them, so that their 2,500 inputs need no hold buffers.
 
 Clock gates are the kit's ICG behind ``clock_gate``, with ``scan_en`` as the
-test enable. They serve wide register banks that load rarely: configuration,
-the output reader's resend store, the resequencer's window registers and slice
-stage registers that are idle half the time.
+test enable. They serve register banks that load rarely or at most every
+other cycle: configuration and counters, the entries of the slice queues,
+event queues, lane FIFO show-ahead buffers and beat buffer, the NP output
+register, and the slice stage registers.
 
 Resets and modes
 ----------------
@@ -747,156 +908,397 @@ Each domain has an active-low reset pin (``rst_core_n``, ``rst_pkt_n``,
 ``rst_line_n``, ``rst_reg_n``). It passes through a two-flop ``reset_sync`` in
 its own clock and is used synchronously, because the kit's scan flops have no
 asynchronous reset. In ``test_mode`` the synchronizer is bypassed so that scan
-controls the reset. A lane FIFO is flushed from both sides when either side is
-in reset. After the core reset every slice and the resequencer sweep their
-macros before ``STATUS`` reports ready. What each reset does at the ports is
-specified in the interface.
+controls the reset. After the core reset every slice (256 cycles) and the
+resequencer (256 cycles) sweep their macros before ``STATUS`` reports ready.
+What each reset does at the ports is specified in the interface.
+
+The lane FIFO's write side has no reset of its own for its pointer. It idles
+while the read side does and is set up by that handshake, which lets a line
+reset leave the pointers alone while the read side counts out every word
+written before it. A core reset is therefore needed at power-up.
+
+The register port's crossing toggles are not cleared by ``rst_reg_n``, so a
+register reset while the port is idle does not replay the last access. While
+the core is not ready, the clk_reg side returns its toggle to zero to match
+the core's reset state.
 
 Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has both
 at 1. There are 32 scan chains whose lengths differ by at most one flop, built
 by location, with a lockup latch wherever a chain passes from one clock tree to
-another. At an estimated 12,000 to 15,000 flops a chain holds 375 to 470 flops,
-and one load takes under 5 us at 100 MHz. ``scan_out`` is tied to 0 in the RTL
-and the chains are stitched in the layout.
+another. With the 15,939 flops of run P1 a chain holds 498 or 499 flops, and
+one load takes 5.0 us at 100 MHz. ``scan_out`` is tied to 0 in the RTL and the
+chains are stitched in the layout.
 
 Floorplan
 ---------
 
-The core is sized so that cells, tap cells and macros fill 53% of it at 1.2:1.
+The floorplan script sizes the core from the synthesized netlist, so that
+cells, tap cells and macros fill 53% of it at 1.2:1. Cells are counted with
+their scan twins, because every flop is swapped before placement.
 
-.. list-table:: Core area (estimate until the first synthesis)
+.. list-table:: Core area, plan (estimate) and run P1
    :header-rows: 1
 
    * - Item
-     - Area (um2)
+     - Plan (um2)
+     - Run P1 (um2)
    * - 23 macros
      - 21,135
-   * - 50,000 cells at 0.08 to 0.10 um2
-     - 4,000 to 5,000
-   * - Tap and end cells (about 10,000 at 0.029 um2)
+     - 21,135
+   * - Standard cells
+     - 4,000 to 5,000 (50,000 cells)
+     - 13,197 (94,105 cells with scan flops)
+   * - Tap and end cells
      - 300
+     - 303 (10,380 cells)
    * - Total
      - 25,435 to 26,435
-   * - Core at 53%
-     - 47,990 to 49,880
+     - 34,634
+   * - Core at 53%, 1.2:1
+     - 243.0 x 202.5 um
+     - 279.558 x 232.200 um
 
-We take a core of 243.0 x 202.5 um (4,500 sites of 0.054 um by 750 rows of
-0.27 um), 49,208 um2, which gives 51.7% to 53.7% over the range and 52.7% at
-0.09 um2 a cell. The core is resized after the first synthesis to bring the
-figure to 53%. Margins of 2.592 um west and east and 2.16 um north and south
-keep the die at 1.2:1 as well, 248.184 x 206.82 um. All coordinates below are
-die coordinates in um.
+The script estimates the taps from the rows, solves for the core at 53% and
+1.2:1, and rounds it to whole sites (0.054 um) and rows (0.27 um). The row
+count is a multiple of eight plus four, and so is the count of rows below the
+core, because macro pins lie on the 48 nm M4 tracks only when the core top is
+on that grid and the core bottom 24 nm off it (the south macros are flipped).
+That gives a core of 5,177 sites by 860 rows, 279.558 x 232.200 um, set 5.4 um
+(20 rows) in from each die edge, and a die of 290.358 x 243.000 um. The taps as
+placed are more than the estimate, because the macros split the rows, and
+bring the utilization to 53.35% at floorplan. The buffers of placement repair
+raise it to 53.88% (run P1). All coordinates below are die coordinates in um.
 
-The keep-out is 25 x 25 um, centred a third of the die width from the west edge
-and at mid-height, at (82.7, 103.4). It has a placement blockage and routing
+The keep-out for the chip's monitor is 25 x 25 um, centred a third of the core
+width in from its west edge and at mid-height, from (86.086, 109.000) to
+(111.086, 134.000). It has no rows, a placement blockage and routing
 blockages on M1 to M4. Signals use M1 to M7. The macros block M1 to M4 only,
 so signals pass over them on M5 to M7.
 
-The west half holds the lane FIFOs, the distributor and the slices, three
-quarters of the logic, with their eight context macros on the north and south
-edges. The logic needs about 3,400 um2 of cells (37,700 cells), and the west
-half has about 15,100 um2 free after its macros and the keep-out, 22% density.
-Slices 0 and 1 sit above the keep-out and slices 2 and 3 below it. Each edge
-group is, from the west: the state macro of the first slice, a pin channel,
-the two line macros back to back, a pin channel and the state macro of the
-second slice. Pins face the channels, and the group ends 72 um into the core
-(66.9 um of macros and two 2.5 um channels). The read outputs lie at one end of
-the pin side, and the macros are flipped so that this end faces the middle
-band, where S1 starts. North macros are placed R0 or MY, south macros MX or
-R180. None is turned by 90 degrees.
+The west half holds the lane FIFOs, the distributor and the slices, with their
+eight context macros in two groups on the north and south edges. Each group
+has three columns within 70 um of the core edge: the line macro of the first
+slice, the two state macros stacked, and the line macro of the second slice,
+with an 8 um channel east of each column. Every pin edge faces east, towards
+the slice logic. The read outputs lie at one end of the pin side, so the north
+macros are mirrored (MY) and the south macros turned by 180 degrees (R180) to
+put that end nearest the middle band, where S1 starts. None is turned by 90
+degrees. The groups end 66.2 um into the core. The four lane FIFOs stand in two
+rows of two at the west edge around mid-height, between the groups, pins
+facing east.
 
-The lane FIFOs stand in a column about 4 um in from the west edge beside the
-lane pins, pins facing east. The eight banks stand on the north and south edges
-of the east half in back-to-back pairs with pin channels between them, followed
-by the slot macros and the bundle macro. The page store sits in the middle band
-between the bank rows, and the resequencer and output reader between the banks
-and the NP pins. The east half has about 12,300 um2 free for about 1,100 um2 of
-cells. The context, bank, slot and bundle macros sit flush with the north or
-south core edge.
+The eight banks stand on the north and south edges of the east half in pairs
+with an 8 um channel between pairs. The west bank of a pair faces west and
+its partner east, so each channel takes the pin edges of two neighbours. The
+slot macros follow the north banks and the bundle macro the south banks. The
+slices, lane FIFOs and distributor need 6,605 um2 of cells (run P1 synthesis,
+before scan) and the west half has about 23,000 um2 free after its macros and
+the keep-out. The page store, resequencer, output reader and registers need
+5,434 um2 and the east half has about 20,000 um2 free, so both halves sit
+under 30%. Run P1 placed the slices above and below the middle band between
+the context columns and the centre, the lane FIFO logic and the distributor
+at the west end of the middle band, and the page store along the east part of
+it, with the output reader at the NP pins.
 
 ::
 
-     y=206.8 +--------------------------------------------------------------------------+
-             | MS0 |   ML0  ML1   | MS1 |  reg pins   | B0  B1 | B2  B3 |SL0|BND |      |
-             |_____|              |_____|  regs       |        |        |   |____|      |
-             |     |              |     |             |        |        |___|           |
-     y=120.7 |     |______________|     |             |________|________|               |
-      lane   | FIFOs   distributor        +--------+     page store            np_tx    | NP
-      pins   |   slices 0 and 1 above     |keep-out|     resequencer                    | pins
-      (W)    |   slices 2 and 3 below     +--------+                                    | (E)
-     y=86.2  |      ______________                     ________ ________                |
-             |_____|              |_____|             |        |        |___            |
-             | MS2 |   ML2  ML3   | MS3 |             | B4  B5 | B6  B7 |SL1|           |
-     y=0     +--------------------------------------------------------------------------+
-              x=0                 x=74.5     clock, reset and scan pins (S)   x=248.2
+    y=237.6 +------------------------------------------------------------------------------+
+            |ML0|  |MS0|  |ML1|   reg pins (N)     |B0 B1|  |B2 B3|  |SL0 SL1|             |
+            |   |  |MS1|  |   |   slices 0, 1      |     |  |     |  |_______|             |
+    y=153.6 |___|  |___|  |___|                    |_____|  |_____|                        |
+     lane   |F0 F1                   +--------+                                            | NP
+     pins   |     distributor        |keep-out|      page store, resequencer     np_tx    | pins
+     (W)    |F2 F3                   +--------+                                            | (E)
+    y=89.4  |___    ___    ___                      _____    _____                         |
+            |   |  |MS3|  |   |   slices 2, 3      |     |  |     |  |BND|                 |
+            |ML2|  |MS2|  |ML3|                    |B4 B5|  |B6 B7|  |___|                 |
+    y=5.4   +------------------------------------------------------------------------------+
+            x=5.4         x=71.6   clock, reset and scan pins (S)   x=153.2      x=252.8   x=285.0
 
-   Not to scale.
-   MSn, MLn  state and line context macros of slice n (x 2.6 to 74.5)
-   Bk        page banks (x 131 to 201), SL0/SL1 reorder slots, BND bundle state
-   keep-out  x 70.2 to 95.2, y 90.9 to 115.9
+   Not to scale. The core is drawn, the die extends 5.4 um beyond it on every side.
+   MLn, MSn  line and state context macros of slice n
+   Fn        lane FIFO of lane n
+   Bn        page banks, SL0 and SL1 reorder slots, BND bundle state
 
-.. list-table:: Pins per edge
+.. list-table:: Macro placement, run P1 (lower-left corner)
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - x
+     - y
+   * - ``g_lane[0].u_lane_fifo.u_ram``
+     - fakeregfile_32x46
+     - MY
+     - 5.400
+     - 123.504
+   * - ``g_lane[1].u_lane_fifo.u_ram``
+     - fakeregfile_32x46
+     - MY
+     - 19.480
+     - 123.504
+   * - ``g_lane[2].u_lane_fifo.u_ram``
+     - fakeregfile_32x46
+     - MY
+     - 5.400
+     - 102.720
+   * - ``g_lane[3].u_lane_fifo.u_ram``
+     - fakeregfile_32x46
+     - MY
+     - 19.480
+     - 102.720
+   * - ``g_slice[0].u_slice.u_ctx_line``
+     - fakeram_256x128
+     - MY
+     - 5.400
+     - 153.600
+   * - ``g_slice[0].u_slice.u_ctx_state``
+     - fakeram_256x64
+     - MY
+     - 30.120
+     - 195.600
+   * - ``g_slice[1].u_slice.u_ctx_state``
+     - fakeram_256x64
+     - MY
+     - 30.120
+     - 153.600
+   * - ``g_slice[1].u_slice.u_ctx_line``
+     - fakeram_256x128
+     - MY
+     - 54.840
+     - 153.600
+   * - ``g_slice[2].u_slice.u_ctx_line``
+     - fakeram_256x128
+     - R180
+     - 5.400
+     - 5.400
+   * - ``g_slice[2].u_slice.u_ctx_state``
+     - fakeram_256x64
+     - R180
+     - 30.120
+     - 5.400
+   * - ``g_slice[3].u_slice.u_ctx_state``
+     - fakeram_256x64
+     - R180
+     - 30.120
+     - 47.400
+   * - ``g_slice[3].u_slice.u_ctx_line``
+     - fakeram_256x128
+     - R180
+     - 54.840
+     - 5.400
+   * - ``u_page_store.g_bank[0].u_bank``
+     - fakeram_256x128
+     - R0
+     - 153.179
+     - 153.600
+   * - ``u_page_store.g_bank[1].u_bank``
+     - fakeram_256x128
+     - MY
+     - 169.899
+     - 153.600
+   * - ``u_page_store.g_bank[2].u_bank``
+     - fakeram_256x128
+     - R0
+     - 194.619
+     - 153.600
+   * - ``u_page_store.g_bank[3].u_bank``
+     - fakeram_256x128
+     - MY
+     - 211.339
+     - 153.600
+   * - ``u_page_store.g_bank[4].u_bank``
+     - fakeram_256x128
+     - MX
+     - 153.179
+     - 5.400
+   * - ``u_page_store.g_bank[5].u_bank``
+     - fakeram_256x128
+     - R180
+     - 169.899
+     - 5.400
+   * - ``u_page_store.g_bank[6].u_bank``
+     - fakeram_256x128
+     - MX
+     - 194.619
+     - 5.400
+   * - ``u_page_store.g_bank[7].u_bank``
+     - fakeram_256x128
+     - R180
+     - 211.339
+     - 5.400
+   * - ``u_page_store.u_slot0``
+     - fakeram7_256x32
+     - R0
+     - 236.059
+     - 195.600
+   * - ``u_page_store.u_slot1``
+     - fakeram7_256x32
+     - MY
+     - 244.419
+     - 195.600
+   * - ``u_resequencer.u_bundle_ram``
+     - fakeram7_128x64
+     - MX
+     - 236.059
+     - 5.400
+
+The instance names are those of the wrappers. The macro inside each is
+``u_macro``.
+
+.. list-table:: Pins per edge, run P1
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Band
-     - Length (um)
+     - Span (um)
+     - Layer
      - Pitch (um)
    * - West
-     - 178: lanes (176), ``clk_line``, ``rst_line_n``
-     - middle third
-     - 68.9
-     - 0.39 (8 M4 tracks)
+     - 178: lanes (176) with lane 0 at the top, ``clk_line`` and
+       ``rst_line_n`` in the middle
+     - y 82.8 to 160.2, the middle third of the core
+     - M4
+     - 0.435
    * - East
      - 150: NP link (149), ``rst_pkt_n``
-     - middle third
-     - 68.9
-     - 0.46 (9 M4 tracks)
+     - y 82.8 to 160.2
+     - M4
+     - 0.516
    * - North
      - 85: register port (83), ``clk_reg``, ``rst_reg_n``
-     - middle
-     - 248.2
-     - 0.47 in a 40 um group
+     - x 79.6 to 145.2, between the context macros and the banks
+     - M5
+     - 0.772
    * - South
-     - 69: ``clk_core``, ``rst_core_n``, ``clk_pkt``, ``scan_en``,
-       ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``
-     - middle
-     - 248.2
-     - 0.51 in a 35 um group
+     - 69: ``scan_in[31:0]``, ``scan_en``, ``test_mode``, ``scan_out[31:0]``,
+       then ``rst_core_n``, ``clk_pkt`` and ``clk_core`` nearest the middle
+     - x 79.6 to 146.2
+     - M5
+     - 0.966
 
-West and east pins are on M4 (0.048 um pitch), north and south pins on M5
-(0.048 um pitch). On the west edge the state macros end at y = 44.2 and start
-at y = 162.7, so the whole middle third is free of macros. On the east edge the
-macros end about 20 um short of the edge.
+On the west edge the context groups end at y = 89.4 and start at y = 153.6,
+so the lane pins face the FIFOs across the free middle band. On the east edge
+the macros end at x = 252.8, 32 um short of the core edge.
 
 The macros draw 2.0 mW per 256x128 and 1.2 mW per other macro, 37.2 mW in all,
-for the static IR-drop budget of 3% per rail.
+for the static IR-drop budget of 3% per rail. The power grid has rails on M1
+and M2 and straps on M5 and M6 at a 5.4 um pitch, and the M6 straps are the
+block's supply pins. The macros connect from their M4 supply pins to the M5
+straps that cross them.
 
 Model checking
 --------------
 
-The resequencer's ordering rules are a main job of the block, so they are
-model-checked in Murphi before its RTL is written, at the smallest size at
-which requests collide. ``make model`` runs the models outside CI.
+The resequencer's ordering rules are a main job of the block, so they were
+model-checked in Murphi before its RTL was written, at the smallest size at
+which requests collide. ``make model`` runs both models outside CI (rumur,
+four threads, the generated C compiled with -O2 -mcx16, five minutes at most
+for each). The runs below used rumur 2025.02.02.
 
-- The message model (``model/murphi/ml_order.m``) holds two member links of one
-  bundle, their registration and end events, the bundle window, the sweep and
-  the page frees. A message that a state does not expect
-  is an error. It checks that fragments are released in sequence order, that
-  no page is freed twice or while its fragment is still open, that every page
-  is freed in the end, and that there is no deadlock.
-- The pipeline model (``model/murphi/reseq_pipe.m``) follows the bundle-state
-  read, update and write-back cycle by cycle, with its forwarding and the
-  stalls that this specification states.
-  It checks that every event sees the state that the events before it left.
+.. list-table:: Models and results (make model)
+   :header-rows: 1
 
-Results, the decisions the models forced and what each model leaves out are
-added here when the runs are complete.
+   * - Model
+     - What it holds
+     - What it checks
+     - Result
+   * - ``model/murphi/ml_order.m``
+     - Two member links of one bundle with their slices' event queues, the
+       window, the bundle sweep, ``BUNDLE_CFG`` writes and a pool of three
+       pages standing for the quota, so the pool runs dry with a fragment
+       waiting. A message that its receiver does not expect is an error
+     - Whole fragments released in sequence order, no page freed twice or
+       while its fragment is open, an accepted head always holds a slot,
+       every page freed in the end (a state with no enabled rule is an
+       error), 11 covers
+     - 10,393,161 states, 83 s, no error, every cover hit
+   * - ``model/murphi/reseq_pipe.m``
+     - The bundle-state pipeline cycle by cycle (issue, R0 to R3) with its
+       bypass and flops, two bundles, and registrations, ends, sweep visits
+       and clear operations in any order
+     - The word and flops that each event sees at R1 equal a sequential
+       reference that applies the events one at a time
+     - 2,211,024 states, 33 s, no error, both covers hit
+
+Each counterexample was found on a rule as first written, in a copy of a
+model, and the model now holds the rule that removes it. Each became a
+testbench case.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+
+   * - No.
+     - Rule as first written and the failing case
+     - What became of it
+   * - CE1
+     - A ``BUNDLE_CFG`` write that only clears the window. Fragment n is open
+       and n+1 complete when the write comes. The end of n finds no slot and
+       frees its chain, but n+1's page is never freed and the pool never
+       refills
+     - The write frees the chains of complete fragments at once.
+       ``+test=multilink``
+   * - CE2
+     - A ``BUNDLE_CFG`` write that frees every started slot frees the head
+       page of an open fragment while its slice still writes it
+     - Open fragments are freed only at their end events.
+       ``+test=multilink``
+   * - CE3
+     - Without the bundle sweep, n+2 completes behind a lost n+1 and the
+       bundle goes quiet, so n+2 is never released. The same happens when the
+       pool is empty and the link that should send the next number gets no
+       head page
+     - The bundle sweep stays. ``+test=window``
+   * - CE4
+     - A newcomer beyond the window declares a started expected fragment lost,
+       which then loses its slot while it still arrives
+     - Only an expected fragment that has not started is declared lost. The
+       newcomer is dropped (``ML_WINDOW``). ``+test=window``
+   * - CE5
+     - The bundle sweep passes over a registered, open slot 0 and releases
+       the complete n+1 behind it
+     - The sweep acts only when slot 0 is empty. ``+test=window``
+   * - CE6
+     - A registration delayed by more than half the sequence space is taken
+       as new and released out of order, and a slot 0 that stays open for a
+       whole space lets newcomers back into the window
+     - The limit is stated (Sequence space). ``+test=window`` checks that a
+       number 2,049 ahead counts as late. The whole-space case is not tested
+   * - CE7
+     - Without the R3 to R1 bypass, the second of two back-to-back events of
+       one bundle reads the word the first has not yet written
+     - Bypass from the write-data register. ``+test=boundaries`` (short
+       fragments push a registration and an end of one bundle back to back)
+       and ``+test=multilink``
+   * - CE8
+     - A bypass taken whenever the event ahead writes hands bundle b's word to
+       an event of another bundle
+     - The bypass compares the bundle. Same runs as CE7
+   * - CE9
+     - Valid and activity flops read at issue miss the write of the event
+       ahead, so the event after a bundle's first registration sees no E
+     - The flops are read at R1. Same runs as CE7
+
+The models leave out plain channels, which share no state with fragments,
+the counters, fragments of more than two pages, page pools above three pages
+and the B and E bits. ``ml_order.m`` has one bundle and no cycle timing, and
+checks a dropped chain's walk and a release in one step. ``reseq_pipe.m`` has
+two of the 128 bundles and leaves out the release and free outputs and the
+enable and format inputs, which are the same function of the same word and
+event in both the pipeline and the reference. Both use a sequence space of 16,
+which has a window, a region beyond it and a late half as the real spaces do,
+with the far end at most five numbers ahead of the oldest number in flight.
+A sweep visit in ``ml_order.m`` declares one number lost, where the RTL passes
+every number up to the first complete fragment in one visit. That is the same
+as several visits in a row with no event between them.
 
 Open items
 ----------
 
+- Run P1 synthesized 94,105 cells against about 50,000 planned. The page store
+  (22,743) is the main cause. Moving its event and output queues into small
+  register files would take most of it back.
 - Members use CRC-16 only. The requirements give every HDLC channel CRC-16 or
   CRC-32, so members cannot use CRC-32. This is an open deviation.
 - When a slice runs low on pages, a page closes after every line and holds 16
@@ -908,6 +1310,11 @@ Open items
   time between three or four member links (see Supported multilink load).
 - ``MEMBER_QUOTA`` allows at most 96 member channels of a slice to receive
   one-page fragments at once, fewer than 128 bundles of four links need.
-- Three slices are guaranteed 32.6 Gb/s, not the full line rate.
-- Area, timing and power figures are estimates until the first synthesis and
-  rest on the typical-only macro views.
+- A bundle with 12-bit sequence numbers is limited to 850 Mb/s of 64-byte
+  fragments at the reset value of ``CTX_SWEEP`` (see Sequence space).
+- clk_core has +28.4 ps of setup slack after placement with ideal clocks (run
+  P1). The worst paths are the fan-out of the core reset synchronizer, which is
+  the first candidate for a local reset register in each unit.
+- Clock trees, routing, hold at any corner, IR drop, DRC, LVS and sign-off
+  have not been run. Every timing and power figure rests on the typical-only
+  macro views and is an estimate.
