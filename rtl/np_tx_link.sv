@@ -45,8 +45,18 @@ module np_tx_link (
     .gated_clk   (output_clk)
   );
 
+  // The sideband loads zero when no beat is waiting, so it is never unknown after reset
+  logic [146:0] next_beat;
+
+  assign next_beat = beat[load_pointer[1:0]];
+
   always_ff @(posedge output_clk) begin
-    {np_data, np_chan, np_bundle, np_sop, np_eop, np_err, np_bytes} <= beat[load_pointer[1:0]];
+    np_data <= next_beat[146:19];
+    if (available) begin
+      {np_chan, np_bundle, np_sop, np_eop, np_err, np_bytes} <= next_beat[18:0];
+    end else begin
+      {np_chan, np_bundle, np_sop, np_eop, np_err, np_bytes} <= '0;
+    end
   end
 
   always_ff @(posedge clk_pkt) begin

@@ -18,8 +18,9 @@ module slice_crc (
   localparam logic [15:0] POLY16 = 16'h8408;
 
   // Column j of each fold matrix is the register after shifting out a block holding only bit j
-  function automatic logic [31:0][31:0] fold32_matrix();
-    logic [31:0][31:0] rows;
+  // Row i is bits 32i + 31 down to 32i
+  function automatic logic [1023:0] fold32_matrix();
+    logic [1023:0] rows;
     logic [31:0] column;
     rows = '0;
     for (int j = 0; j < 32; j++) begin
@@ -28,14 +29,14 @@ module slice_crc (
         column = (column >> 1) ^ (column[0] ? POLY32 : 32'd0);
       end
       for (int i = 0; i < 32; i++) begin
-        rows[i][j] = column[i];
+        rows[32 * i + j] = column[i];
       end
     end
     return rows;
   endfunction
 
-  function automatic logic [15:0][31:0] fold16_matrix();
-    logic [15:0][31:0] rows;
+  function automatic logic [511:0] fold16_matrix();
+    logic [511:0] rows;
     logic [31:0] block;
     logic [15:0] register;
     rows = '0;
@@ -49,14 +50,14 @@ module slice_crc (
         end
       end
       for (int i = 0; i < 16; i++) begin
-        rows[i][j] = register[i];
+        rows[32 * i + j] = register[i];
       end
     end
     return rows;
   endfunction
 
-  localparam logic [31:0][31:0] FOLD32 = fold32_matrix();
-  localparam logic [15:0][31:0] FOLD16 = fold16_matrix();
+  localparam logic [1023:0] FOLD32 = fold32_matrix();
+  localparam logic [511:0] FOLD16 = fold16_matrix();
 
   // Residue, placed for the byte count
   logic [31:0] source;
@@ -98,10 +99,10 @@ module slice_crc (
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      fold32[i] = ^(block & FOLD32[i]);
+      fold32[i] = ^(block & FOLD32[32 * i +: 32]);
     end
     for (int i = 0; i < 16; i++) begin
-      fold16[i] = ^(block & FOLD16[i]);
+      fold16[i] = ^(block & FOLD16[32 * i +: 32]);
     end
   end
 

@@ -115,7 +115,10 @@ module slice_pack
   assign odd_bits = (mode == MODE_BIT) && close && !abort && frame_bits[2:0] != 3'd0;
 
   // A completed line differs from the next partial line only in its first word
-  assign line_head = reverse_in_bytes({merged[0], 96'd0})[127:96];
+  logic [127:0] head_reversed;
+
+  assign head_reversed = reverse_in_bytes({merged[0], 96'd0});
+  assign line_head = head_reversed[127:96];
 
   // ATM cell count in 16-byte units, modulo 256, and the last word while the line is empty
   logic [7:0] cells_in;
