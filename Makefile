@@ -54,3 +54,37 @@ clean:
 # Landing check, aimed at 20 minutes
 ci:
 	scripts/ci_steps.sh
+
+# The project's own checks of what sign-off does not measure, on the final database
+OWN_SELFTEST := $(BUILD)/own_checks/selftest
+.PHONY: own-checks own-checks-selftest xprop
+
+xprop:
+	python3 scripts/xprop_sim.py
+
+own-checks:
+	python3 scripts/scan_shift_sim.py
+	python3 scripts/xprop_sim.py
+	python3 scripts/check_clocks.py
+	python3 scripts/check_hold_buffers.py
+	python3 scripts/check_vt.py
+	openroad -no_splash -exit scripts/check_hold_tt.tcl
+
+# Each check must fail on its bad input, for the planted reason
+own-checks-selftest:
+	mkdir -p $(OWN_SELFTEST)
+	! python3 scripts/scan_shift_sim.py --edit tests/cases/scan_cut_chain.json --work $(OWN_SELFTEST)/scan > $(OWN_SELFTEST)/scan.log
+	grep -q "^FAIL scan shift: .* [1-9][0-9]* misplaced flops" $(OWN_SELFTEST)/scan.log
+	! python3 scripts/xprop_sim.py --plusargs tests/cases/xprop_no_core_reset.args --work $(OWN_SELFTEST)/xprop > $(OWN_SELFTEST)/xprop.log
+	grep -q "^  np_valid: X or Z" $(OWN_SELFTEST)/xprop.log
+	! python3 scripts/check_vt.py tests/cases/vt_over_limit.v > $(OWN_SELFTEST)/vt.log
+	grep -q "^FAIL SLVT share: 75.0%" $(OWN_SELFTEST)/vt.log
+	RLA_DB=$(BUILD)/rla/final/rla.odb RLA_OUT_DB=$(OWN_SELFTEST)/clock_pkt_skew.odb openroad -no_splash -exit tests/cases/clock_pkt_skew.tcl
+	! python3 scripts/check_clocks.py --db $(OWN_SELFTEST)/clock_pkt_skew.odb --log-dir $(OWN_SELFTEST)/clocks > $(OWN_SELFTEST)/clocks.log
+	grep -q "^  clk_pkt skew" $(OWN_SELFTEST)/clocks.log
+	RLA_DB=$(BUILD)/rla/final/rla.odb RLA_OUT_DB=$(OWN_SELFTEST)/hold_buffers_excess.odb openroad -no_splash -exit tests/cases/hold_buffers_excess.tcl
+	! python3 scripts/check_hold_buffers.py --db $(OWN_SELFTEST)/hold_buffers_excess.odb --log-dir $(OWN_SELFTEST)/hold_buffers > $(OWN_SELFTEST)/hold_buffers.log
+	grep -q "^FAIL hold buffers: .* of cell area (limit 10%)" $(OWN_SELFTEST)/hold_buffers.log
+	RLA_DB=$(BUILD)/rla/final/rla.odb RLA_OUT_DB=$(OWN_SELFTEST)/hold_tt_late_capture.odb openroad -no_splash -exit tests/cases/hold_tt_late_capture.tcl
+	! RLA_DB=$(OWN_SELFTEST)/hold_tt_late_capture.odb RLA_LOG_DIR=$(OWN_SELFTEST)/hold_tt openroad -no_splash -exit scripts/check_hold_tt.tcl > $(OWN_SELFTEST)/hold_tt.log
+	grep -q "^FAIL hold at TT: worst hold slack -" $(OWN_SELFTEST)/hold_tt.log

@@ -37,6 +37,7 @@ step place make place THREADS=8
 step early make early
 step floorplan make floorplan-check
 step model make model-test
+step xprop make xprop
 
 wait $mutants_pid
 report mutants $? $((SECONDS - started)) build/ci/mutants.log
