@@ -46,6 +46,7 @@ model-test:
 	python3 -m model.selftest
 
 include flow/flow.mk
+include flow/backend.mk
 include model/model.mk
 
 clean:

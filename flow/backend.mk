@@ -1,0 +1,55 @@
+# Back-end stages after placement and the hand-off views; each stage reruns only when the content of its
+# inputs changes
+
+SCAN_INPUTS := $(RLA_DIR)/place/rla.odb $(RLA_SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
+CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(FLOW_COMMON)
+ROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/route.tcl flow/report.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) flow/finish.tcl flow/report.tcl \
+  $(FLOW_COMMON)
+VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON)
+
+# One session for each mode's constraints and for each corner's timing model
+VIEW_SESSIONS := slow:func slow:shift slow:model typ:model fast:model
+
+.PHONY: scan cts route finish views
+
+scan: $(RLA_DIR)/scan/rla.odb
+cts: $(RLA_DIR)/cts/rla.odb
+route: $(RLA_DIR)/route/rla.odb
+finish: $(RLA_DIR)/final/rla.odb
+views: $(RLA_DIR)/views/rla.lef
+
+$(RLA_DIR)/scan.sha: $(RLA_DIR)/place/rla.odb FORCE
+	$(call input_hash,$(SCAN_INPUTS),openroad -version)
+
+$(RLA_DIR)/cts.sha: $(RLA_DIR)/scan/rla.odb FORCE
+	$(call input_hash,$(CTS_INPUTS),openroad -version)
+
+$(RLA_DIR)/route.sha: $(RLA_DIR)/cts/rla.odb FORCE
+	$(call input_hash,$(ROUTE_INPUTS),openroad -version)
+
+$(RLA_DIR)/final.sha: $(RLA_DIR)/route/rla.odb FORCE
+	$(call input_hash,$(FINISH_INPUTS),openroad -version; klayout -v)
+
+$(RLA_DIR)/views.sha: $(RLA_DIR)/final/rla.odb FORCE
+	$(call input_hash,$(VIEWS_INPUTS),openroad -version)
+
+$(RLA_DIR)/scan/rla.odb: $(RLA_DIR)/scan.sha
+	$(call run_stage,scan,RLA_INPUT_DB=$(RLA_DIR)/place/rla.odb openroad -no_splash -exit flow/scan_stitch.tcl)
+
+$(RLA_DIR)/scan/chains.json: $(RLA_DIR)/scan/rla.odb
+
+$(RLA_DIR)/cts/rla.odb: $(RLA_DIR)/cts.sha
+	$(call run_stage,cts,RLA_INPUT_DB=$(RLA_DIR)/scan/rla.odb openroad -no_splash -exit flow/cts.tcl)
+
+$(RLA_DIR)/route/rla.odb: $(RLA_DIR)/route.sha
+	$(call run_stage,route,RLA_INPUT_DB=$(RLA_DIR)/cts/rla.odb openroad -no_splash -exit flow/route.tcl)
+
+$(RLA_DIR)/final/rla.odb: $(RLA_DIR)/final.sha
+	$(call run_stage,final,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb RLA_CHAINS=$(RLA_DIR)/scan/chains.json \
+	  openroad -no_splash -exit flow/finish.tcl)
+
+$(RLA_DIR)/views/rla.lef: $(RLA_DIR)/views.sha
+	$(call run_stage,views,RLA_INPUT_DB=$(RLA_DIR)/final/rla.odb bash -c 'for session in $(VIEW_SESSIONS); do \
+	  RLA_VIEW_CORNER=$${session%:*} RLA_VIEW_MODE=$${session#*:} openroad -no_splash -exit flow/views.tcl || exit 1; \
+	  done')

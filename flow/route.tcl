@@ -1,0 +1,116 @@
+# Routing: global route and repair, antenna check, detailed route
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/kit.tcl
+source $flow_dir/report.tcl
+set out $::env(RLA_STAGE_DIR)
+set reports $::env(RLA_REPORT_DIR)
+
+read_db $::env(RLA_INPUT_DB)
+set block [ord::get_db_block]
+
+# Slow and fast corners in one session; the macros have only their typical view
+set corners {slow SS fast FF}
+define_corners {*}[dict keys $corners]
+dict for {corner kit_corner} $corners {
+  foreach vt $vt_flavours {
+    foreach name $cell_lib_names {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $name $vt $kit_corner]
+    }
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+set ::clock_tree_built 1
+read_constraints flow
+
+set_kit_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+# Global route. M2 and M3 carry the cells' pin access, so they keep more of their tracks in reserve.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on global-route parasitics; cells that move are routed again
+set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+
+set route_setup_margin_ps 10
+set route_hold_margin_ps 5
+repair_timing -setup -setup_margin $route_setup_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+check_placement
+global_connect
+estimate_parasitics -global_routing
+
+# Figures at global route
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set report [open $reports/global_route.rpt w]
+foreach corner [dict keys $corners] {
+  foreach {check side} {setup -max hold -min} {
+    puts $report [format "%-28s %8.1f %10.1f" "${check}_wns_tns_ps $corner" [sta::worst_slack -corner $corner $side] \
+      [sta::total_negative_slack -corner $corner $side]]
+  }
+}
+close $report
+puts [exec cat $reports/global_route.rpt]
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/global_route_max.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/global_route_min.rpt
+write_db $out/${top}_global.odb
+
+# Detailed routing starts only from a clean global route and nearly met timing, because each pass of the
+# router takes long and cannot recover slack
+set route_setup_floor_ps -50.0
+set route_hold_floor_ps -10.0
+if {$setup_slack < $route_setup_floor_ps || $hold_slack < $route_hold_floor_ps} {
+  error [format "timing at global route is too far off for detailed routing: setup %.1f ps, hold %.1f ps" \
+    $setup_slack $hold_slack]
+}
+
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing to repair; it stays in the flow
+# for any rule deck that brings them
+if {[check_antennas -report_file $reports/route_antennas_global.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement
+}
+
+# Detailed route; a run that has not converged by the last pass stops with its markers
+set route_passes 40
+file delete -force $reports/route_drc.rpt
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log \
+  -droute_end_iter $route_passes -drc_report_iter_step 5 -verbose 1
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+check_antennas -report_file $reports/route_antennas.rpt
+global_connect
+
+set report [open $reports/route.rpt w]
+puts $report [format "%-28s %d" drc_markers $markers]
+close $report
+report_design_area
+write_db $out/$top.odb
+if {$markers} {
+  error "detailed routing left $markers markers"
+}
