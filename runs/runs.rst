@@ -39,3 +39,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not run
      - 13,540
      - `p1_trial_placement.rst`
+   * - C1
+     - 977ab2b
+     - clock tree with repair; global route with no overflow
+     - +15.4
+     - 0
+     - +9.9 ps at FF (estimated), 2,525 hold buffers
+     - 0
+     - not run
+     - 14,426
+     - `c1_scan_and_clock_tree.rst`
