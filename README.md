@@ -13,9 +13,10 @@ Cells by unit are coloured (slices red, page store blue, resequencer olive, NP
 link green, registers cyan, lane FIFOs ochre, distributor violet); macros are grey
 with their pin edge in yellow; the square west of centre is the monitor keep-out.
 
-**Status: not signed off.** The design is placed; clock tree, routing and the
-whole sign-off run are the next work. Open items are in `signoff/pending` and
-below.
+**Status: not signed off.** The design is placed, its scan chains stitched and
+its clock tree built (run C1), and global routing finds no overflow. Detailed
+routing, GDS and the whole sign-off run are the next work. Open items are in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -24,14 +25,15 @@ below.
 | Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | bench, 108882e |
 | clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +28.4 ps | P1, 7ec217d |
 | Setup at SS after routing, both modes | 0 | not run | |
-| Hold at SS, TT, FF, both modes | 0 | not run | |
+| Hold at FF after the clock tree (estimated wires) | 0 | +9.9 ps | C1, 977ab2b |
+| Hold at SS, TT, FF after routing, both modes | 0 | not run | |
 | Size | about 50,000 cells | 94,105 cells | P1, 7ec217d |
 | Utilization | 53% | 53.88% | P1, 7ec217d |
 | Outline | 1.2:1 | 290.358 x 243.000 um | P1, 7ec217d |
 | SLVT share of cells | at most 28% | 19.5% (placed) | P1, 7ec217d |
-| Insertion delay, clk_core and clk_pkt | at most 350 ps, within 40 ps | not run | |
-| Skew per domain | at most 80 ps | not run | |
-| Hold-buffer area | at most 10% of cell area | not run | |
+| Insertion delay at SS, clk_core and clk_pkt | at most 350 ps, within 40 ps | 401.7 and 403.1 ps (over) | C1, 977ab2b |
+| Skew per domain at SS | at most 80 ps | clk_core 91.6 ps (over), clk_pkt 42.8, clk_line 11.4, clk_reg 3.0 | C1, 977ab2b |
+| Hold-buffer area after the clock tree | at most 10% of cell area | 1.79% | C1, 977ab2b |
 | Static IR drop per rail | at most 3% | not run | |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | bench, 108882e |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 22 of 30, 14 of 20 | bench, 108882e |
@@ -86,5 +88,7 @@ rebuilds everything from committed files.
   review, case 2); a line that finds no page is counted and its frame ends with
   `np_err`.
 - The mutant check catches 22 of 30 mutants against 26 needed.
-- Clock tree, routing, hold, IR drop, DRC and LVS have not been run, and RTL
-  freeze is not declared.
+- The clk_core tree is 402 ps deep at SS with 92 ps of skew, over both limits
+  (run C1).
+- Detailed routing, hold after routing, IR drop, DRC, LVS and the whole
+  sign-off run have not been run, and RTL freeze is not declared.
