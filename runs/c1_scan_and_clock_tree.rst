@@ -83,8 +83,22 @@ repaired at both corners. Setup slack at SS is +15.4 ps on clk_core, and hold
 repair added 2,525 buffers, 257.7 um2 or 1.79% of the cell area (clk_core
 1.35%, clk_pkt 0.30%, clk_line 0.14%), against the 10% limit. Utilization rose
 from 53.9% to 55.3%. Global routing of this database then finished with no
-overflow (1,098,683 um of wire); detailed routing had not finished when this
-record was written.
+overflow (1,098,683 um of wire).
+
+Detailed routing
+----------------
+
+The first detailed-routing iteration took 47 minutes on six threads and peaked
+at 38 GB, and left many markers, mostly on M2::
+
+    [INFO DRT-0199]   Number of violations = 28817.
+    eolKeepOut           0      0   9429      0    706      0    460 ...
+    Recheck             35      0   5606      0   3296      0    936 ...
+
+The run was stopped at the start of the second iteration, to free memory for the
+landing check, so this database has no routed result. The M2 end-of-line and
+recheck markers near the macro pin edges and in the dense slice band are the
+first thing to read in the next routing run.
 
 Next: a shallower clk_core tree (the closing notes report about 300 ps with
 BUFx12 and M5 wire estimates at this size) to bring insertion under 350 ps and

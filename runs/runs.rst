@@ -41,11 +41,11 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `p1_trial_placement.rst`
    * - C1
      - 977ab2b
-     - clock tree with repair; global route with no overflow
+     - clock tree with repair; global route with no overflow; detailed route stopped after one iteration
      - +15.4
      - 0
      - +9.9 ps at FF (estimated), 2,525 hold buffers
      - 0
-     - not run
+     - 28,817 router markers after the first iteration
      - 14,426
      - `c1_scan_and_clock_tree.rst`
