@@ -51,7 +51,7 @@ estimates. The run records are in `runs/`.
 | `constraints/` | `rla.sdc`, one file with the modes `func`, `shift` and the flow's own |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `signoff/` | the sign-off configuration; `rla.limits.toml` is the specification's and is never edited |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and small tools |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | test inputs the project writes, including the bad inputs of its own checks |
