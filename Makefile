@@ -9,7 +9,7 @@ SIGNOFF := signoff run signoff/rla.toml
 RTL_FILES := $(shell python3 scripts/design_files.py rtl)
 TB_FILES := $(shell python3 scripts/design_files.py bench)
 
-.PHONY: all sim bench mutants coverage ci early floorplan-check model-test clean
+.PHONY: all sim bench mutants coverage ci early floorplan-check model-test clean signoff
 
 all: place
 
@@ -42,12 +42,40 @@ early: $(BUILD)/rla/place/rla.odb
 floorplan-check: $(BUILD)/rla/place/rla.odb
 	python3 scripts/check_floorplan.py $(BUILD)/rla/place/rla.odb
 
+# Scan chains of the stitched database, then two broken copies that must each fail for the planted reason.
+# The database is not a prerequisite, so that the check never starts the flow. A missing database fails it.
+SCAN_DB := $(BUILD)/rla/scan/rla.odb
+SCAN_CHAINS := $(BUILD)/rla/scan/chains.json
+SCAN_CHECK_DIR ?= $(BUILD)/scan_check
+.PHONY: scan-check
+
+scan-check:
+	mkdir -p $(SCAN_CHECK_DIR)
+	python3 scripts/check_scan.py $(SCAN_DB) $(SCAN_CHAINS)
+	openroad -python -no_init -no_splash -exit tests/cases/scan_unbalanced.py $(SCAN_DB) $(SCAN_CHAINS) \
+	  $(SCAN_CHECK_DIR)/unbalanced.odb
+	! python3 scripts/check_scan.py $(SCAN_CHECK_DIR)/unbalanced.odb $(SCAN_CHAINS) > $(SCAN_CHECK_DIR)/unbalanced.log
+	grep -q "^PASS chains: 32 of 32 traced" $(SCAN_CHECK_DIR)/unbalanced.log
+	grep -Eq "^FAIL chain lengths: [0-9]+ to [0-9]+ flops" $(SCAN_CHECK_DIR)/unbalanced.log
+	openroad -python -no_init -no_splash -exit tests/cases/scan_sync_end.py $(SCAN_DB) $(SCAN_CHAINS) \
+	  $(SCAN_CHECK_DIR)/sync_end.odb
+	! python3 scripts/check_scan.py $(SCAN_CHECK_DIR)/sync_end.odb $(SCAN_CHAINS) > $(SCAN_CHECK_DIR)/sync_end.log
+	grep -q "^PASS chain lengths: " $(SCAN_CHECK_DIR)/sync_end.log
+	grep -q "^FAIL chain ends: 1 of 32 chains end at a synchronizer first stage" $(SCAN_CHECK_DIR)/sync_end.log
+
 model-test:
 	python3 -m model.selftest
 
 include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
+
+# Whole sign-off from a clean checkout: every stage to GDS and the views, the command itself, then the
+# project's own checks and their bad inputs. The command's verdict is kept, and the own checks run even when
+# it fails, so that one run gives every figure.
+signoff: views
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
+	$(MAKE) own-checks own-checks-selftest || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/rla $(BUILD)/signoff

@@ -3,7 +3,8 @@
 
 SCAN_INPUTS := $(RLA_DIR)/place/rla.odb $(RLA_SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(FLOW_COMMON)
-ROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/route.tcl flow/report.tcl $(FLOW_COMMON)
+GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON)
+ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
 FINISH_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) flow/finish.tcl flow/report.tcl \
   $(FLOW_COMMON)
 VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON)
@@ -11,10 +12,11 @@ VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON
 # One session for each mode's constraints and for each corner's timing model
 VIEW_SESSIONS := slow:func slow:shift slow:model typ:model fast:model
 
-.PHONY: scan cts route finish views
+.PHONY: scan cts groute route finish views
 
 scan: $(RLA_DIR)/scan/rla.odb
 cts: $(RLA_DIR)/cts/rla.odb
+groute: $(RLA_DIR)/groute/rla.odb
 route: $(RLA_DIR)/route/rla.odb
 finish: $(RLA_DIR)/final/rla.odb
 views: $(RLA_DIR)/views/rla.lef
@@ -25,7 +27,10 @@ $(RLA_DIR)/scan.sha: $(RLA_DIR)/place/rla.odb FORCE
 $(RLA_DIR)/cts.sha: $(RLA_DIR)/scan/rla.odb FORCE
 	$(call input_hash,$(CTS_INPUTS),openroad -version)
 
-$(RLA_DIR)/route.sha: $(RLA_DIR)/cts/rla.odb FORCE
+$(RLA_DIR)/groute.sha: $(RLA_DIR)/cts/rla.odb FORCE
+	$(call input_hash,$(GROUTE_INPUTS),openroad -version)
+
+$(RLA_DIR)/route.sha: $(RLA_DIR)/groute/rla.odb FORCE
 	$(call input_hash,$(ROUTE_INPUTS),openroad -version)
 
 $(RLA_DIR)/final.sha: $(RLA_DIR)/route/rla.odb FORCE
@@ -42,8 +47,11 @@ $(RLA_DIR)/scan/chains.json: $(RLA_DIR)/scan/rla.odb
 $(RLA_DIR)/cts/rla.odb: $(RLA_DIR)/cts.sha
 	$(call run_stage,cts,RLA_INPUT_DB=$(RLA_DIR)/scan/rla.odb openroad -no_splash -exit flow/cts.tcl)
 
+$(RLA_DIR)/groute/rla.odb: $(RLA_DIR)/groute.sha
+	$(call run_stage,groute,RLA_INPUT_DB=$(RLA_DIR)/cts/rla.odb openroad -no_splash -exit flow/global_route.tcl)
+
 $(RLA_DIR)/route/rla.odb: $(RLA_DIR)/route.sha
-	$(call run_stage,route,RLA_INPUT_DB=$(RLA_DIR)/cts/rla.odb openroad -no_splash -exit flow/route.tcl)
+	$(call run_stage,route,RLA_INPUT_DB=$(RLA_DIR)/groute/rla.odb openroad -no_splash -exit flow/detail_route.tcl)
 
 $(RLA_DIR)/final/rla.odb: $(RLA_DIR)/final.sha
 	$(call run_stage,final,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb RLA_CHAINS=$(RLA_DIR)/scan/chains.json \

@@ -29,9 +29,14 @@ set ::clock_tree_built 1
 read_constraints flow
 set_kit_rc
 
-# Fill
-set flavour [lindex $vt_flavours 0]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat ${cell}_ASAP7_75t_$flavour}]
+# Fill in every flavour, because a gap takes fill of its neighbours' implant
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 
 # Final checks: legal placement, every net routed, no supply pin open
@@ -202,7 +207,39 @@ proc report_clocks {file} {
   close $out
 }
 
-# Hold buffers by the clock that captures the paths through them
+# Hold buffers by the clocks of the first registers, latches, gates or macros downstream
+proc capture_clocks {inst} {
+  set clocks {}
+  set seen {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue] && [dict size $seen] < 2000} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set reached {}
+      foreach input [$load getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach clock [get_property [get_pins [$load getName]/[[$input getMTerm] getName]] clocks] {
+          lappend reached [get_name $clock]
+        }
+      }
+      if {[llength $reached]} {
+        lappend clocks {*}$reached
+      } else {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [expr {[llength $clocks] ? [join [lsort -unique $clocks] +] : "none"}]
+}
+
 proc report_hold_buffers {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -215,25 +252,21 @@ proc report_hold_buffers {file} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
-    set clock unconstrained
-    set paths [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min]
-    if {[llength $paths]} {
-      set clock [get_name [get_property [lindex $paths 0] endpoint_clock]]
-    }
+    set clock [capture_clocks $inst]
     dict set by_clock $clock [expr {([dict exists $by_clock $clock] ? [dict get $by_clock $clock] : 0.0) + $area}]
     incr count
   }
   set out [open $file w]
-  puts $out [format "%-16s %10s %8s" clock area_um2 pct]
+  puts $out [format "%-24s %10s %8s" clock area_um2 pct]
   set total 0.0
   foreach clock [lsort [dict keys $by_clock]] {
     set area [dict get $by_clock $clock]
     set total [expr {$total + $area}]
-    puts $out [format "%-16s %10.2f %7.2f%%" $clock $area [expr {100.0 * $area / $cell_area}]]
+    puts $out [format "%-24s %10.2f %7.2f%%" $clock $area [expr {100.0 * $area / $cell_area}]]
   }
-  puts $out [format "%-16s %10.2f %7.2f%%" total $total [expr {100.0 * $total / $cell_area}]]
-  puts $out [format "%-16s %10d" hold_buffers $count]
-  puts $out [format "%-16s %10.2f" cell_area_um2 $cell_area]
+  puts $out [format "%-24s %10.2f %7.2f%%" total $total [expr {100.0 * $total / $cell_area}]]
+  puts $out [format "%-24s %10d" hold_buffers $count]
+  puts $out [format "%-24s %10.2f" cell_area_um2 $cell_area]
   close $out
 }
 

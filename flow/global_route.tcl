@@ -1,4 +1,4 @@
-# Routing: global route and repair, antenna check, detailed route
+# Global route, repair on its parasitics, and the gate before detailed routing
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/kit.tcl
@@ -74,7 +74,8 @@ close $report
 puts [exec cat $reports/global_route.rpt]
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/global_route_max.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/global_route_min.rpt
-write_db $out/${top}_global.odb
+
+write_db $out/${top}_unchecked.odb
 
 # Detailed routing starts only from a clean global route and nearly met timing, because each pass of the
 # router takes long and cannot recover slack
@@ -85,32 +86,4 @@ if {$setup_slack < $route_setup_floor_ps || $hold_slack < $route_hold_floor_ps} 
     $setup_slack $hold_slack]
 }
 
-# ASAP7's technology LEF has no antenna rules, so the check finds nothing to repair; it stays in the flow
-# for any rule deck that brings them
-if {[check_antennas -report_file $reports/route_antennas_global.rpt]} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_placement
-}
-
-# Detailed route; a run that has not converged by the last pass stops with its markers
-set route_passes 40
-file delete -force $reports/route_drc.rpt
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log \
-  -droute_end_iter $route_passes -drc_report_iter_step 5 -verbose 1
-set markers 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-check_antennas -report_file $reports/route_antennas.rpt
-global_connect
-
-set report [open $reports/route.rpt w]
-puts $report [format "%-28s %d" drc_markers $markers]
-close $report
-report_design_area
 write_db $out/$top.odb
-if {$markers} {
-  error "detailed routing left $markers markers"
-}
