@@ -9,9 +9,9 @@ SIGNOFF := signoff run signoff/rla.toml
 RTL_FILES := $(shell python3 scripts/design_files.py rtl)
 TB_FILES := $(shell python3 scripts/design_files.py bench)
 
-.PHONY: all sim bench mutants coverage ci early floorplan-check model-test clean signoff
+.PHONY: all sim bench rtl-checks mutants coverage ci early floorplan-check model-test clean signoff
 
-all: place
+all: views
 
 # RTL simulation with the project's own model of the clock gate
 SIM_DIR := $(BUILD)/sim
@@ -33,8 +33,14 @@ SIGNOFF_JOBS ?= 4
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+# Bench, mutants and coverage in one run, as CI runs them
+rtl-checks:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rtl-checks
+
+mutants: rtl-checks
+
+coverage:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/coverage
 
 early: $(BUILD)/rla/place/rla.odb
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(BUILD)/rla/place/rla.odb --out $(BUILD)/signoff/early

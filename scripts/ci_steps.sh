@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# CI steps: the sign-off bench and mutant groups run beside the layout flow, then the checks that need
-# the placed database. One line a step and a closing count.
+# CI steps: the sign-off bench, mutant and coverage groups run beside the layout flow, then the checks
+# that need the placed database. One line a step and a closing count.
 set -uo pipefail
 
 passed=0
@@ -27,20 +27,22 @@ step() {
   report "$name" $? $((SECONDS - started)) build/ci/$name.log
 }
 
-# Bench, mutants and lock on 6 cores in the background
+# Lock, bench, mutants and coverage on 6 cores in the background
 started=$SECONDS
-make mutants SIGNOFF_JOBS=6 > build/ci/mutants.log 2>&1 &
-mutants_pid=$!
+make rtl-checks SIGNOFF_JOBS=6 > build/ci/rtl_checks.log 2>&1 &
+rtl_checks_pid=$!
 
 # Layout flow through placement on 8 cores, then its checks
 step place make place THREADS=8
 step early make early
 step floorplan make floorplan-check
+step scan make scan THREADS=8
+step scan_check make scan-check
 step model make model-test
 step xprop make xprop
 
-wait $mutants_pid
-report mutants $? $((SECONDS - started)) build/ci/mutants.log
+wait $rtl_checks_pid
+report rtl_checks $? $((SECONDS - started)) build/ci/rtl_checks.log
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,4 @@
-include = "signoff/rla.limits.toml"
+include = ["signoff/rla.limits.toml", "signoff/rla.coverage.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_pkt"]]
