@@ -13,13 +13,14 @@ TB_FILES := $(shell python3 scripts/design_files.py bench)
 
 all: views
 
-# RTL simulation with the project's own model of the clock gate
+# RTL simulation with the project's own model of the clock gate. The bench's large initial blocks take
+# over 20 minutes to compile with optimization, and run fast enough without it.
 SIM_DIR := $(BUILD)/sim
 TEST ?= workload
 
 $(SIM_DIR)/obj/Vrla_tb: $(RTL_FILES) $(TB_FILES) tb/kit/ICGx1_ASAP7_75t_R.sv
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module rla_tb -Irtl --Mdir $(SIM_DIR)/obj -o Vrla_tb \
 	  tb/kit/ICGx1_ASAP7_75t_R.sv rtl/macros/*.v $(RTL_FILES) $(TB_FILES) > $(SIM_DIR)/build.log 2>&1 \
 	  || (tail -30 $(SIM_DIR)/build.log; false)
@@ -97,13 +98,14 @@ OWN_SELFTEST := $(BUILD)/own_checks/selftest
 xprop:
 	python3 scripts/xprop_sim.py
 
+# Every check runs, and the target fails if any of them does
 own-checks:
-	python3 scripts/scan_shift_sim.py
-	python3 scripts/xprop_sim.py
-	python3 scripts/check_clocks.py
-	python3 scripts/check_hold_buffers.py
-	python3 scripts/check_vt.py
-	openroad -no_splash -exit scripts/check_hold_tt.tcl
+	status=0; \
+	for check in "python3 scripts/scan_shift_sim.py" "python3 scripts/xprop_sim.py" "python3 scripts/check_clocks.py" \
+	  "python3 scripts/check_hold_buffers.py" "python3 scripts/check_vt.py" \
+	  "openroad -no_splash -exit scripts/check_hold_tt.tcl"; do \
+	  echo "== $$check"; $$check || status=1; \
+	done; exit $$status
 
 # Each check must fail on its bad input, for the planted reason
 own-checks-selftest:

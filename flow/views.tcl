@@ -54,4 +54,5 @@ if {$corner eq "slow"} {
     }
   }
   write_verilog -remove_cells $physical_only $out/$top.v
+  file copy -force [file dirname $::env(RLA_INPUT_DB)]/$top.gds $out/$top.gds
 }
