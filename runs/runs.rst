@@ -49,3 +49,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 28,817 router markers after the first iteration
      - 14,426
      - `c1_scan_and_clock_tree.rst`
+   * - C2
+     - 40619b4
+     - clock tree with gate taps; global route with no overflow; detailed route
+     - +20.2 after the tree, +12.6 at global route
+     - 0
+     - +9.5 ps at SS and +2.0 ps at FF at global route; 3,363 hold buffers after the tree
+     - 0
+     - 28,573 router markers after the first iteration, 3,822 after the second
+     - 14,454 after the tree
+     - `c2_clock_taps_and_route.rst`

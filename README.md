@@ -22,21 +22,22 @@ routing, GDS and the whole sign-off run are the next work. Open items are in
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | bench, 108882e |
+| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | rtl-checks, d7ceeac |
 | clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +28.4 ps | P1, 7ec217d |
 | Setup at SS after routing, both modes | 0 | not run | |
-| Hold at FF after the clock tree (estimated wires) | 0 | +9.9 ps | C1, 977ab2b |
+| Hold at SS and FF at global route | 0 | +9.5 and +2.0 ps | C2, 40619b4 |
 | Hold at SS, TT, FF after routing, both modes | 0 | not run | |
-| Size | about 50,000 cells | 94,105 cells | P1, 7ec217d |
-| Utilization | 53% | 53.88% | P1, 7ec217d |
-| Outline | 1.2:1 | 290.358 x 243.000 um | P1, 7ec217d |
-| SLVT share of cells | at most 28% | 19.5% (placed) | P1, 7ec217d |
-| Insertion delay at SS, clk_core and clk_pkt | at most 350 ps, within 40 ps | 401.7 and 403.1 ps (over) | C1, 977ab2b |
-| Skew per domain at SS | at most 80 ps | clk_core 91.6 ps (over), clk_pkt 42.8, clk_line 11.4, clk_reg 3.0 | C1, 977ab2b |
-| Hold-buffer area after the clock tree | at most 10% of cell area | 1.79% | C1, 977ab2b |
+| Size | about 50,000 cells | 95,616 placed cells | C2, 40619b4 |
+| Utilization | 53% | 53.83% | C2, 40619b4 |
+| Outline | 1.2:1 | 290.196 x 243.000 um | C2, 40619b4 |
+| SLVT share of cells | at most 28% | 21.8% after the tree | C2, 40619b4 |
+| Insertion delay at SS, clk_core and clk_pkt (mean, estimated wires) | at most 350 ps, within 40 ps | 358.1 (over) and 371.2 ps (over), 13.1 ps apart | C2, 40619b4 |
+| Skew per domain at SS (registers, estimated wires) | at most 80 ps | clk_core 72.8 ps, clk_pkt 46.0, clk_line 13.3, clk_reg 3.5 | C2, 40619b4 |
+| Hold-buffer area after the clock tree | at most 10% of cell area | 2.37% | C2, 40619b4 |
 | Static IR drop per rail | at most 3% | not run | |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | bench, 108882e |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 22 of 30, 14 of 20 | bench, 108882e |
+| Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 20.1 s | rtl-checks, d7ceeac |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | rtl-checks, d7ceeac |
+| Line and branch coverage | 90% | 100% and 100% with four written exclusions (99.6% and 98.9% without) | rtl-checks, d7ceeac |
 
 Figures through the fake SRAMs rest on their typical-only views and are
 estimates. The run records are in `runs/`.
@@ -68,15 +69,26 @@ needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: the sign-off bench and mutant groups beside the flow through placement, the early sign-off run, the floorplan check and the model self-test |
+| `bash .ci/run` | the test command: sign-off groups lock, design, bench, mutants and coverage beside the flow through placement and scan stitching, then the early sign-off run, the floorplan and scan-chain checks, the model self-test and the four-state run |
 | `make sim TEST=workload` | one testbench run in Verilator (runs: workload hdlc atm boundaries pool overflow resets multilink window quota reprovision registers) |
-| `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `finish` | the flow stages; each reruns only when the content of its inputs changes |
+| `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, Liberty for SS, TT and FF (a session each), SPEF for each corner, final netlist, SDC of modes func and shift |
+| `make signoff` | every stage to the views, then `signoff run signoff/rla.toml` and the own checks with their bad inputs |
 | `make early` | `signoff run --early` on the placed database |
-| `make mutants` | the sign-off groups lock, design, bench and mutants |
+| `make rtl-checks` | the sign-off groups lock, design, bench, mutants and coverage (`make mutants` and `make coverage` run parts of it) |
+| `make floorplan-check`, `make scan-check` | the floorplan check on the placed database, and the scan-chain check on the stitched one with its two bad copies |
+| `make own-checks`, `make own-checks-selftest` | the own checks on the final database (scan shift, four-state run, clocks, hold buffers, SLVT share, hold at TT), and each on its bad input |
 | `make model` | model checking of the multilink rules (about 2 minutes) |
 
 `build/` holds every result and can be a link to a cache folder; a clean checkout
 rebuilds everything from committed files.
+
+## RTL freeze
+
+The RTL is frozen at commit d7ceeac, whose `rtl/` is unchanged since a995ada.
+At that commit the flow gives a die of 290.196 x 243.000 um (70,518 um2) and a
+core of 279.396 x 232.200 um (64,876 um2), run C2. From here an RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Open items
 
