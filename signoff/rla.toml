@@ -1,4 +1,4 @@
-include = ["signoff/rla.limits.toml", "signoff/rla.coverage.toml"]
+include = ["signoff/rla.limits.toml", "signoff/rla.coverage.toml", "signoff/rla.crossings.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_pkt"]]

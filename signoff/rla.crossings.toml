@@ -1,0 +1,69 @@
+# Structure findings and clock-domain crossings of the final netlist
+
+# Scan stitching
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches that scan stitching inserts after placement where a chain passes from one clock tree to another. They lie on the scan path only."
+
+# Register port write data
+
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+  "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "No writable register field lies above bit 15 (the widest are CTX_SWEEP and BUNDLE_SWEEP at [15:0]), so regs never reads acc_wdata[31:16] and synthesis removes those bits of hold_wdata. The interface keeps reg_wdata 32 bits wide."
+
+# Reset pins
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pkt_n", "rst_line_n", "rst_reg_n"]
+reason = "The integration notes let each reset pin be driven asynchronously. Each pin reaches only the first flop of its own two-flop reset_sync, because test_mode is 0 in func and the bypass is off."
+
+# Lane FIFOs
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_fifo.*"]
+to = ["g_lane[*].u_lane_fifo.*"]
+reason = "Pointer handshake of each lane FIFO. The Gray write pointer (wr_gray) and wr_idle cross into clk_core, and the Gray read pointer (rd_gray) and rd_active into clk_line, one sync_bit per bit. The words themselves cross inside the register file macro."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["_84836_"]
+to = ["g_lane[*].u_lane_fifo.*"]
+reason = "The line reset leaves the second flop of u_reset_line (printed as _84836_) and enters each lane FIFO's clk_core side as a level through u_line_up_sync, which starts the flush."
+
+# Register port
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cell701"]
+to = ["u_reg_port.*"]
+reason = "Request toggle req_toggle (cell701) into clk_core through u_req_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cell694", "u_reg_port.cell693"]
+to = ["u_reg_port.*"]
+reason = "Completion toggle done_toggle (cell694) and the core ready level core_up (cell693) into clk_reg through u_done_sync and u_core_up_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.*"]
+to = ["u_reg_port.*"]
+reason = "Held access and read data. hold_write, hold_addr and hold_wdata[15:0] stay stable from the request until the completion returns, and acc_* load only when the synchronized request toggle differs from seen. rdata_hold loads on the edge that flips done_toggle and holds until the next access, and reg_rdata loads only when the synchronized completion toggle matches req_toggle."
+
+# Scan outputs
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[2].u_lane_fifo.cell1152", "scan_out[31]"]
+to = ["scan_out"]
+reason = "Last flops of scan chains 0 and 31 (a clk_line flop in lane 2, and the second flop of u_reset_reg printed as scan_out[31]). The SDC times scan_out against clk_core, but the tester reads it only in shift, where all four clocks are one 100 MHz clock. In func the port has no function, and the RTL ties it to 0."
