@@ -7,15 +7,17 @@ checked, channel-tagged bursts of 64-byte pages on a 128-bit link to the network
 processor, with MLPPP and MLFR fragments put back in sequence. It is built in
 ASAP7 for 850 MHz with four engine slices, 23 SRAM macros and four clocks.
 
-![Placed layout, run P1](runs/place.png)
+![Routed layout, run C2](runs/route.png)
 
-Cells by unit are coloured (slices red, page store blue, resequencer olive, NP
-link green, registers cyan, lane FIFOs ochre, distributor violet); macros are grey
-with their pin edge in yellow; the square west of centre is the monitor keep-out.
+The final GDS in the platform's layer colours: the 23 SRAM macros stand in two
+rows along the north and south edges with the cell area between them, and the
+hatched square west of centre is the monitor keep-out. `runs/place.png` shows
+the placed cells coloured by unit (run P1).
 
-**Status: not signed off.** The design is placed, its scan chains stitched and
-its clock tree built (run C1), and global routing finds no overflow. Detailed
-routing, GDS and the whole sign-off run are the next work. Open items are in
+**Status: not signed off.** The design is routed, with GDS and hand-off views
+(run C2, commit 40619b4), and has been through the sign-off groups timing,
+layout, logic, decks and gatesim (run S1). Hold, slew and two router markers
+still fail, and DRC and the RTL comparison had not finished. Open items are in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -24,17 +26,23 @@ routing, GDS and the whole sign-off run are the next work. Open items are in
 |---|---|---|---|
 | Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | rtl-checks, d7ceeac |
 | clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +28.4 ps | P1, 7ec217d |
-| Setup at SS after routing, both modes | 0 | not run | |
+| Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 on C2, 40619b4 |
 | Hold at SS and FF at global route | 0 | +9.5 and +2.0 ps | C2, 40619b4 |
-| Hold at SS, TT, FF after routing, both modes | 0 | not run | |
+| Hold at SS, TT, FF after routing, func and shift | 0 | func -29.2, -19.4, -17.0 ps; shift -210.5, -169.6, -155.5 ps (fail) | S1 on C2, 40619b4 |
+| Slew and capacitance after routing | Liberty and SDC limits | 32 pins over 0.32 ns slew, one over capacitance (fail) | S1 on C2, 40619b4 |
+| Router markers | 0 | 2 (fail) | C2, 40619b4 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | S1 on C2, 40619b4 |
+| Equivalence, LVS, crossings, IR drop, power | pass | pass | S1 on C2, 40619b4 |
 | Size | about 50,000 cells | 95,616 placed cells | C2, 40619b4 |
 | Utilization | 53% | 53.83% | C2, 40619b4 |
 | Outline | 1.2:1 | 290.196 x 243.000 um | C2, 40619b4 |
-| SLVT share of cells | at most 28% | 21.8% after the tree | C2, 40619b4 |
-| Insertion delay at SS, clk_core and clk_pkt (mean, estimated wires) | at most 350 ps, within 40 ps | 358.1 (over) and 371.2 ps (over), 13.1 ps apart | C2, 40619b4 |
-| Skew per domain at SS (registers, estimated wires) | at most 80 ps | clk_core 72.8 ps, clk_pkt 46.0, clk_line 13.3, clk_reg 3.5 | C2, 40619b4 |
-| Hold-buffer area after the clock tree | at most 10% of cell area | 2.37% | C2, 40619b4 |
-| Static IR drop per rail | at most 3% | not run | |
+| SLVT share of cells, final | at most 28% | 21.8% | S1 on C2, 40619b4 |
+| Scan shift through all 32 chains, final netlist | no error | pass | S1 on C2, 40619b4 |
+| Four-state run, control outputs after reset | no X | pass | S1 on C2, 40619b4 |
+| Insertion delay at SS, clk_core and clk_pkt, extracted | at most 350 ps, within 40 ps | mean 319.3 and 319.6 ps; latest register 356.2 ps (over) and 346.6 ps; 0.3 to 19.1 ps apart over the corners | S1 on C2, 40619b4 |
+| Skew per domain at SS, extracted | at most 80 ps | registers 70.6 ps (sign-off clocks check); 138.6 ps in clk_core with the early SRAM clock pins (fail) | S1 on C2, 40619b4 |
+| Hold-buffer area, final | at most 10% of cell area | 2.41% | S1 on C2, 40619b4 |
+| Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.31%, VSS 1.41% | S1 on C2, 40619b4 |
 | Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 20.1 s | rtl-checks, d7ceeac |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | rtl-checks, d7ceeac |
 | Line and branch coverage | 90% | 100% and 100% with four written exclusions (99.6% and 98.9% without) | rtl-checks, d7ceeac |
@@ -92,15 +100,31 @@ a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The design is about twice the planned 50,000 cells (94,105); the page store
-  alone is 22,743 against 2,500 planned (run P1).
+- Hold fails after routing: the pkt reset pin into its synchronizer in func
+  (-29.2 ps), and the register port crossing from clk_reg into clk_core in
+  shift (-210.5 ps, 66 endpoints), where all clocks run together (run S1). The
+  own hold check at TT fails for the same paths.
+- 32 pins exceed the slew limit and one output its capacitance limit (run S1).
+- Two router markers remain where the context-state SRAMs of neighbouring
+  slices face each other on M4 (run C2).
+- The latest clk_core register sees the clock at 356.2 ps at SS, over the
+  350 ps limit, and the own clock check counts the early SRAM clock pins into
+  the skew (138.6 ps).
+- DRC and the RTL comparison did not finish in run S1, and the project group
+  was not run, so no whole `signoff run` has been made yet.
+- Detailed routing takes 2 h 52 min on eleven threads and peaks at 41 GB
+  (run C2), so nothing else large can run beside it.
+- The scan stitcher finds a synchronizer's first stage only by its net name,
+  which synthesis keeps for 34 of the 67 first stages; the chain check
+  (`make scan-check`) finds all 67 by structure and passes on run C2.
+- Register names do not survive synthesis, so seven crossing entries name
+  generated cells and must be renewed after a new synthesis.
+- The design is about twice the planned 50,000 cells (95,616 placed); the
+  page store alone is about 22,700.
 - Multilink members are limited to CRC-16, which the requirements do not allow
   (second review, case 5).
 - Pages are not packed two bursts to a page when the pool runs low (second
   review, case 2); a line that finds no page is counted and its frame ends with
   `np_err`.
-- The mutant check catches 22 of 30 mutants against 26 needed.
-- The clk_core tree is 402 ps deep at SS with 92 ps of skew, over both limits
-  (run C1).
-- Detailed routing, hold after routing, IR drop, DRC, LVS and the whole
-  sign-off run have not been run, and RTL freeze is not declared.
+- Two mutants of 30 and two of 20 in control survive; the bench cannot reach
+  them through the ports (listed in `runs/s1_signoff_of_c2.rst`, run rtl-checks).
