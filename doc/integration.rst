@@ -169,13 +169,14 @@ The requirement allows 3% static IR drop per rail, and in a hierarchy that
 limit is shared out between the levels, because their drops add. The block's
 sign-off limit is still the whole 3%, measured from its M6 straps. The share
 that the chip grid takes to the straps, and so the block's own share, has not
-been agreed yet and is an open item. Static IR drop has not been run on the
-block.
+been agreed yet and is an open item. With the supplies fed over the 43 M6 pin
+shapes of each rail, the static drop at the workload's power is 1.31% on VDD
+and 1.41% on VSS (run S1).
 
 Hand-off views
 --------------
 
-The Makefile will build these views from the final layout:
+``make`` builds these views from the final layout into ``build/rla/views``:
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +198,10 @@ The Makefile will build these views from the final layout:
    * - SDC
      - constraints of modes func and shift as the integrator reads them
 
-None has been produced yet, because the flow has run only through placement
-(run P1). Every timing figure through the fake SRAMs rests on their typical-only
-view, so the timing models will be estimates in the same way.
+The Liberty models are written one corner to an OpenROAD session, from the
+constraints without ``set_driving_cell``, because with several corners loaded
+the fast model takes the slow clock-to-output, and the driving cell of the clock
+port would be counted into every arc. The views of run C2 carry the hold and
+slew misses of run S1 (see the README). Every timing figure through the fake
+SRAMs rests on their typical-only view, so the timing models are estimates in
+the same way.

@@ -59,3 +59,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 28,573 router markers after the first iteration, 3,822 after the second
      - 14,454 after the tree
      - `c2_clock_taps_and_route.rst`
+   * - S1
+     - 40619b4
+     - sign-off groups timing, layout, logic, decks and gatesim on the final database of C2
+     - +58.0 (func, extracted)
+     - 0
+     - -29.2 ps at SS in func, -210.5 ps at SS in shift
+     - 0
+     - 2 router markers; DRC not finished
+     - 14,475
+     - `s1_signoff_of_c2.rst`
