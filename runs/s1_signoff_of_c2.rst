@@ -60,6 +60,18 @@ timed in shift, where all four clocks are one 100 MHz clock and clk_reg's tree
 is 250 ps shorter than clk_core's. Both need a change of the flow's constraints
 or hold buffers on the routed database.
 
+Checks not finished
+-------------------
+
+At landing the routing check, DRC and the RTL comparison were still running,
+and the project group had not been started. The routing check splits the die
+into tiles and had reached the third tile. DRC had written 60 of its 150
+windows, and each of them holds several hundred markers. The rules named most
+often in those files are V4.M5.AUX.2, V2.M3.AUX.2, LIG.S.4-5, V5.M6.AUX.2 and
+M4.S.5. Whether these go beyond a stock block's classes is the check's own
+judgement, which had not been given, so they are recorded here only as what
+the partial files show.
+
 Own checks
 ----------
 
