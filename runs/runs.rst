@@ -66,6 +66,6 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 0
      - -29.2 ps at SS in func, -210.5 ps at SS in shift
      - 0
-     - 2 router markers; DRC not finished
+     - 2 router markers; DRC passes on 150 of 750 windows
      - 14,475
      - `s1_signoff_of_c2.rst`
