@@ -42,6 +42,10 @@ Results
      - pass
      - static drop with the supplies fed over the 43 M6 pin shapes of each
        rail
+   * - rtl
+     - fail
+     - 607 registers differ, all behind 1,353 RTL registers with no partner
+       in the netlist
    * - slack
      - fail
      - setup +58.0 ps at SS in func; hold -29.2 ps at SS in func, -210.5 ps
@@ -79,8 +83,19 @@ which the check does not judge::
 
 Its only failure was the pending row itself, which is now removed. The macros
 check passed (23 of 23), and antenna is not applicable because the kit has no
-antenna rules. At landing the routing check and the RTL comparison were still
-running, and the project group had not been started.
+antenna rules.
+
+The RTL comparison failed after 66 minutes::
+
+    fail registers: 607 of 14957 registers' next states differ from the RTL: reg_ack, reg_rdata[0], ...
+    note: 1353 registers of the RTL have no partner: u_regs.counter_sel[3], ...
+    note: every difference comes through those registers: ... keep their names or list them in [[retimed]]
+
+Synthesis names flops by number (``cellN``), so 1,353 RTL registers found no
+partner, and every difference comes through them. The final netlist does pass
+equiv against the synthesized one. Keeping register names through synthesis
+should settle it, and needs a new synthesis. At landing the routing check was
+still running, and the project group had not been started.
 
 Own checks
 ----------

@@ -17,8 +17,8 @@ the placed cells coloured by unit (run P1).
 **Status: not signed off.** The design is routed, with GDS and hand-off views
 (run C2, commit 40619b4), and has been through the sign-off groups timing,
 layout, logic, decks and gatesim (run S1). DRC and LVS pass. Hold, slew and two
-router markers still fail, and the routing check and the RTL comparison had not
-finished. Open items are in
+router markers still fail, the RTL comparison fails because synthesis does not
+keep register names, and the routing check had not finished. Open items are in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -111,8 +111,11 @@ a reason from a report, a review or a failing test.
 - The latest clk_core register sees the clock at 356.2 ps at SS, over the
   350 ps limit, and the own clock check counts the early SRAM clock pins into
   the skew (138.6 ps).
-- The routing check and the RTL comparison did not finish in run S1, and the
-  project group was not run, so no whole `signoff run` has been made yet.
+- The RTL comparison fails: 1,353 RTL registers find no partner because
+  synthesis numbers the flops, and 607 registers differ through them (run S1).
+  The final netlist passes equivalence with the synthesized one.
+- The routing check did not finish in run S1, and the project group was not
+  run, so no whole `signoff run` has been made yet.
 - Detailed routing takes 2 h 52 min on eleven threads and peaks at 41 GB
   (run C2), so nothing else large can run beside it.
 - The scan stitcher finds a synchronizer's first stage only by its net name,
