@@ -94,8 +94,13 @@ The RTL comparison failed after 66 minutes::
 Synthesis names flops by number (``cellN``), so 1,353 RTL registers found no
 partner, and every difference comes through them. The final netlist does pass
 equiv against the synthesized one. Keeping register names through synthesis
-should settle it, and needs a new synthesis. At landing the routing check was
-still running, and the project group had not been started.
+should settle it, and needs a new synthesis.
+
+At landing the routing check was still running, and the project group had not
+been started. The routing check's first 11 tile reports held 472 markers, most
+of them Lef58EolKeepOut, against the two that the router itself left. Fill and
+decap cells are placed after detailed routing, which can break spacing to the
+wires, and that is the first thing to check. None of this is a verdict yet.
 
 Own checks
 ----------
