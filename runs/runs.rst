@@ -69,3 +69,33 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 2 router markers; DRC passes on 150 of 750 windows
      - 14,475
      - `s1_signoff_of_c2.rst`
+   * - S2
+     - fca455a
+     - whole ``signoff run`` on the final database of C2, recorded in ``signoff.csv``
+     - +58.0 (func, extracted)
+     - 0
+     - -29.2 ps at SS in func, -210.5 ps at SS in shift
+     - 0
+     - 2 router markers, no other routing marker; DRC passes on 150 of 750 windows
+     - 14,475
+     - `s2_whole_signoff_of_c2.rst`
+   * - E1
+     - this record's commit
+     - ECO on the routed database of C2; stopped in the first pass of detailed routing
+     - +58.0 after repair (extracted, untouched nets)
+     - 0
+     - +20.0, +19.5 and +15.0 ps at SS, TT and FF after 3,069 hold buffers, not routed
+     - not run
+     - 1,359,081 router markers at 30% of the first pass
+     - +1.4% (3,069 buffers)
+     - `e1_eco_on_c2.rst`
+   * - X1
+     - fca455a, scratch synthesis
+     - synthesis with register names; RTL comparison alone on the linked netlist
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12,045.6 (synthesis)
+     - `x1_register_names.rst`
