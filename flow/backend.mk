@@ -5,6 +5,8 @@ SCAN_INPUTS := $(RLA_DIR)/place/rla.odb $(RLA_SDC) flow/scan_stitch.tcl $(FLOW_C
 CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(FLOW_COMMON)
 GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON)
 ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
+# The ECO stage is not yet part of the chain to the final database: its routing failed in run E1
+ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) flow/eco.tcl flow/eco_common.tcl flow/report.tcl $(FLOW_COMMON)
 FINISH_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) flow/finish.tcl flow/report.tcl \
   $(FLOW_COMMON)
 VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON)
@@ -12,12 +14,13 @@ VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON
 # One session for each mode's constraints and for each corner's timing model
 VIEW_SESSIONS := slow:func slow:shift slow:model typ:model fast:model
 
-.PHONY: scan cts groute route finish views
+.PHONY: scan cts groute route eco finish views
 
 scan: $(RLA_DIR)/scan/rla.odb
 cts: $(RLA_DIR)/cts/rla.odb
 groute: $(RLA_DIR)/groute/rla.odb
 route: $(RLA_DIR)/route/rla.odb
+eco: $(RLA_DIR)/eco/rla.odb
 finish: $(RLA_DIR)/final/rla.odb
 views: $(RLA_DIR)/views/rla.lef
 
@@ -32,6 +35,9 @@ $(RLA_DIR)/groute.sha: $(RLA_DIR)/cts/rla.odb FORCE
 
 $(RLA_DIR)/route.sha: $(RLA_DIR)/groute/rla.odb FORCE
 	$(call input_hash,$(ROUTE_INPUTS),openroad -version)
+
+$(RLA_DIR)/eco.sha: $(RLA_DIR)/route/rla.odb FORCE
+	$(call input_hash,$(ECO_INPUTS),openroad -version)
 
 $(RLA_DIR)/final.sha: $(RLA_DIR)/route/rla.odb FORCE
 	$(call input_hash,$(FINISH_INPUTS),openroad -version; klayout -v)
@@ -52,6 +58,9 @@ $(RLA_DIR)/groute/rla.odb: $(RLA_DIR)/groute.sha
 
 $(RLA_DIR)/route/rla.odb: $(RLA_DIR)/route.sha
 	$(call run_stage,route,RLA_INPUT_DB=$(RLA_DIR)/groute/rla.odb openroad -no_splash -exit flow/detail_route.tcl)
+
+$(RLA_DIR)/eco/rla.odb: $(RLA_DIR)/eco.sha
+	$(call run_stage,eco,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb openroad -no_splash -exit flow/eco.tcl)
 
 $(RLA_DIR)/final/rla.odb: $(RLA_DIR)/final.sha
 	$(call run_stage,final,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb RLA_CHAINS=$(RLA_DIR)/scan/chains.json \

@@ -1,0 +1,174 @@
+# Shared by the ECO stages: the session's corners and constraints, a record of what stood before the ECO,
+# and incremental routing of only what changed. Cells that an ECO does not touch keep their places.
+
+# Slow, typical and fast corners in one session; the macros have only their typical view
+proc eco_open {} {
+  global corners platform_dir vt_flavours cell_lib_names macros signal_layers clock_layers dont_use
+  read_db $::env(RLA_INPUT_DB)
+  set corners {slow SS typ TT fast FF}
+  define_corners {*}[dict keys $corners]
+  dict for {corner kit_corner} $corners {
+    foreach vt $vt_flavours {
+      foreach name $cell_lib_names {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $name $vt $kit_corner]
+      }
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_kit_rc
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_dont_use $dont_use
+}
+
+proc timing_summary {label} {
+  set lines {}
+  foreach corner [dict keys $::corners] {
+    lappend lines [format "%-10s %-6s setup %8.1f ps  hold %8.1f ps" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  lappend lines [format "%-10s slew violations %d, capacitance violations %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  foreach clock {clk_core clk_pkt clk_line clk_reg} {
+    lappend lines [format "%-10s %-8s mean arrival at SS %6.1f ps" $label $clock [mean_clock_arrival $clock slow]]
+  }
+  return [join $lines \n]
+}
+
+# Each cell's master and place, and each net's pins, as they stand before the ECO
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc eco_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+proc eco_record {} {
+  set block [ord::get_db_block]
+  set ::eco_cells {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_cells [$inst getName] [eco_cell_state $inst]
+  }
+  set ::eco_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::eco_nets [$net getName] [eco_net_pins $net]
+  }
+  # Every netlist change from here on is routed again incrementally
+  global_route -start_incremental
+}
+
+proc eco_unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq [eco_cell_state $inst]}]
+}
+
+# Only new and resized cells move: the rest are locked while the placer legalizes
+proc eco_legalize {} {
+  global place_pad_sites
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Nets of new, moved and resized cells, nets whose pins changed, and those named in extra
+proc eco_changed_nets {extra} {
+  set block [ord::get_db_block]
+  set dirty {}
+  foreach inst [$block getInsts] {
+    if {[eco_unchanged $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set dirty [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [eco_net_pins $net]} {
+      dict set dirty $name 1
+    }
+  }
+  foreach name $extra {
+    dict set dirty [[eco_find_net $name] getName] 1
+  }
+  return [dict keys $dirty]
+}
+
+# A net by its plain name; the database escapes the brackets of bus bits inside hierarchical names
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "net $name is not in the design"
+}
+
+# Route again what eco_changed_nets finds. Returns the counts of changed cells and rerouted nets, and the
+# router's markers.
+proc eco_route {extra drc_report} {
+  set block [ord::get_db_block]
+  set cells_changed 0
+  foreach inst [$block getInsts] {
+    if {![eco_unchanged $inst]} {
+      incr cells_changed
+    }
+  }
+  set dirty [eco_changed_nets $extra]
+  foreach name $dirty {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$cells_changed cells new, moved or resized; [llength $dirty] nets to route again"
+  global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  global_connect
+
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 24 -drc_report_iter_step 5 -verbose 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  global_connect
+  if {![design_is_routed -verbose]} {
+    error "the ECO left unrouted nets"
+  }
+  return [list $cells_changed [llength $dirty] $markers]
+}
+
+proc eco_finish {summary counts file} {
+  lassign $counts cells nets markers
+  set report [open $file w]
+  puts $report [join $summary \n]
+  puts $report [format "%-28s %d" cells_changed $cells]
+  puts $report [format "%-28s %d" nets_rerouted $nets]
+  puts $report [format "%-28s %d" drc_markers $markers]
+  close $report
+  puts [exec cat $file]
+  write_db $::env(RLA_STAGE_DIR)/$::top.odb
+  if {$markers} {
+    puts "WARNING: the ECO's detailed routing left $markers markers"
+  }
+}
