@@ -12,19 +12,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Slow and fast corners in one session; the macros have only their typical view
+# Slow and fast corners in one session
 set corners {slow SS fast FF}
-define_corners {*}[dict keys $corners]
-dict for {corner kit_corner} $corners {
-  foreach vt $vt_flavours {
-    foreach name $cell_lib_names {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $name $vt $kit_corner]
-    }
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-  }
-}
+read_kit_corners $corners
 read_constraints flow
 
 # Clock wires on M5, which has a third of the resistance that the platform assumes for clocks
@@ -367,6 +357,13 @@ foreach port [lsort -unique [lmap tap $placed {lindex $tap 3}]] {
   }
 }
 
+# A buffer at the clk_core pin takes the long root wire off the port, whose driver then sees one input. On the
+# routed database of run C2 it took 47 ps off clk_core's mean on placement estimates, with BUFx12f the best of
+# BUFx4, BUFx8, BUFx12f and BUFx16f (run E1).
+set pad_buffer [$db findMaster BUFx12f_ASAP7_75t_$clock_flavour]
+pad_port clk_core clk_core_root 0
+set pad_buffer [$db findMaster BUFx4_ASAP7_75t_$clock_flavour]
+
 # clk_pkt padding at its root, so that its registers see the clock with clk_core's insertion delay
 for {set pads 0} {1} {incr pads} {
   set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_pkt slow]}]
@@ -376,6 +373,25 @@ for {set pads 0} {1} {incr pads} {
     error "clk_pkt still trails clk_core by $gap ps after $pads pad buffers"
   }
   pad_port clk_pkt clk_pkt_pad_$pads 0
+}
+
+# clk_reg padding at its root to clk_core's mean. In shift all four clocks run in phase, and clk_reg's short
+# tree left the register port's crossings into clk_core 210 ps short of hold there (run S1). Each timing
+# update takes minutes, so the pads go in by their estimated delay (20.5 ps at SS, run E1) and are checked.
+set pad_delay_ps 20.5
+set reg_pads 0
+for {set round 0} {1} {incr round} {
+  set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_reg slow]}]
+  puts [format "clk_core leads clk_reg by %.1f ps after %d pad buffers" $gap $reg_pads]
+  if {$gap < 10.0} break
+  if {$round == 6} {
+    error "clk_reg still trails clk_core by $gap ps after $reg_pads pad buffers"
+  }
+  set add [expr {max(1, int(round(($gap - 5.0) / $pad_delay_ps)))}]
+  for {set i 0} {$i < $add} {incr i} {
+    pad_port clk_reg clk_reg_pad_$reg_pads 0
+    incr reg_pads
+  }
 }
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 detailed_placement

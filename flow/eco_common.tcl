@@ -1,22 +1,12 @@
 # Shared by the ECO stages: the session's corners and constraints, a record of what stood before the ECO,
 # and incremental routing of only what changed. Cells that an ECO does not touch keep their places.
 
-# Slow, typical and fast corners in one session; the macros have only their typical view
+# Slow, typical and fast corners in one session
 proc eco_open {} {
-  global corners platform_dir vt_flavours cell_lib_names macros signal_layers clock_layers dont_use
+  global corners signal_layers clock_layers dont_use
   read_db $::env(RLA_INPUT_DB)
   set corners {slow SS typ TT fast FF}
-  define_corners {*}[dict keys $corners]
-  dict for {corner kit_corner} $corners {
-    foreach vt $vt_flavours {
-      foreach name $cell_lib_names {
-        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $name $vt $kit_corner]
-      }
-    }
-    foreach macro $macros {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-    }
-  }
+  read_kit_corners $corners
   set ::clock_tree_built 1
   read_constraints flow
   set_kit_rc

@@ -12,19 +12,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Slow, typical and fast corners in one session; the macros have only their typical view
+# Slow, typical and fast corners in one session
 set corners {slow SS typ TT fast FF}
-define_corners {*}[dict keys $corners]
-dict for {corner kit_corner} $corners {
-  foreach vt $vt_flavours {
-    foreach name $cell_lib_names {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $name $vt $kit_corner]
-    }
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-  }
-}
+read_kit_corners $corners
 set ::clock_tree_built 1
 read_constraints flow
 set_kit_rc

@@ -115,12 +115,12 @@ foreach {first second north} {0 1 1 2 3 0} {
   if {$north} {
     set line_y [expr {$y1 - $line_height}]
     set first_state_y [expr {$y1 - $state_height}]
-    set second_state_y [expr {$y1 - 2 * $state_height}]
+    set second_state_y [expr {$y1 - 2 * $state_height - $state_gap_um}]
     set orient MY
   } else {
     set line_y $y0
     set first_state_y $y0
-    set second_state_y [expr {$y0 + $state_height}]
+    set second_state_y [expr {$y0 + $state_height + $state_gap_um}]
     set orient R180
   }
   put_macro [find_macro fakeram_256x128 "g_slice\\\[$first\\\]\\.u_slice\\.u_ctx_line"] $x0 $line_y $orient

@@ -9,19 +9,9 @@ set reports $::env(RLA_REPORT_DIR)
 read_db $::env(RLA_INPUT_DB)
 set block [ord::get_db_block]
 
-# Slow and fast corners in one session; the macros have only their typical view
+# Slow and fast corners in one session
 set corners {slow SS fast FF}
-define_corners {*}[dict keys $corners]
-dict for {corner kit_corner} $corners {
-  foreach vt $vt_flavours {
-    foreach name $cell_lib_names {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $name $vt $kit_corner]
-    }
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-  }
-}
+read_kit_corners $corners
 set ::clock_tree_built 1
 read_constraints flow
 
@@ -41,16 +31,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on global-route parasitics; cells that move are routed again
+# Repair on global-route parasitics; cells that move are routed again. Global-route estimates read the worst
+# hold up to 38 ps better and slew up to a quarter better than extraction (runs C2 and S1), hence the margins.
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
-repair_design
+repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_cap_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 
 set route_setup_margin_ps 10
-set route_hold_margin_ps 5
 repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $route_hold_margin_ps
 global_route -start_incremental

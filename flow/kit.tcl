@@ -27,6 +27,23 @@ proc read_kit_liberty {corner} {
   }
 }
 
+# Several corners in one session, as {name kit_corner ...}; the macros have only their typical view, which
+# serves every corner
+proc read_kit_corners {corners} {
+  global platform_dir vt_flavours cell_lib_names macros
+  define_corners {*}[dict keys $corners]
+  dict for {corner kit_corner} $corners {
+    foreach vt $vt_flavours {
+      foreach name $cell_lib_names {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $name $vt $kit_corner]
+      }
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+}
+
 proc read_constraints {mode} {
   set ::env(RLA_MODE) $mode
   read_sdc $::env(RLA_SDC)

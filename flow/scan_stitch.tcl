@@ -48,9 +48,10 @@ proc clock_root {net} {
   return $root
 }
 
-# A synchronizer's first stage drives the net named meta, directly or through one inverter or buffer
+# A synchronizer's first stage is named meta, as synthesis keeps register names (meta$_DFF_P_), or drives the
+# net named meta, directly or through one inverter or buffer
 proc is_first_stage {inst} {
-  if {[regexp {(^|\.)meta(_|$|\.)} [$inst getName]]} {
+  if {[regexp {(^|\.)meta(_|$|\.|\$)} [$inst getName]]} {
     return 1
   }
   set net [[$inst findITerm QN] getNet]

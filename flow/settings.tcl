@@ -28,6 +28,9 @@ set core_margin_um 5.4
 set ctx_west_limit_um 70.0
 set macro_channel_um 8.0
 set macro_halo_um 2.0
+# Gap between the two stacked context-state SRAMs of a column, a multiple of the 48 nm M4 pitch so that both
+# keep their pins on the tracks. Abutted, the corner pin of one lay within M4 spacing of the other (run C2).
+set state_gap_um 0.960
 set keepout_size_um 25.0
 set keepout_layers {M1 M2 M3 M4}
 set pin_layer_horizontal M4
@@ -49,6 +52,9 @@ set repair_setup_margin_ps 25
 set repair_slew_margin_pct 10
 set repair_cap_margin_pct 10
 
-# Routing
+# Routing, and repair at global route
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set route_slew_margin_pct 25
+set route_cap_margin_pct 10
+set route_hold_margin_ps 20

@@ -30,6 +30,11 @@ foreach unit $synth_units {
 synth -top $top -flatten -noabc
 opt -purge
 
+# Flops keep their registers' names: each single-bit flop is named after the wire it drives before mapping,
+# so that sign-off pairs RTL and netlist registers by name (the RTL comparison of run S1 failed without it)
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
 # Flops
 set dont_use_args {}
 foreach pattern $dont_use {

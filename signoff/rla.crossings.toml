@@ -1,4 +1,5 @@
-# Structure findings and clock-domain crossings of the final netlist
+# Structure findings and clock-domain crossings of the final netlist. Registers go by their instance names,
+# which synthesis takes from the RTL register and the flop type (for example u_reset_line.held$_DFF_P_).
 
 # Scan stitching
 
@@ -36,23 +37,23 @@ reason = "Pointer handshake of each lane FIFO. The Gray write pointer (wr_gray) 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["_84836_"]
+from = ["u_reset_line.held$*"]
 to = ["g_lane[*].u_lane_fifo.*"]
-reason = "The line reset leaves the second flop of u_reset_line (printed as _84836_) and enters each lane FIFO's clk_core side as a level through u_line_up_sync, which starts the flush."
+reason = "The line reset leaves the second flop of u_reset_line and enters each lane FIFO's clk_core side as a level through u_line_up_sync, which starts the flush."
 
 # Register port
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.cell701"]
+from = ["u_reg_port.req_toggle$*"]
 to = ["u_reg_port.*"]
-reason = "Request toggle req_toggle (cell701) into clk_core through u_req_sync."
+reason = "Request toggle req_toggle into clk_core through u_req_sync."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.cell694", "u_reg_port.cell693"]
+from = ["u_reg_port.done_toggle$*", "u_reg_port.core_up$*"]
 to = ["u_reg_port.*"]
-reason = "Completion toggle done_toggle (cell694) and the core ready level core_up (cell693) into clk_reg through u_done_sync and u_core_up_sync."
+reason = "Completion toggle done_toggle and the core ready level core_up into clk_reg through u_done_sync and u_core_up_sync."
 
 [[crossing]]
 scheme = "qualified"
@@ -64,6 +65,6 @@ reason = "Held access and read data. hold_write, hold_addr and hold_wdata[15:0] 
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[2].u_lane_fifo.cell1152", "scan_out[31]"]
+from = ["*"]
 to = ["scan_out"]
-reason = "Last flops of scan chains 0 and 31 (a clk_line flop in lane 2, and the second flop of u_reset_reg printed as scan_out[31]). The SDC times scan_out against clk_core, but the tester reads it only in shift, where all four clocks are one 100 MHz clock. In func the port has no function, and the RTL ties it to 0."
+reason = "The last flop of a scan chain that ends in clk_line, clk_pkt or clk_reg. Which flops end the chains follows from placement. The SDC times scan_out against clk_core, but the tester reads it only in shift, where all four clocks are one 100 MHz clock. In func the port has no function, and the RTL ties it to 0."
