@@ -119,6 +119,9 @@ own-checks-selftest:
 	RLA_DB=$(BUILD)/rla/final/rla.odb RLA_OUT_DB=$(OWN_SELFTEST)/clock_pkt_skew.odb openroad -no_splash -exit tests/cases/clock_pkt_skew.tcl
 	! python3 scripts/check_clocks.py --db $(OWN_SELFTEST)/clock_pkt_skew.odb --log-dir $(OWN_SELFTEST)/clocks > $(OWN_SELFTEST)/clocks.log
 	grep -q "^  clk_pkt skew" $(OWN_SELFTEST)/clocks.log
+	RLA_DB=$(BUILD)/rla/final/rla.odb RLA_OUT_DB=$(OWN_SELFTEST)/sram_late_clock.odb openroad -no_splash -exit tests/cases/sram_late_clock.tcl
+	! python3 scripts/check_clocks.py --db $(OWN_SELFTEST)/sram_late_clock.odb --log-dir $(OWN_SELFTEST)/sram_clock > $(OWN_SELFTEST)/sram_clock.log
+	grep -q "^  clk_core SRAM u_page_store.g_bank\[0\].u_bank.u_macro clocked .* after the mean" $(OWN_SELFTEST)/sram_clock.log
 	RLA_DB=$(BUILD)/rla/final/rla.odb RLA_OUT_DB=$(OWN_SELFTEST)/hold_buffers_excess.odb openroad -no_splash -exit tests/cases/hold_buffers_excess.tcl
 	! python3 scripts/check_hold_buffers.py --db $(OWN_SELFTEST)/hold_buffers_excess.odb --log-dir $(OWN_SELFTEST)/hold_buffers > $(OWN_SELFTEST)/hold_buffers.log
 	grep -q "^FAIL hold buffers: .* of cell area (limit 10%)" $(OWN_SELFTEST)/hold_buffers.log
