@@ -45,7 +45,12 @@ of each other, to match the framer and the NP. The NP link is timed to the
 the boundary. ``clk_line`` and ``clk_reg`` cross into ``clk_core`` only
 through synchronizers inside the block and need no relation to it.
 
-In scan shift all four clock pins run at 100 MHz in phase.
+In scan shift all four clock pins run at 100 MHz in phase. From run C3 on,
+the flow pads the ``clk_reg`` tree to ``clk_core``'s mean insertion delay, so
+that the register port's crossings and its scan chain meet hold there with
+the pins in phase; in run C2 the ``clk_reg`` tree was about 250 ps shorter and
+those paths missed hold in shift by up to 210 ps. The ``clk_core`` pin then
+drives a single buffer beside it, and ``clk_pkt`` its first pad buffer.
 
 Resets and power-up
 -------------------

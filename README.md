@@ -15,11 +15,14 @@ hatched square west of centre is the monitor keep-out. `runs/place.png` shows
 the placed cells coloured by unit (run P1).
 
 **Status: not signed off.** The design is routed, with GDS and hand-off views
-(run C2, commit 40619b4), and has been through the sign-off groups timing,
-layout, logic, decks and gatesim (run S1). DRC and LVS pass. Hold, slew and two
-router markers still fail, the RTL comparison fails because synthesis does not
-keep register names, and the routing check had not finished. Open items are in
-`signoff/pending` and below.
+(run C2, commit 40619b4), and has been through one whole `signoff run` in both
+modes at every corner (run S2, configuration of commit fca455a): 24 checks
+pass, and rtl, routing, slack and electrical stay open under
+`signoff/pending`. The figures below come from that layout. An ECO on it
+(run E1) did not finish routing. The flow at the head of `main` carries the
+fixes that these runs call for (run C3: register names, clock roots, wider
+repair margins, spaced SRAMs) and has not been routed yet, so `make` on a
+clean checkout builds a new layout, not the one measured here.
 
 ## Targets and results
 
@@ -27,21 +30,23 @@ keep register names, and the routing check had not finished. Open items are in
 |---|---|---|---|
 | Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | rtl-checks, d7ceeac |
 | clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +28.4 ps | P1, 7ec217d |
-| Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 on C2, 40619b4 |
+| Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 and S2 on C2, 40619b4 |
 | Hold at SS and FF at global route | 0 | +9.5 and +2.0 ps | C2, 40619b4 |
-| Hold at SS, TT, FF after routing, func and shift | 0 | func -29.2, -19.4, -17.0 ps; shift -210.5, -169.6, -155.5 ps (fail) | S1 on C2, 40619b4 |
-| Slew and capacitance after routing | Liberty and SDC limits | 32 pins over 0.32 ns slew, one over capacitance (fail) | S1 on C2, 40619b4 |
-| Router markers | 0 | 2 (fail) | C2, 40619b4 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | S1 on C2, 40619b4 |
-| Equivalence, LVS, DRC, crossings, IR drop, power | pass | pass (DRC on 150 of 750 windows) | S1 on C2, 40619b4 |
+| Hold at SS, TT, FF after routing, func and shift | 0 | func -29.2, -19.4, -17.0 ps; shift -210.5, -169.6, -155.5 ps (fail) | S2 on C2, 40619b4 |
+| Slew and capacitance after routing | Liberty and SDC limits | 32 pins over 0.32 ns slew, one over capacitance (fail) | S2 on C2, 40619b4 |
+| Router and routing-check markers | 0 | 2, both where two context-state SRAMs abut (fail) | C2 and S2, 40619b4 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | S2 on C2, 40619b4 |
+| Equivalence, LVS, DRC, crossings, IR drop, power | pass | pass (DRC on 150 of 750 windows; 118.6 mW) | S2 on C2, 40619b4 |
+| RTL comparison of the final netlist | pass | 1,179 of 14,239 registers differ behind unnamed flops (fail); passes on a synthesized netlist with register names | S2 on C2, 40619b4; X1 |
 | Size | about 50,000 cells | 95,616 placed cells | C2, 40619b4 |
 | Utilization | 53% | 53.83% | C2, 40619b4 |
 | Outline | 1.2:1 | 290.196 x 243.000 um | C2, 40619b4 |
 | SLVT share of cells, final | at most 28% | 21.8% | S1 on C2, 40619b4 |
 | Scan shift through all 32 chains, final netlist | no error | pass | S1 on C2, 40619b4 |
 | Four-state run, control outputs after reset | no X | pass | S1 on C2, 40619b4 |
-| Insertion delay at SS, clk_core and clk_pkt, extracted | at most 350 ps, within 40 ps | mean 319.3 and 319.6 ps; latest register 356.2 ps (over) and 346.6 ps; 0.3 to 19.1 ps apart over the corners | S1 on C2, 40619b4 |
-| Skew per domain at SS, extracted | at most 80 ps | registers 70.6 ps (sign-off clocks check); 138.6 ps in clk_core with the early SRAM clock pins (fail) | S1 on C2, 40619b4 |
+| Insertion delay at SS, clk_core and clk_pkt, extracted | at most 350 ps, within 40 ps | mean 319.4 and 319.6 ps; latest register 356.2 ps (over) and 346.6 ps; 0.2 to 19.1 ps apart over the corners | own check on C2, d7d79d7 |
+| Skew per domain, extracted | at most 80 ps | registers 73.1 ps at SS (own check), 70.6 ps (sign-off clocks check) | own check on C2, d7d79d7; S1 |
+| SRAM clock ahead of its driving registers | lead of at least 0 | 28.1, 6.9 and -4.7 ps at SS, TT and FF, the last at one context-state SRAM (fail) | own check on C2, d7d79d7 |
 | Hold-buffer area, final | at most 10% of cell area | 2.41% | S1 on C2, 40619b4 |
 | Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.31%, VSS 1.41% | S1 on C2, 40619b4 |
 | Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 20.1 s | rtl-checks, d7ceeac |
@@ -81,6 +86,7 @@ needs Debian's `rumur`.
 | `bash .ci/run` | the test command: sign-off groups lock, design, bench, mutants and coverage beside the flow through placement and scan stitching, then the early sign-off run, the floorplan and scan-chain checks, the model self-test and the four-state run |
 | `make sim TEST=workload` | one testbench run in Verilator (runs: workload hdlc atm boundaries pool overflow resets multilink window quota reprovision registers) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `finish` | the flow stages; each reruns only when the content of its inputs changes |
+| `make eco` | slew, capacitance and hold repair on the extracted routed database with incremental routing; not in the chain to `finish`, since its routing failed in run E1 |
 | `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, Liberty for SS, TT and FF (a session each), SPEF for each corner, final netlist, SDC of modes func and shift |
 | `make signoff` | every stage to the views, then `signoff run signoff/rla.toml` and the own checks with their bad inputs |
 | `make early` | `signoff run --early` on the placed database |
@@ -102,27 +108,28 @@ a reason from a report, a review or a failing test.
 ## Open items
 
 - Hold fails after routing: the pkt reset pin into its synchronizer in func
-  (-29.2 ps), and the register port crossing from clk_reg into clk_core in
-  shift (-210.5 ps, 66 endpoints), where all clocks run together (run S1). The
-  own hold check at TT fails for the same paths.
-- 32 pins exceed the slew limit and one output its capacitance limit (run S1).
+  (-29.2 ps at SS), and the register port crossing from clk_reg into clk_core
+  in shift (-210.5 ps, 66 endpoints), where all clocks run together, with
+  scan_out[31] at FF (run S2). The own hold check at TT fails for the same
+  paths. Run C3 pads clk_reg to clk_core's mean in the tree stage and repairs
+  hold at global route with 20 ps of margin; not yet measured.
+- 32 pins exceed the slew limit and one output its capacitance limit (run
+  S2). Run C3 repairs slew at global route with a 25% margin.
 - Two router markers remain where the context-state SRAMs of neighbouring
-  slices face each other on M4 (run C2).
+  slices abut on M4 (run S2). Run C3 spaces them 0.96 um apart.
 - The latest clk_core register sees the clock at 356.2 ps at SS, over the
-  350 ps limit, and the own clock check counts the early SRAM clock pins into
-  the skew (138.6 ps).
-- The RTL comparison fails: 1,353 RTL registers find no partner because
-  synthesis numbers the flops, and 607 registers differ through them (run S1).
-  The final netlist passes equivalence with the synthesized one.
-- The routing check did not finish in run S1, and the project group was not
-  run, so no whole `signoff run` has been made yet.
+  350 ps limit, and one context-state SRAM is clocked 4.7 ps after the
+  registers that feed it at FF (own clock check on C2). Run C3 buffers the
+  clk_core pin, which took 47 ps off on placement estimates (run E1).
+- The RTL comparison fails on C2 because synthesis numbered the flops (run
+  S2). Synthesis now keeps register names (run X1), and the crossing entries
+  name registers; both take effect with the first layout of run C3.
+- The ECO stage (`make eco`) repaired hold and slew on extracted parasitics
+  but its detailed routing worked over the whole block, reached 1.36 million
+  markers and 45.5 GB, and was stopped (run E1). It is not in the chain to the
+  final database.
 - Detailed routing takes 2 h 52 min on eleven threads and peaks at 41 GB
   (run C2), so nothing else large can run beside it.
-- The scan stitcher finds a synchronizer's first stage only by its net name,
-  which synthesis keeps for 34 of the 67 first stages; the chain check
-  (`make scan-check`) finds all 67 by structure and passes on run C2.
-- Register names do not survive synthesis, so seven crossing entries name
-  generated cells and must be renewed after a new synthesis.
 - The design is about twice the planned 50,000 cells (95,616 placed); the
   page store alone is about 22,700.
 - Multilink members are limited to CRC-16, which the requirements do not allow
