@@ -157,6 +157,7 @@ def main():
     placed = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check(len(placed) == 23, f"{len(placed)} macros of 23")
     limit = float(settings["ctx_west_limit_um"][0]) * dbu
+    gap = round(float(settings["state_gap_um"][0]) * dbu)
     corners = lambda box: (box.xMin(), box.yMin(), box.xMax(), box.yMax())
     on_edge = [corners(inst.getBBox()) for inst in placed if abs(inst.getBBox().yMax() - core.yMax()) <= tolerance
                or abs(inst.getBBox().yMin() - core.yMin()) <= tolerance]
@@ -168,7 +169,8 @@ def main():
             problems.append(f"{name} rotated ({inst.getOrient()})")
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
             problems.append(f"{name} not fixed")
-        stacked = any(abs(box.yMax() - edge[1]) <= tolerance or abs(box.yMin() - edge[3]) <= tolerance
+        # A second macro of a column stands the settings' state gap below or above the one on the edge
+        stacked = any(abs(edge[1] - box.yMax() - gap) <= tolerance or abs(box.yMin() - edge[3] - gap) <= tolerance
                       for edge in on_edge if edge[0] == box.xMin())
         if re.search(r"u_ctx_|u_bank|u_slot|u_bundle_ram", name) and corners(box) not in on_edge and not stacked:
             problems.append(f"{name} not flush with the north or south edge")
