@@ -99,3 +99,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not run
      - 12,045.6 (synthesis)
      - `x1_register_names.rst`
+   * - C3
+     - ebaff9e
+     - synthesis with register names through the tree; global route with repair margins of 20 ps and 25%
+     - +23.3 after the tree
+     - 0
+     - 3,391 hold buffers after the tree; 12,277 endpoints under the 20 ps margin at global route
+     - not reached
+     - not reached
+     - 14,499 after the tree
+     - `c3_register_names_and_clock_roots.rst`

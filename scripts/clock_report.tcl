@@ -27,9 +27,11 @@ if {$spef ne ""} {
   read_spef $spef
   puts "parasitics $spef"
 } else {
+  # The flow's estimate: the platform's wire values, with clock wires on M5 as the tree stage sets them
   set_kit_rc
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  puts "parasitics placement estimate"
+  puts "parasitics placement estimate, clock wires on M5"
 }
 
 # A clock port that still drives its registers directly has no tree to measure
