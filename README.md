@@ -103,7 +103,10 @@ rebuilds everything from committed files.
 The RTL is frozen at commit d7ceeac, whose `rtl/` is unchanged since a995ada.
 At that commit the flow gives a die of 290.196 x 243.000 um (70,518 um2) and a
 core of 279.396 x 232.200 um (64,876 um2), run C2. From here an RTL change needs
-a reason from a report, a review or a failing test.
+a reason from a report, a review or a failing test. With the same RTL, the
+synthesis of commit ebaff9e, which keeps register names, gives 0.4% more cell
+area, and the flow sizes the die to 290.412 x 243.000 um (70,570 um2) and the
+core to 279.612 x 232.200 um (64,926 um2), run C3.
 
 ## Open items
 
