@@ -3,7 +3,7 @@ ECO on the routed database of run C2 (run E1)
 
 Run E1 tried to mend the hold, slew and clock misses of runs S1 and S2 on the
 routed database of run C2, without a new route, by the stage ``make eco``
-(``flow/eco.tcl`` with ``flow/eco_common.tcl``, commit of this record, eight
+(``flow/eco.tcl`` with ``flow/eco_common.tcl`` as of commit 7dd039a, eight
 threads). It did not finish: its detailed routing was stopped in the first
 pass. The stage stays in the repository, outside the chain to the final
 database, and its figures below decided what run C3 changes in the flow.

@@ -80,7 +80,7 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 14,475
      - `s2_whole_signoff_of_c2.rst`
    * - E1
-     - this record's commit
+     - 7dd039a
      - ECO on the routed database of C2; stopped in the first pass of detailed routing
      - +58.0 after repair (extracted, untouched nets)
      - 0
