@@ -77,4 +77,12 @@ cells and added 542 buffers. With the 20 ps hold margin, hold repair found
 bank 3 SRAM, which matches the negative SRAM leads above. After 30 minutes of
 that repair with no pass reported, a first attempt was stopped to try 10 ps,
 but the margin lives in ``flow/settings.tcl``, which every stage reads, so the
-stage was started again at 20 ps instead of rebuilding from synthesis.
+stage was started again at 20 ps instead of rebuilding from synthesis. That
+second attempt spent 50 minutes in hold repair, single-threaded, without
+reporting a pass, and was stopped at landing: a repair of this size does not
+converge in useful time, and its thousands of buffers would also crowd the
+10% hold-buffer budget (2.39% after the tree).
+
+Next: a hold margin at global route of about 10 ps, kept in the stage's own
+script so that changing it reruns only that stage, and the SRAM lead set so
+that it holds at FF as well as SS.

@@ -104,7 +104,7 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - synthesis with register names through the tree; global route with repair margins of 20 ps and 25%
      - +23.3 after the tree
      - 0
-     - 3,391 hold buffers after the tree; 12,277 endpoints under the 20 ps margin at global route
+     - 3,391 hold buffers after the tree; 12,277 endpoints under the 20 ps margin at global route, repair stopped unfinished
      - not reached
      - not reached
      - 14,499 after the tree
