@@ -46,8 +46,15 @@ coverage:
 early: $(BUILD)/rla/place/rla.odb
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(BUILD)/rla/place/rla.odb --out $(BUILD)/signoff/early
 
+# The placed database, then a copy with register cells swapped into the slices' places around the keep-out
 floorplan-check: $(BUILD)/rla/place/rla.odb
 	python3 scripts/check_floorplan.py $(BUILD)/rla/place/rla.odb
+	mkdir -p $(BUILD)/floorplan_check
+	openroad -python -no_init -no_splash -exit tests/cases/floorplan_regs_at_monitor.py $(BUILD)/rla/place/rla.odb \
+	  $(BUILD)/floorplan_check/regs_at_monitor.odb
+	! python3 scripts/check_floorplan.py $(BUILD)/floorplan_check/regs_at_monitor.odb > $(BUILD)/floorplan_check/regs_at_monitor.log
+	grep -q "^FAIL slices hold [0-9.]*% of the cell area within 10 um of the keep-out" $(BUILD)/floorplan_check/regs_at_monitor.log
+	grep -q "^1 failed" $(BUILD)/floorplan_check/regs_at_monitor.log
 
 # Scan chains of the stitched database, then two broken copies that must each fail for the planted reason.
 # The database is not a prerequisite, so that the check never starts the flow. A missing database fails it.

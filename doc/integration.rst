@@ -2,7 +2,8 @@ Receive link aggregator: integration notes
 ==========================================
 
 The chip carries two ``rla`` blocks, one per OC-768 port. Each is a hard
-macro of 290.358 x 243.000 um (run P1) with its lane pins on the west edge,
+macro of 290.412 x 243.000 um, an outline fixed by the chip floorplan, with
+its lane pins on the west edge,
 the NP link on the east, the register port on the north and the clocks, core
 reset and scan pins on the south. The pin positions and the macro placement
 inside are given in the specification, section Floorplan. The behaviour at the
@@ -155,8 +156,8 @@ Keep-out for the monitor
 ------------------------
 
 The chip's thermal and voltage monitor sits inside the block, over the slices,
-in a 25 x 25 um keep-out from (86.086, 109.000) to (111.086, 134.000) in block
-coordinates (run P1). It is centred a third of the core width in from the
+in a 25 x 25 um keep-out from (86.104, 109.000) to (111.104, 134.000) in block
+coordinates (run C4). It is centred a third of the core width in from the
 core's west edge and at mid-height. The block has no rows, no cells and no
 routing on M1 to M4 there. Block signals and the M5 and M6 power straps may
 pass over it on M5 to M7.

@@ -1,14 +1,16 @@
 # Back-end stages after placement and the hand-off views; each stage reruns only when the content of its
 # inputs changes
 
-SCAN_INPUTS := $(RLA_DIR)/place/rla.odb $(RLA_SDC) flow/scan_stitch.tcl $(FLOW_COMMON)
-CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(FLOW_COMMON)
-GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON)
+SCAN_INPUTS := $(RLA_DIR)/place/rla.odb $(RLA_SDC) flow/scan_stitch.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl
+CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl
+GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) \
+  $(SETTINGS)/place.tcl $(SETTINGS)/groute.tcl
 ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
 # The ECO stage is not yet part of the chain to the final database: its routing failed in run E1
-ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) flow/eco.tcl flow/eco_common.tcl flow/report.tcl $(FLOW_COMMON)
+ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) flow/eco.tcl flow/eco_common.tcl flow/report.tcl $(FLOW_COMMON) \
+  $(SETTINGS)/place.tcl
 FINISH_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) flow/finish.tcl flow/report.tcl \
-  $(FLOW_COMMON)
+  $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl
 VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON)
 
 # One session for each mode's constraints and for each corner's timing model

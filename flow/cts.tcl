@@ -1,7 +1,8 @@
 # Clock trees: register trees, clock gates and SRAM clocks tapped from them, clk_pkt padding, then setup
 # and hold repair at SS and FF
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/report.tcl
 set out $::env(RLA_STAGE_DIR)
@@ -204,11 +205,14 @@ proc register_arrivals {corner} {
 }
 
 # Taps: a buffer beside a register tree net drives each clock gate and SRAM clock pin. A gate's registers
-# then see the clock with the free registers' mean, and an SRAM clock pin 50 ps before it, which gives the
+# then see the clock with the free registers' mean, and an SRAM clock pin 100 ps before it, which gives the
 # 2,500 macro inputs their hold margin without hold buffers. Both are set at SS. Aiming the SRAMs at FF
 # instead took early trunk nets far from the SRAMs, whose wires slowed the whole tree. Each tap is chosen
 # from the arrival it needs and corrected from the one it gets.
-set macro_lead_ps 50.0
+# An SRAM's tap path is mostly wire, which the fast corner speeds up less than the registers' buffers, so a
+# lead of 50 ps at SS came to -5 to +10 ps at FF (run C3). Every SRAM input comes straight from a register
+# with about 1 ns of setup slack, so the larger lead costs nothing there.
+set macro_lead_ps 100.0
 set tap_buffers [dict create gate [$db findMaster BUFx4_ASAP7_75t_$clock_flavour] \
   macro [$db findMaster BUFx12f_ASAP7_75t_$clock_flavour]]
 set gate_sinks {}
@@ -462,7 +466,9 @@ report_tns
 
 # Setup, then hold at both corners
 set cts_setup_margin_ps 20
-set cts_hold_margin_ps 10
+# Placement estimates read hold up to 9.1, 11.6 and 11.0 ps better than extraction at SS, TT and FF on the
+# 99th percentile of endpoints within 60 ps of a miss (run M1 on the final database of C2)
+set cts_hold_margin_ps 12
 repair_timing -setup -setup_margin $cts_setup_margin_ps
 
 # The kit's hold buffers carry more delay per area than plain buffers, so they are released for hold repair
@@ -523,7 +529,7 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/cts_max.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/cts_min.rpt
 report_check_types -max_slew -max_capacitance -max_fanout > $reports/cts_checks.rpt
-report_stage $reports/cts.rpt $synth_units $vt_flavours
+report_stage $reports/cts.rpt $units $vt_flavours
 
 write_db $out/$top.odb
 write_sdc $out/$top.sdc

@@ -1,6 +1,6 @@
 # Antenna check and detailed route of the globally routed database
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
 source $flow_dir/kit.tcl
 set out $::env(RLA_STAGE_DIR)
 set reports $::env(RLA_REPORT_DIR)

@@ -2,7 +2,8 @@
 # incremental route. The clock roots that run E1 also changed here are now built in the tree stage. The
 # stage is not in the chain to the final database, since its routing failed in run E1.
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/report.tcl
 source $flow_dir/eco_common.tcl

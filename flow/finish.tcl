@@ -1,6 +1,7 @@
 # Finishing: fill, final checks, database, DEF, netlist and GDS, then timing on extracted parasitics
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/report.tcl
 package require json

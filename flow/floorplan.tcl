@@ -1,11 +1,12 @@
 # Floorplan: core size, macros, keep-out, pins and taps
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/floorplan.tcl
 source $flow_dir/kit.tcl
 set out $::env(RLA_STAGE_DIR)
 
 read_kit_lefs
-read_kit_liberty $synth_corner
+read_kit_liberty $slow_corner
 read_verilog $::env(RLA_NETLIST)
 link_design $top
 read_constraints flow
@@ -18,8 +19,8 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Core size
-# Cells are counted with their scan twins, because every flop is swapped before placement.
+# Cell area for the utilization report, counted with the scan twins, because every flop is swapped before
+# placement
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,29 +46,20 @@ set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 set tap_area [expr {[um [$tap_master getWidth]] * [um [$tap_master getHeight]]}]
 
-# Taps are estimated as two end caps a row and one tap every two tap distances. The end caps where
-# macros split the rows come on top, and the report gives the utilization with the taps as placed.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set height [expr {sqrt($core_area / $core_aspect)}]
-  set width [expr {$height * $core_aspect}]
-  set taps [expr {$height / $row_height * (2 + $width / (2.0 * $tap_distance_um))}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
-}
-
-# Macro pins lie on M4 tracks (48 nm) only where the core top is on that grid and the core bottom is
-# 24 nm off it, since the south macros are flipped. With 270 nm rows from the die origin, that needs both
-# the rows below the core and the rows in it to number 4 modulo 8.
-set rows [expr {8 * round(($height / $row_height - 4) / 8.0) + 4}]
-set sites [expr {round($width / $site_width)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$sites * $site_width}]
+# Core inside the fixed outline. Macro pins lie on M4 tracks (48 nm) only where the core top is on that grid
+# and the core bottom is 24 nm off it, since the south macros are flipped. With 270 nm rows from the die
+# origin, that needs both the rows below the core and the rows in it to number 4 modulo 8.
+lassign $die_size_um die_width die_height
 set x0 [expr {round($core_margin_um / $site_width) * $site_width}]
 set y0 [expr {(8 * round(($core_margin_um / $row_height - 4) / 8.0) + 4) * $row_height}]
+set sites [expr {int(floor(($die_width - 2 * $x0) / $site_width + 1e-6))}]
+set rows [expr {8 * int(floor((($die_height - 2 * $y0) / $row_height - 4) / 8.0 + 1e-6)) + 4}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$x1 + $core_margin_um}] [expr {$y1 + $core_margin_um}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $x0 $y0 $x1 $y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -227,6 +219,40 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block ${name}_west $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $left_sites $width
   odb::dbRow_create $block ${name}_east $row_site $right_x [lindex $origin 1] $orient HORIZONTAL $right_sites $width
+}
+
+# Placement regions: slices 0 and 1 north of the monitor and 2 and 3 south of it, each pair filling its half
+# of the column between the context macros and the banks. The register block is left to the placer, which
+# puts it by its connections to every unit; a strip of 34 um under its pins held it at 96% and the placement
+# repair's buffers then found no room (run C4). The regions steer global placement only, and the placement
+# stage removes them before legalization, so that later buffers may go anywhere. Macros stay out of the
+# groups, because the global placer counts a member macro as fixed area inside the region wherever it stands.
+set column_west [expr {$context_end + $macro_halo_um}]
+set column_east [expr {($x0 + $x1) / 2.0 + $macro_channel_um / 2.0}]
+set regions [list \
+  slices_north [list $column_west $middle $column_east $y1] {g_slice[0]. g_slice[1].} \
+  slices_south [list $column_west $y0 $column_east $middle] {g_slice[2]. g_slice[3].}]
+foreach {name box prefixes} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "placement region $name has no cells"
+  }
+  puts [format "region %-13s %8.3f %8.3f %8.3f %8.3f  %d cells" $name {*}$box $members]
 }
 
 # Taps and end caps; rows are cut around the macros

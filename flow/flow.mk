@@ -7,12 +7,16 @@ RLA_DIR := $(BUILD)/rla
 RLA_LOGS := $(RLA_DIR)/logs
 RLA_REPORTS := $(RLA_DIR)/reports
 RLA_SDC := constraints/rla.sdc
-FLOW_COMMON := flow/settings.tcl flow/kit.tcl
+# Each stage hashes the settings files that its script reads, so a stage reruns only when its own settings or
+# an earlier stage's result change
+FLOW_COMMON := flow/settings/design.tcl flow/kit.tcl
+SETTINGS := flow/settings
 
-SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
-FLOORPLAN_INPUTS := $(RLA_DIR)/synth/rla.v $(RLA_SDC) flow/floorplan.tcl $(FLOW_COMMON)
-PDN_INPUTS := $(RLA_DIR)/floorplan/rla.odb flow/pdn.tcl $(FLOW_COMMON)
-PLACE_INPUTS := $(RLA_DIR)/pdn/rla.odb $(RLA_SDC) flow/place.tcl flow/scan_replace.tcl flow/report.tcl $(FLOW_COMMON)
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/settings/design.tcl $(SETTINGS)/synth.tcl
+FLOORPLAN_INPUTS := $(RLA_DIR)/synth/rla.v $(RLA_SDC) flow/floorplan.tcl $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl
+PDN_INPUTS := $(RLA_DIR)/floorplan/rla.odb flow/pdn.tcl $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl $(SETTINGS)/pdn.tcl
+PLACE_INPUTS := $(RLA_DIR)/pdn/rla.odb $(RLA_SDC) flow/place.tcl flow/scan_replace.tcl flow/report.tcl $(FLOW_COMMON) \
+  $(SETTINGS)/place.tcl
 
 .PHONY: synth floorplan place FORCE
 

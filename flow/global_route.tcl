@@ -1,6 +1,8 @@
 # Global route, repair on its parasitics, and the gate before detailed routing
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/groute.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/report.tcl
 set out $::env(RLA_STAGE_DIR)
@@ -31,8 +33,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on global-route parasitics; cells that move are routed again. Global-route estimates read the worst
-# hold up to 38 ps better and slew up to a quarter better than extraction (runs C2 and S1), hence the margins.
+# Repair on global-route parasitics; cells that move are routed again. Global-route estimates read slew up
+# to a quarter better than extraction (runs C2 and S1), hence the slew margin.
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_cap_margin_pct
 global_route -start_incremental

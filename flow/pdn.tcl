@@ -1,6 +1,8 @@
 # Power grid: rails on M1 and M2, straps on M5 and M6, macros joined from M5
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/settings/pdn.tcl
 source $flow_dir/kit.tcl
 set out $::env(RLA_STAGE_DIR)
 

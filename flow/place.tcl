@@ -1,6 +1,7 @@
 # Placement: scan flops, port buffers, global and detailed placement, electrical and setup repair
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/scan_replace.tcl
 source $flow_dir/report.tcl
@@ -8,7 +9,7 @@ set out $::env(RLA_STAGE_DIR)
 set reports $::env(RLA_REPORT_DIR)
 
 read_db $::env(RLA_INPUT_DB)
-read_kit_liberty $synth_corner
+read_kit_liberty $slow_corner
 set block [ord::get_db_block]
 
 # Scan flops
@@ -51,6 +52,12 @@ if {$place_timing_driven} {
   lappend placement_args -timing_driven
 }
 global_placement {*}$placement_args
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 report_worst_slack -max > $reports/global_place.rpt
 report_tns >> $reports/global_place.rpt
@@ -91,7 +98,7 @@ foreach inst [$block getInsts] {
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/place_max.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_min.rpt
 report_check_types -max_slew -max_capacitance -max_fanout > $reports/place_checks.rpt
-report_stage $reports/place.rpt $synth_units $vt_flavours
+report_stage $reports/place.rpt $units $vt_flavours
 
 write_db $out/$top.odb
 write_verilog $out/$top.v

@@ -1,13 +1,14 @@
 # Scan chains: stitched by location, domain by domain, with lockup latches between clock trees
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/kit.tcl
 package require json::write
 set out $::env(RLA_STAGE_DIR)
 set reports $::env(RLA_REPORT_DIR)
 
 read_db $::env(RLA_INPUT_DB)
-read_kit_liberty $synth_corner
+read_kit_liberty $slow_corner
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

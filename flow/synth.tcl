@@ -1,6 +1,7 @@
 # Synthesis: RTL to a flat ASAP7 netlist with scan-replaceable flops
 yosys -import
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings design.tcl]
+source [file join [file dirname [info script]] settings synth.tcl]
 set out $::env(RLA_STAGE_DIR)
 
 # Libraries at the slow corner
@@ -8,7 +9,7 @@ set lib_dir $platform_dir/lib/NLDM
 set cell_libs {}
 foreach vt $vt_flavours {
   foreach name $cell_lib_names {
-    lappend cell_libs $lib_dir/asap7sc7p5t_[format $name $vt $synth_corner]
+    lappend cell_libs $lib_dir/asap7sc7p5t_[format $name $vt $slow_corner]
   }
 }
 set flop_lib [lsearch -inline $cell_libs *_SEQ_[lindex $vt_flavours 0]VT_*]
@@ -20,7 +21,7 @@ read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(RLA_RTL)
 hierarchy -check -top $top
 
 # Units keep their own module so that cells can be counted by unit
-foreach unit $synth_units {
+foreach unit $units {
   foreach module [tee -q -s result.string select -list-mod "$unit\$*"] {
     setattr -mod -set keep_hierarchy 1 $module
   }

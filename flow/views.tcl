@@ -1,6 +1,6 @@
 # Hand-off views of the final layout, a session for each corner's timing model and for each mode's SDC
 set flow_dir [file dirname [info script]]
-source $flow_dir/settings.tcl
+source $flow_dir/settings/design.tcl
 source $flow_dir/kit.tcl
 set out $::env(RLA_STAGE_DIR)
 set corner $::env(RLA_VIEW_CORNER)

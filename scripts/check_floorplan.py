@@ -15,7 +15,10 @@ except ImportError:
     sys.exit(subprocess.call(command))
 
 ROOT = Path(__file__).resolve().parent.parent
+UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 2.0
+MONITOR_RING_UM = 10.0
+MONITOR_SLICE_SHARE_PCT = 75.0
 EDGE_TOLERANCE_UM = 0.1
 ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}  # R180 is MX and MY together; a quarter turn is refused
 PIN_SIDES = {
@@ -36,10 +39,11 @@ def check(passed, what):
 
 def read_settings():
     settings = {}
-    for line in (ROOT / "flow/settings.tcl").read_text().splitlines():
-        match = re.match(r"set (\w+) (.+)$", line.strip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}").split()
+    for name in ("design", "floorplan"):
+        for line in (ROOT / f"flow/settings/{name}.tcl").read_text().splitlines():
+            match = re.match(r"set (\w+) (.+)$", line.strip())
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}").split()
     return settings
 
 
@@ -73,7 +77,14 @@ def main():
     die = block.getDieArea()
     um = lambda value: value / dbu
 
-    # Utilization and shape
+    # Outline, shape and utilization
+    width, height = (float(value) for value in settings["die_size_um"])
+    check(abs(um(die.dx()) - width) <= 0.001 and abs(um(die.dy()) - height) <= 0.001,
+          f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um is the fixed outline {width:.3f} x {height:.3f} um")
+    die_area = um(die.dx()) * um(die.dy())
+    goals = {goal["figure"]: goal for goal in limits.get("goal", [])}
+    check("die_area_um2" in goals and die_area <= goals["die_area_um2"]["max"],
+          f"die area {die_area:.0f} um2 within the outline goal of {goals.get('die_area_um2', {}).get('max')} um2")
     cells = macros = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -84,10 +95,8 @@ def main():
             cells += area
     core_area = um(core.dx()) * um(core.dy())
     utilization = 100.0 * (cells + macros) / core_area
-    target = 100.0 * float(settings["core_utilization"][0])
-    check(target == 53.0, f"utilization target in the settings is {target:.0f}%")
-    check(abs(utilization - target) <= UTILIZATION_TOLERANCE_PCT,
-          f"utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE_PCT} points of {target:.0f}%")
+    check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+          f"utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE_PCT} points of {UTILIZATION_PCT:.0f}%")
     aspect = core.dx() / core.dy()
     check(abs(aspect - 1.2) <= 0.02, f"core aspect {aspect:.3f} is 1.2:1")
 
@@ -118,6 +127,25 @@ def main():
                 if not box.isVia() and box.getTechLayer().getName() in ("M1", "M2", "M3", "M4") and overlaps(box, keepout):
                     wires.add(box.getTechLayer().getName())
     check(not wires, f"no supply wire on M1 to M4 inside the keep-out ({', '.join(sorted(wires)) or 'none'})")
+
+    # The slices surround the monitor: their share of the cell area within the ring around the keep-out
+    ring = MONITOR_RING_UM * dbu
+    outer = (keepout[0] - ring, keepout[1] - ring, keepout[2] + ring, keepout[3] + ring)
+    ring_area = slice_area = 0.0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or inst.getMaster().getType() != "CORE":
+            continue
+        box = inst.getBBox()
+        if not overlaps(box, outer):
+            continue
+        overlap = (min(box.xMax(), outer[2]) - max(box.xMin(), outer[0])) * (min(box.yMax(), outer[3]) - max(box.yMin(), outer[1]))
+        ring_area += overlap
+        if re.match(r"g_slice\\?\[\d\\?\]\.", inst.getName()):
+            slice_area += overlap
+    share = 100.0 * slice_area / ring_area if ring_area else 0.0
+    check(ring_area > 0 and share >= MONITOR_SLICE_SHARE_PCT,
+          f"slices hold {share:.1f}% of the cell area within {MONITOR_RING_UM:.0f} um of the keep-out "
+          f"(at least {MONITOR_SLICE_SHARE_PCT:.0f}%)")
 
     # Pin sides
     sides = {}

@@ -63,7 +63,7 @@ if {![info exists ::env(RLA_HOLD_MODE)]} {
 }
 
 # One mode
-source $root/flow/settings.tcl
+source $root/flow/settings/design.tcl
 set ::env(THREADS) 4
 source $root/flow/kit.tcl
 set ::env(RLA_SDC) $root/constraints/rla.sdc

@@ -1,6 +1,6 @@
 # Clock arrival at every register clock pin, one corner a session, for scripts/check_clocks.py
 set root [pwd]
-source $root/flow/settings.tcl
+source $root/flow/settings/design.tcl
 set ::env(THREADS) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 source $root/flow/kit.tcl
 set ::env(RLA_SDC) $root/constraints/rla.sdc

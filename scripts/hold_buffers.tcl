@@ -1,6 +1,6 @@
 # Hold-buffer area by capturing clock domain, and the standard-cell area, for scripts/check_hold_buffers.py
 set root [pwd]
-source $root/flow/settings.tcl
+source $root/flow/settings/design.tcl
 set ::env(THREADS) [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 source $root/flow/kit.tcl
 set ::env(RLA_SDC) $root/constraints/rla.sdc
