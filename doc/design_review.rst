@@ -189,8 +189,14 @@ Second review
      - The requirements give every HDLC channel CRC-16 or CRC-32, but a member
        keeps its head page in residue bits 31:25 and so cannot use CRC-32.
      - medium
-     - None yet. Open deviation.
-     - Not tested. The testbench sets no CRC-32 on a member.
+     - Fixed by a later change, reviewed in the third review. A member keeps
+       the full residue and honours crc32. Its lead-zero flag moved to bit 7
+       of the line context, its other frame flags to a page record in the
+       slice and line state code 7, and its head page to the reorder slot of
+       the open page, where the page store finds it for the fragment end.
+     - ``+test=multilink`` (MLPPP bundles with long and short numbers and an
+       MLFR bundle of CRC-32 members, and a bundle mixing CRC-16 and CRC-32
+       members, each with one fragment that has a bad FCS)
 
 Specification work
 ------------------
@@ -312,3 +318,128 @@ fragment, and CE7 and CE8 break the forwarding rule of a slice.
      - The flops are read at R1, after the event ahead has written them.
      - ``make model``, ``+test=boundaries`` (registration and end of one
        bundle back to back)
+
+Third review
+------------
+
+The change that gives multilink members CRC-32 moved a member's frame flags
+out of residue bits 31:21, so it was reviewed like the plan, by a reader who
+had only the requirements and the changed sections of the specification. Most
+findings were gaps in that text, where the design already did the right thing
+and the specification now says so. The severity below is given as it stands
+once the design was checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A sweep closes a member's idle page mid-fragment, or a fragment is
+       refused a page, and the next word completes a line. The changed text
+       gave the line state only "none" and code 7, so the rest of the fragment
+       seemed to leave as a new frame without ``np_err``.
+     - low
+     - No fault in the design. Line state codes 5 and 6 discard the rest of a
+       frame whose error is still due or already delivered. The specification
+       now lists every line state code.
+     - ``+test=quota`` (the rest of a refused fragment is discarded),
+       ``+test=pool``. A member that resumes after the sweep has ended its
+       fragment is not tested.
+   * - 2
+     - A fragment of 60 bytes and a 4-byte FCS fills its first page, and the
+       next word holds only the closing flag. Read as written, the end found
+       its page closed and sent an end-only burst without ``bundle_tag``, so
+       the end missed its head page and the bundle stopped.
+     - low
+     - No fault in the design. The end closes the full page that waits for
+       its link as the fragment's last page and sends no end-only burst. The
+       specification now says so.
+     - ``+test=workload`` (fragments of 62 to 64 bytes before a 2-byte FCS
+       end on the page boundary or just past it)
+   * - 3
+     - A write of ``CHAN_CFG`` that clears the member flag lands while a
+       fragment has page 41 open. Closed under the new configuration, page 41
+       would go to the plain queue and no end would reach the bundle, which
+       would then stop.
+     - low
+     - No fault in the design. The pass closes the frame with the mode,
+       member flag and bundle it started with and writes the context back in
+       the new configuration. The specification now says so.
+     - ``+test=reprovision`` (a member moved to another bundle and to a plain
+       channel mid-fragment, pool and member count checked after the run)
+   * - 4
+     - The text did not say at which stage a register write changes the
+       configuration. Applied at write-back, a younger word of the channel
+       would write the old crc32 back over the new one.
+     - low
+     - No fault in the design. The write takes effect in S1 and is forwarded
+       from S3 like the other S1 fields. The specification now says so.
+     - ``+test=reprovision``
+   * - 5
+     - Bundle 5 has a CRC-32 member and a CRC-16 member. A fragment burst
+       carries the bundle but not the member, so the NP cannot tell whether a
+       fragment ends in 2 or 4 FCS bytes.
+     - medium
+     - Stated as a limit in the interface: all members of a bundle should
+       have the same crc32. A mixed bundle is checked and delivered as usual.
+       Marking the FCS length in the spare bits of ``np_chan`` would change
+       the NP link and is left open.
+     - Not tested
+   * - 6
+     - The specification said that a full member page waiting for its link
+       counts as idle, so a sweep would end a long fragment on a slow link
+       between two of its lines.
+     - low
+     - No fault in the design. The line that fills a page clears its sweep
+       mark, so the page is closed only after a whole interval without a line,
+       like any other. The specification now says so.
+     - ``+test=window`` (a stalled member kept, a stopped one swept). A full
+       page that waits for its link when the sweep comes is not tested.
+   * - 7
+     - A ``BUNDLE_CFG`` write that changes the format takes effect while a
+       registration parsed under the old format still waits in a slice's
+       event queue, which the head page reads make slower to drain. The
+       registration then sets E in the new sequence space, and later
+       fragments count as late or lost.
+     - low
+     - Stated as a limit in the interface: such a registration counts as a
+       fragment after the write, so a format change is made with the bundle
+       disabled and its traffic stopped.
+     - ``+test=multilink`` (bundle write with open and complete fragments). A
+       format change with a registration in flight is not tested.
+   * - 8
+     - The member-page count rises with ``alloc_member`` and falls by the
+       slot's ``bundle_tag``. Had the page of the registering pass, or the
+       pages of rows 2 and 3, left with ``bundle_tag`` = 0, the count would
+       leak and lower the quota for good.
+     - low
+     - No fault in the design. The page of the registering pass is a member
+       page, and rows 2 and 3 give no member page a plain slot. The
+       specification now says which pages are member pages.
+     - ``+test=multilink``, ``+test=quota``, ``+test=reprovision`` (no member
+       page left after each run)
+   * - 9
+     - The fragment test did not say whether the FCS counts towards the header
+       length. A 9-byte frame of an MLPPP short header and a 4-byte FCS
+       registers with a number taken from its FCS.
+     - low
+     - Stated in the interface: the length counts the whole frame with its
+       FCS, as it did with CRC-16 only. A fragment that follows MLPPP or MLFR
+       carries payload after its header.
+     - Not tested
+   * - 10
+     - The page record is read in S3 at the channel's page field even when no
+       page is open, from flops that have no reset, so a four-state
+       simulation could see X. The read path was missing from the timing
+       budgets.
+     - low
+     - Every read is gated with an open page, and a page opens only after S4
+       has written its record. The specification gives the path, about 700
+       ps of 1,176 (estimate).
+     - ``make xprop`` passes. The path is not timed, because no synthesis has
+       run since the change.

@@ -279,7 +279,7 @@ returns the fields below and 0 for the others.
      - 0
      - 0
    * - 1 or 2, HDLC, member = 1
-     - as written (not used, see Multilink)
+     - as written
      - 1
      - as written
    * - 3, ATM
@@ -293,9 +293,9 @@ octet-stuffed member of bundle 127 written with 0x7FA reads 0x7FA. A
 
 A write that changes a field the channel uses ends the frame in progress with
 an error and restarts the channel (HDLC hunts for a flag, ATM goes to HUNT).
-These fields are the mode, the member flag in the HDLC modes, crc32 of an
-HDLC channel that is not a member, and the bundle of a member. Any other
-write, including one of the current value, leaves the frame running.
+These fields are the mode, the member flag and crc32 in the HDLC modes, and
+the bundle of a member. Any other write, including one of the current value,
+leaves the frame running.
 
 A write to ``BUNDLE_CFG[b]`` always clears the bundle's window and expected
 number, even when the value is unchanged, and the new format and enable take
@@ -573,15 +573,24 @@ Multilink
 ---------
 
 A channel in an HDLC mode with member = 1 and bundle b is a member of bundle
-b. It checks every frame with CRC-16, whatever its crc32 field says (an open
-deviation, see the specification). Whether or not the bundle is enabled, a
-frame of a member is a fragment when the bundle's format is 0 to 2 and:
+b. Like any HDLC channel it checks every frame, fragment or plain, with the
+FCS that its crc32 field selects (see HDLC, modes 1 and 2). Whether or not the
+bundle is enabled, a frame of a member is a fragment when the bundle's format
+is 0 to 2 and:
 
 - (MLPPP long and short) its first four bytes are FF 03 00 3D and it is at
   least as long as the header (8 or 6 bytes), or
 - (MLFR) its first byte has C (bit 5) = 0 and it is at least 2 bytes long.
 
-Any other frame of a member is a plain frame of the channel.
+Any other frame of a member is a plain frame of the channel. The length counts
+the whole frame with its FCS, so a frame of a multilink header and an FCS alone
+is taken as a fragment.
+
+A fragment burst is tagged with the bundle, not with the member, so the NP
+can strip a fragment's FCS (2 or 4 bytes) only by a setting that holds for the
+whole bundle. All members of a bundle should therefore have the same crc32. A
+bundle with mixed settings is checked and delivered as usual, but the FCS
+length of a fragment is not marked.
 
 .. list-table:: Multilink headers
    :header-rows: 1
@@ -707,7 +716,10 @@ Concurrent requests
      - Events that reach the resequencer before the write see the old window.
        The write clears the window and E. Fragments held are dropped without a
        count. An end event of a dropped open fragment frees its pages, and
-       later fragments start a new window.
+       later fragments start a new window. A registration still in a slice's
+       event queue when the write takes effect counts as a later fragment,
+       with the number it was parsed with under the old format, so a format
+       change is made with the bundle disabled and its traffic stopped.
    * - Two events of one bundle in consecutive resequencer slots
      - The second sees the window as the first left it.
    * - A pkt reset and a beat taken in the same cycle

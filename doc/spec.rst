@@ -197,33 +197,92 @@ modes share bits.
      - 1 + 7
    * - CRC residue
      - 32
-   * - Open page, and line state (none, line 0 to 3 open, closed awaiting link)
+   * - Open page, and line state (see below)
      - 7 + 3
    * - Line fill in bits
      - 7
    * - Protocol state (HDLC: in frame, count of ones or escape flag)
      - 4
 
+.. list-table:: Line state
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - No page open
+   * - 1 to 3
+     - Page open, with that many lines written
+   * - 4
+     - Page full and waiting for its link (fragments only)
+   * - 5
+     - Rest of the frame discarded, its error still to be delivered
+   * - 6
+     - Rest of the frame discarded, its error already delivered (a fragment
+       ended by the context sweep or refused a page)
+   * - 7
+     - No page open, frame continued on a later page (members only)
+
 Each mode lends its unused bits to the flags it needs. A plain HDLC channel
 keeps its first-page flag, its sweep mark and the bit-mode lead-zero flag in
-the bundle bits. A multilink member is limited to CRC-16 and keeps the head
-page of its open fragment, a head-registered flag, its sweep mark, the
-first-page flag and the lead-zero flag in residue bits 31:21. ATM keeps its
-delineation state (phase, consecutive-HEC count, cell byte offset, accept and
-last-cell flags) in the member, bundle and protocol bits, the open and errored
-flags of the AAL5 frame in fill bit 0 and the CRC-32 bit, and its first-page
-flag and sweep mark in fill bits that byte packing leaves free. The lead-zero
-flag records that the 0 before a run of 1s at the end of a word was handed out
-as data, so that a flag or abort completed by the next word takes back exactly
-its own bits. This is what makes the bit count check of a bit-stuffed frame
-exact.
+the bundle bits. ATM keeps its delineation state (phase, consecutive-HEC
+count, cell byte offset, accept and last-cell flags) in the member, bundle and
+protocol bits, the open and errored flags of the AAL5 frame in fill bit 0 and
+the CRC-32 bit, and its first-page flag and sweep mark in fill bits that byte
+packing leaves free. The lead-zero flag records that the 0 before a run of 1s
+at the end of a word was handed out as data, so that a flag or abort completed
+by the next word takes back exactly its own bits. This is what makes the bit
+count check of a bit-stuffed frame exact.
+
+A multilink member needs its bundle bits and all 32 residue bits, because it
+checks its frames with CRC-16 or CRC-32 like any HDLC channel. In bit mode its
+fill and protocol state use their fields fully (the protocol state takes 15 of
+16 codes), and its line leaves a single bit free. A member therefore keeps its
+frame flags outside the state word.
+
+.. list-table:: Where a member keeps its frame flags
+   :header-rows: 1
+
+   * - Flag
+     - Kept in
+     - Written in
+   * - Lead-zero flag
+     - Line context bit 7, the last bit of byte 15. A partial line holds at
+       most 127 bits, so its data never reaches that bit
+     - S1
+   * - First-page flag while no page is open
+     - Line state code 7 (no page open, frame continued)
+     - S4
+   * - Head-registered flag, first-page flag and sweep mark while a page is
+       open
+     - Page record of the open page
+     - S4
+   * - Head page of the open fragment
+     - Reorder slot of the open page, or the open page itself while it is the
+       fragment's first
+     - Page store
+
+Each slice keeps a page record of three flops for each of its 128 pages. A page
+is open for one channel at a time, so the record of an open page belongs to
+that channel alone. S4 writes the record of the page that is open after the
+pass, and S3 reads the record of the page that the channel has open. Records of
+pages that are not open are never read and need no reset. The records add 384
+flops to a slice (estimate).
+
+The slice never reads the head page. It sends a fragment's end with the last
+page, and the page store adds the head page from that page's slot (see Page
+store). We keep the lead-zero flag in the line and the sweep mark in the page
+record, not the other way round, because S1 reads the lead-zero flag together
+with the line, and a lookup by page there would lengthen the S1 path.
 
 The line context holds the partial line. An ATM channel in HUNT keeps its last
 four bytes there for the header search. A reorder slot holds the burst tag
 (channel, or bundle with ``bundle_tag`` set), the line count (zero for an
 end-only burst), the bytes in the last line, start, end and error flags and the
-next page of the same fragment. The bundle state word is described under
-Resequencer. Bundle format and enable are registers.
+next page of the same fragment. While a later page of a fragment is open, its
+slot holds only the fragment's head page, in the place of the next page. The
+bundle state word is described under Resequencer. Bundle format and enable are
+registers.
 
 Slice pipeline
 --------------
@@ -275,28 +334,41 @@ pass of the same channel, at a stage where that pass already holds it in final
 form:
 
 - S1 takes the whole context from the older pass in S3, whose S1 and S2 fields
-  (protocol state, fill and partial line) are final.
+  (protocol state, fill, partial line and a member's lead-zero flag in the
+  line) are final.
 - With no older pass in S3, S1 takes the whole context from the pass in S5,
   whose fields are all final.
-- S3 takes the residue and the S4 fields (open page, line state, head page,
-  first-page flag) from the older pass in S5, because that pass leaves the
-  pipeline before the younger one reaches S4.
+- S3 takes the residue and the S4 fields (open page, line state with a
+  member's code 7, and the first-page flag and sweep mark of a plain channel)
+  from the older pass in S5, because that pass leaves the pipeline before the
+  younger one reaches S4.
+- S3 then reads a member's page record at the open page it has just taken.
+  The older pass wrote that record at the end of its S4, at least one cycle
+  before, so the record is final and needs no forwarding.
 - The macro's value is used only when no older pass of the channel is in
   flight.
 
-S4 changes only S4 fields, which is what makes these sources enough. For
+S4 changes only S4 fields and the page record, which is what makes these
+sources enough. The head page has no source in the slice, because the page
+store handles a slice's slot writes and fragment ends in queue order. For
 example, let words A and B of channel 17 issue in cycles 0 and 2. In cycle 3,
 B is in S1 and takes A's protocol state, fill and partial line from S3. In
 cycle 5, B is in S3 and takes A's residue and A's page and line state from S5.
-If B had issued in cycle 4 instead, it would find A in S5 at its own S1 and
-take everything there. A word issued in cycle 6 reads what A wrote in cycle 5.
-The compare at issue is registered, so the selects are ready at the start of
-each stage.
+If channel 17 is a member and A opened page 40 in cycle 4, B also reads the
+record of page 40 in cycle 5, one cycle after A wrote it. If B had issued in
+cycle 4 instead, it would find A in S5 at its own S1 and take everything there.
+A word issued in cycle 6 reads what A wrote in cycle 5. The compare at issue is
+registered, so the selects are ready at the start of each stage.
 
 A register operation enters an issue slot like a word, so it is ordered with
-the channel's words and is forwarded the same way. A change of a field that
-the channel uses (mode, member flag, the CRC select of a plain HDLC channel,
-the bundle of a member) ends the frame in progress with an error.
+the channel's words and is forwarded the same way. A write takes effect in S1,
+so a younger pass takes the new configuration from S3 with the other S1
+fields. A change of a field that the channel uses (mode, member flag, the CRC
+select of an HDLC channel, the bundle of a member) ends the frame in progress
+with an error. S3 and S4 of that pass close the frame under the configuration
+before the write, which the pass carries along: a fragment's last slot, its
+tag and its end use the old mode, member flag and bundle, and the context is
+written back in the new configuration.
 
 Two passes for one word
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,17 +395,36 @@ line while the slice has fewer free pages than ``LOW_WATERMARK``. A frame end
 that finds its last page already closed sends an end-only burst, one beat with
 no valid bytes, to carry ``np_eop`` and ``np_err``.
 
+The pool of a slice cannot run out in a round of the lanes, in which every
+channel sends one word and so completes at most one line, while no more of its
+channels complete a line than it has free pages at the start of the round plus
+the pages that the reader frees meanwhile. Below ``LOW_WATERMARK`` every line
+takes a page of its own, and the reader frees one page per beat, one beat every
+two core cycles for the four slices together. At the full line rate a round of
+all 1,024 channels takes 700 core cycles and frees up to 350 pages, about 87
+for each slice. A slice with all 128 pages free therefore keeps up with about
+215 line completions in one round, not with all 256 of its channels, and pages
+held by fragments or open frames lower this one for one. Over a short round the
+first pages are still on their way to the NP, so only the free pages count. For
+example, a slice with 5 free pages runs out when 8 of its channels complete a
+line in a round of 32 channels (22 core cycles).
+
 A multilink member's pages are held until the fragment can be released in
 order. A member page that fills mid-fragment waits, closed, until the next page
-is allocated, so that its slot can be written with the link. The low-watermark
-rule does not apply to it. Pages held by fragments are capped at
-``MEMBER_QUOTA`` per slice (96 of 128 at reset). A fragment that cannot get a
-page ends in error and its pages are freed.
+is allocated, so that its slot can be written with the link, and the page
+store then writes the fragment's head page into the slot of the new page. The
+low-watermark rule does not apply to it. A fragment that ends while its full
+page still waits for the link closes that page as its last one and sends no
+end-only burst, so a fragment of exactly 64 bytes has one page. Pages held by
+fragments are capped at ``MEMBER_QUOTA`` per slice (96 of 128 at reset). A
+fragment that cannot get a page ends in error and its pages are freed.
 
 A page is a member page exactly when the slice takes it for a fragment that
-has registered (``alloc_member``), and every slot written for such a page
-carries ``bundle_tag``. Plain frames on member channels, end-only bursts and
-ATM pages carry ``bundle_tag`` = 0. The page store counts a slice's member
+registers in that pass or has registered before (``alloc_member``). A frame
+that ends under a register write is closed with the configuration it started
+with, so every slot written for a member page carries ``bundle_tag``. Plain
+frames on member channels, end-only bursts and ATM pages carry ``bundle_tag``
+= 0. The page store counts a slice's member
 pages up at allocation and down when a page whose slot carries ``bundle_tag``
 is freed, so the count always matches the pages that fragments hold.
 
@@ -344,7 +435,9 @@ of its context and switching it on starts every field over. A timer starts a
 context sweep every ``CTX_SWEEP`` x 1,024 cycles. The sweep visits every
 context in idle issue slots and closes a page that has seen no line since the
 previous pass, so a stalled channel cannot hold pages. A full member page that
-is waiting for its link counts as idle too.
+is waiting for its link is treated the same way: the line that filled it
+counts, and it is closed only when no line has arrived since the previous
+pass.
 
 Page store
 ----------
@@ -365,6 +458,15 @@ per slice, a member bit per page and a member-page count per slice.
   after its slot is written.
 - Multilink events of a slice are passed to the resequencer only after all
   earlier entries of that slice are done.
+- A member slot write (``bundle_tag`` set) for a page whose start flag is
+  clear first reads that page's slot, which gives the fragment's head page. A
+  page with the start flag set is its own head page and needs no read. A link
+  then writes its own slot and after it the head page into the slot of the
+  next page. A closing slot keeps the head page it found for the fragment end,
+  which always follows it directly in the queue, and the page store sends that
+  end to the resequencer with this head page. A slice's slot accesses are
+  made in the order of its queue, so a read always finds the head page that
+  an earlier link of the same fragment wrote.
 
 The event queue depth follows from the issue rule. A pass pushes at most three
 entries from S4: a link slot write, a registration or a mid-frame close first,
@@ -374,7 +476,9 @@ that the queue registers a cycle earlier, so up to four passes are past issue
 and have not yet pushed: the three in S0 to S4 and the one being issued. The
 queue therefore gives room only with at least 12 free entries. We made it 16
 deep so that the slice still issues while four entries wait for the slot
-macros.
+macros. A member link takes up to three slot accesses (the read, its own write
+and the head page for the next page). That slows the draining of the queue but
+leaves its depth as it is, because the depth counts entries.
 
 Resequencer
 -----------
@@ -386,8 +490,9 @@ applies them.
 
 The slice registers a fragment at its first line, or at its end when it is
 shorter (bundle, sequence number, head page), and reports its end with the
-head page, the last page and the error status. A frame shorter than its
-multilink header is never a fragment. The B and E bits are carried but not
+last page and the error status. The page store adds the head page to the end
+from the reorder slot of the last page (see Page store). A frame shorter than
+its multilink header is never a fragment. The B and E bits are carried but not
 used, because ordering does not need them.
 
 Bundle state word
@@ -500,14 +605,6 @@ numbers must therefore send fewer than 4,092 fragments in that time, which is
 850 Mb/s of 64-byte fragments. A faster bundle needs the long format or a
 shorter ``CTX_SWEEP``.
 
-Members use CRC-16 only
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A member channel checks every frame, fragment or plain, with CRC-16, because
-residue bits 31:21 hold the head page of the open fragment and its flags. The
-CRC-32 select of a member is stored but ignored. This is an open deviation
-from the requirements (see Open items).
-
 Supported multilink load
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -619,7 +716,10 @@ Frames of 40 bytes and more therefore fit at full rate, with the 48-byte frame
 the worst case at 96%. Some shorter lengths do not, for instance 33 bytes at
 103% or 16 bytes with an end-only beat at 138%. The other shared resources
 have more room. The slot macros see at most one write per closed page
-and one read per burst, under 0.8 G accesses per second against 1.7 G. The
+and one read per burst, under 0.8 G accesses per second against 1.7 G. Each
+member page after the first of its fragment adds a read and the write of the
+head page, at most 156 M accesses per second more with 64-byte pages at full
+line rate, which keeps the total under 1.0 G. The
 resequencer takes two events per fragment, 243 M per second with 40-byte
 fragments against 425 M. A pause of ``np_ready`` is absorbed by the output
 queues of 32 pages per slice, which hold 1.6 us of line traffic in full pages
@@ -773,9 +873,11 @@ CRC-32), which are then selected by the byte count and the CRC select.
      - 254
 
 The loop closes in RVT with 254 ps, about four gate levels, to spare. In LVT
-the same total is 685 ps. Nothing that can be computed without the residue is
-left in S3, and the frame check against the good residue is done in S4 from the
-registered residue. The slice's internal paths came out at +100 ps in run P1.
+the same total is 685 ps. The CRC select reaches S3 from a register loaded in
+S2, for members as for every other channel, so member CRC-32 adds nothing to
+the loop. Nothing that can be computed without the residue is left in S3, and
+the frame check against the good residue is done in S4 from the registered
+residue. The slice's internal paths came out at +100 ps in run P1.
 
 S1 path from the context macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -819,6 +921,11 @@ Other paths
   setup, plus 50 ps for the early macro clock, about 220 ps of 1,176.
 - clk_core to clk_pkt: one core period less the uncertainty and up to 40 ps of
   insertion difference between the two trees, about 950 ps for logic and wire.
+- Page record read in S3: 91 ps clock to Q, 60 ps for the select of the open
+  page from S5 or S3, 131 ps for two levels of buffers that fan the seven page
+  bits out to 384 record flops, 240 ps for a 128-to-1 selection in four levels,
+  40 ps for the gating with an open page, 20 ps of wire, 5% OCV, setup and
+  uncertainty, about 700 ps of 1,176. It leaves the residue loop alone.
 - Ports: the budgets outside the block are given in the integration notes.
   What they leave inside is below.
 
@@ -940,9 +1047,14 @@ chains are stitched in the layout.
 Floorplan
 ---------
 
-The floorplan script sizes the core from the synthesized netlist, so that
-cells, tap cells and macros fill 53% of it at 1.2:1. Cells are counted with
-their scan twins, because every flop is swapped before placement.
+The chip floorplan fixes the block's outline at 290.412 x 243.000 um
+(70,570 um2). That is the die the flow gave the frozen RTL when it still sized
+the core for 53% utilization at 1.2:1 (run C3). The floorplan script takes the
+core as the die less 5.4 um on every side, on the site and row grid, and
+reports the utilization that the cells then give. Cells are counted with their
+scan twins, because every flop is swapped before placement. The table shows how
+the plan's estimate compared with the first placement, which led to the
+outline.
 
 .. list-table:: Core area, plan (estimate) and run P1
    :header-rows: 1
@@ -966,20 +1078,19 @@ their scan twins, because every flop is swapped before placement.
      - 243.0 x 202.5 um
      - 279.558 x 232.200 um
 
-The script estimates the taps from the rows, solves for the core at 53% and
-1.2:1, and rounds it to whole sites (0.054 um) and rows (0.27 um). The row
-count is a multiple of eight plus four, and so is the count of rows below the
-core, because macro pins lie on the 48 nm M4 tracks only when the core top is
-on that grid and the core bottom 24 nm off it (the south macros are flipped).
-That gives a core of 5,177 sites by 860 rows, 279.558 x 232.200 um, set 5.4 um
-(20 rows) in from each die edge, and a die of 290.358 x 243.000 um. The taps as
-placed are more than the estimate, because the macros split the rows, and
-bring the utilization to 53.35% at floorplan. The buffers of placement repair
-raise it to 53.88% (run P1). All coordinates below are die coordinates in um.
+The core is whole sites (0.054 um) and rows (0.27 um). The row count is a
+multiple of eight plus four, and so is the count of rows below the core,
+because macro pins lie on the 48 nm M4 tracks only when the core top is on
+that grid and the core bottom 24 nm off it (the south macros are flipped).
+That gives a core of 5,178 sites by 860 rows, 279.612 x 232.200 um, set 5.4 um
+(20 rows) in from each die edge. Cells, taps and macros fill 53.36% of it at
+floorplan, and 54.34% once placement repair has added its buffers (run C4).
+The floorplan check holds the outline, the 1.2:1 ratio and a utilization
+within two points of 53%. All coordinates below are die coordinates in um.
 
 The keep-out for the chip's monitor is 25 x 25 um, centred a third of the core
-width in from its west edge and at mid-height, from (86.086, 109.000) to
-(111.086, 134.000). It has no rows, a placement blockage and routing
+width in from its west edge and at mid-height, from (86.104, 109.000) to
+(111.104, 134.000). It has no rows, a placement blockage and routing
 blockages on M1 to M4. Signals use M1 to M7. The macros block M1 to M4 only,
 so signals pass over them on M5 to M7.
 
@@ -1003,10 +1114,24 @@ slices, lane FIFOs and distributor need 6,605 um2 of cells (run P1 synthesis,
 before scan) and the west half has about 23,000 um2 free after its macros and
 the keep-out. The page store, resequencer, output reader and registers need
 5,434 um2 and the east half has about 20,000 um2 free, so both halves sit
-under 30%. Run P1 placed the slices above and below the middle band between
-the context columns and the centre, the lane FIFO logic and the distributor
-at the west end of the middle band, and the page store along the east part of
-it, with the output reader at the NP pins.
+under 30%.
+
+The monitor sits among the slices. Two placement regions keep the other units
+away from it during global placement: the register block goes to a 60 um
+strip under its pins at the north edge of the column between the context
+macros and the banks, and the lane FIFO logic and the distributor to the west
+end of the middle band beside the FIFO macros. The slices are drawn north and
+south by their context macros and east by the banks, so slices 0 and 1 close
+round the keep-out from the north and 2 and 3 from the south. The regions are
+built by instance name, hold no macro, and are removed before legalization,
+so that repair and clock buffers can go anywhere. Two other arrangements were
+tried (run C4). Regions for the slices themselves, each pair filling its half
+of the column, barred every other unit from the column: the page store went to
+the east edge, far from its banks, and the wire length grew by 69%. A register
+strip of 34 um was filled to 96% and placement repair then found no room for
+917 cells. The page store fills the east part of the middle band, with the
+output reader at the NP pins. The floorplan check requires at least 75% of the
+cell area within 10 um of the keep-out to belong to the slices.
 
 ::
 
@@ -1216,19 +1341,20 @@ for each). The runs below used rumur 2025.02.02.
      - Two member links of one bundle with their slices' event queues, the
        window, the bundle sweep, ``BUNDLE_CFG`` writes and a pool of three
        pages standing for the quota, so the pool runs dry with a fragment
-       waiting. A message that its receiver does not expect is an error
+       waiting. The head page of a fragment lives in the slot of its open
+       later page. A message that its receiver does not expect is an error
      - Whole fragments released in sequence order, no page freed twice or
        while its fragment is open, an accepted head always holds a slot,
-       every page freed in the end (a state with no enabled rule is an
-       error), 11 covers
-     - 10,393,161 states, 83 s, no error, every cover hit
+       a fragment end finds its own head page in the slots, every page freed
+       in the end (a state with no enabled rule is an error), 11 covers
+     - 10,393,161 states, 111 s, no error, every cover hit
    * - ``model/murphi/reseq_pipe.m``
      - The bundle-state pipeline cycle by cycle (issue, R0 to R3) with its
        bypass and flops, two bundles, and registrations, ends, sweep visits
        and clear operations in any order
      - The word and flops that each event sees at R1 equal a sequential
        reference that applies the events one at a time
-     - 2,211,024 states, 33 s, no error, both covers hit
+     - 2,211,024 states, 47 s, no error, both covers hit
 
 Each counterexample was found on a rule as first written, in a copy of a
 model, and the model now holds the rule that removes it. Each became a
@@ -1306,9 +1432,10 @@ Open items
 
 - Run P1 synthesized 94,105 cells against about 50,000 planned. The page store
   (22,743) is the main cause. Moving its event and output queues into small
-  register files would take most of it back.
-- Members use CRC-16 only. The requirements give every HDLC channel CRC-16 or
-  CRC-32, so members cannot use CRC-32. This is an open deviation.
+  register files would take most of it back. The member page records, which
+  came after run P1, add 1,490 flops and 1,028 um2 of cells to the four
+  slices, 9.2% more cell area in all, which takes the fixed outline to 55.24%
+  utilization at floorplan against the 53% it was sized for (run C5).
 - When a slice runs low on pages, a page closes after every line and holds 16
   of its 64 bytes. If all channels complete a line in one round at line rate,
   the pool runs out. A line without a page is counted in ``NO_PAGE`` and its

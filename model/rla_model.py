@@ -283,7 +283,7 @@ class Channel:
             if misaligned:
                 err = True
             else:
-                if self.crc32 and not self.member:
+                if self.crc32:
                     good = crc32(frame.data) == CRC32_GOOD
                 else:
                     good = crc16(frame.data) == CRC16_GOOD

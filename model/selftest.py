@@ -381,6 +381,30 @@ def test_multilink_quota_and_disabled_bundle():
     assert [burst.beats[0].data[7] for burst in model.bursts if burst.bundle] == [8]
 
 
+def test_member_crc32():
+    # An octet member and a bit member of one bundle, both on CRC-32. Fragment 41
+    # is corrupted after its header, so it fails its FCS and is declared lost.
+    steps = [{"write": 0x408, "data": 4},
+             {"write": 1, "data": cfg(2, crc32_select=1, member=1, bundle=8)},
+             {"write": 2, "data": cfg(1, crc32_select=1, member=1, bundle=8)}]
+    steps += lane_steps(1, [0x7E7E7E7E]) + lane_steps(2, [0xFFFFFFFF])
+    first = mlppp_frame(40, payload(70, 21))
+    second = bytearray(mlppp_frame(41, payload(30, 22)))
+    second_words = to_words(octet_frame(bytes(second), use_crc32=True)[1:])
+    second_words[3] ^= 0x00010000
+    third = mlppp_frame(42, payload(20, 23))
+    steps += lane_steps(1, to_words(octet_frame(first, use_crc32=True)[1:]), start=False)
+    steps += lane_steps(1, second_words, start=False)
+    bits = FLAG_BITS + bit_frame(third, use_crc32=True) + FLAG_BITS * 3
+    steps += lane_steps(2, to_words(pack_bits(bits)), start=False)
+    model = run(steps)
+    assert [burst.beats[0].data[7] for burst in model.bursts if burst.bundle] == [40, 42]
+    _, got = stream(model, 8, bundle=True)
+    assert got[:len(first) + 4] == first + fcs32(first)
+    assert model.counters["CRC_ERR"] == 1 and model.counters["ML_LOST"] == 1
+    assert model.counters["FRAMES_OK"] == 2
+
+
 def test_resequencer_random_links():
     # Two links, numbers lost on the wire, errored fragments and sweeps: the
     # released numbers rise, and after a drain no complete fragment waits.

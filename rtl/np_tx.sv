@@ -135,7 +135,7 @@ module np_tx
   assign page_pop = page_valid && (!current_valid || (load_request && last_line));
 
   // Beat fields: {chan, bundle, sop, eop, err, bytes, page, page end, member}. An end-only burst
-  // is one beat with no bytes and never carries np_sop.
+  // is one beat with no bytes, and carries np_sop only when every line of its frame was refused a page.
   always_comb begin
     if (current_lines == 3'd0) begin
       bytes = 5'd0;
@@ -146,7 +146,7 @@ module np_tx
     end
     meta = {current_bundle ? {3'd0, current_tag[6:0]} : current_tag,
             current_bundle,
-            current_line == 2'd0 && current_sop && current_lines != 3'd0,
+            current_line == 2'd0 && current_sop,
             last_line && current_eop,
             last_line && current_eop && current_err,
             bytes,

@@ -162,6 +162,8 @@ module page_store
   logic [3:0]        head_valid;
   logic [3:0][1:0]   head_kind;
   logic [3:0]        head_odd;
+  logic [3:0]        head_start;
+  logic [3:0]        head_last_end;
   logic [3:0][6:0]   head_page;
   logic [3:0][30:0]  head_data;
   logic [3:0]        head_pop;
@@ -172,6 +174,21 @@ module page_store
   logic [3:0]        ml_request;
   logic [3:0]        slot_grant;
   logic [3:0]        ml_grant;
+  logic [3:0]        head_member;
+  logic [3:0]        head_read;
+  logic [3:0]        head_link;
+  logic [3:0]        head_fetched;
+  logic [3:0]        head_reading;
+  logic [3:0]        link_second;
+  logic [3:0]        link_odd;
+  logic [3:0][6:0]   fragment_head;
+  logic [3:0]        request_odd;
+  logic [3:0][6:0]   request_page;
+  logic [3:0][30:0]  request_data;
+  logic [1:0]        slice_read_issued;
+  logic [1:0][1:0]   slice_read_owner;
+  logic [1:0]        slice_read_done;
+  logic [1:0][1:0]   slice_done_owner;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     if (s < NUM_SLICES) begin : g_present
@@ -185,6 +202,8 @@ module page_store
         .head_valid (head_valid[s]),
         .head_kind  (head_kind[s]),
         .head_odd   (head_odd[s]),
+        .head_start    (head_start[s]),
+        .head_last_end (head_last_end[s]),
         .head_page  (head_page[s]),
         .head_data  (head_data[s]),
         .pop        (head_pop[s])
@@ -205,15 +224,18 @@ module page_store
       assign head_valid[s] = 1'b0;
       assign head_kind[s] = '0;
       assign head_odd[s] = 1'b0;
+      assign head_start[s] = 1'b0;
+      assign head_last_end[s] = 1'b0;
       assign head_page[s] = '0;
       assign head_data[s] = '0;
       assign plain_full[s] = 1'b1;
     end
 
     assign slot_request[s] = head_valid[s] && !head_kind[s][1]
-                             && (head_kind[s] == EV_SLOT || !plain_full[s]);
+                             && (head_kind[s] == EV_SLOT || !plain_full[s]) && !head_reading[s];
     assign ml_request[s] = head_valid[s] && head_kind[s][1];
-    assign head_pop[s] = slot_grant[s] || ml_grant[s];
+    assign head_pop[s] = (slot_grant[s] && !head_read[s] && !(head_link[s] && !link_second[s]))
+                         || ml_grant[s];
     assign plain_offer[s] = head_valid[s] && head_kind[s] == EV_SLOT_OUT && !plain_full[s];
     assign plain_push[s] = slot_grant[s] && head_kind[s] == EV_SLOT_OUT;
   end
@@ -241,12 +263,12 @@ module page_store
     assign tx_hit[m] = tx_slot_req && tx_slot_page[0] == 1'(m);
     assign rs_hit[m] = rs_slot_req && rs_slot_page[0] == 1'(m) && !tx_hit[m];
     for (genvar s = 0; s < 4; s++) begin : g_request
-      assign slice_request[m][s] = slot_request[s] && head_odd[s] == 1'(m);
+      assign slice_request[m][s] = slot_request[s] && request_odd[s] == 1'(m);
     end
     assign slice_pick[m] = round_robin(slice_request[m], slot_turn[m]);
     assign slice_win[m] = slice_pick[m][2] && !tx_hit[m] && !rs_hit[m];
-    assign winner_page[m] = head_page[slice_pick[m][1:0]];
-    assign winner_data[m] = head_data[slice_pick[m][1:0]];
+    assign winner_page[m] = request_page[slice_pick[m][1:0]];
+    assign winner_data[m] = request_data[slice_pick[m][1:0]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -257,9 +279,11 @@ module page_store
         tx_read_done[m] <= 1'b0;
         rs_read_issued[m] <= 1'b0;
         rs_read_done[m] <= 1'b0;
+        slice_read_issued[m] <= 1'b0;
+        slice_read_done[m] <= 1'b0;
       end else begin
         slot_ce[m] <= tx_hit[m] || rs_hit[m] || slice_win[m];
-        slot_we[m] <= slice_win[m];
+        slot_we[m] <= slice_win[m] && !head_read[slice_pick[m][1:0]];
         if (slice_win[m]) begin
           slot_turn[m] <= next_turn(slice_pick[m][1:0]);
         end
@@ -267,7 +291,14 @@ module page_store
         tx_read_done[m] <= tx_read_issued[m];
         rs_read_issued[m] <= rs_hit[m];
         rs_read_done[m] <= rs_read_issued[m];
+        slice_read_issued[m] <= slice_win[m] && head_read[slice_pick[m][1:0]];
+        slice_read_done[m] <= slice_read_issued[m];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      slice_read_owner[m] <= slice_pick[m][1:0];
+      slice_done_owner[m] <= slice_read_owner[m];
     end
 
     always_ff @(posedge clk) begin
@@ -284,8 +315,49 @@ module page_store
 
   for (genvar s = 0; s < 4; s++) begin : g_slot_grant
     assign slot_grant[s] = slot_request[s]
-                           && (head_odd[s] ? slice_win[1] && slice_pick[1][1:0] == 2'(s)
+                           && (request_odd[s] ? slice_win[1] && slice_pick[1][1:0] == 2'(s)
                                            : slice_win[0] && slice_pick[0][1:0] == 2'(s));
+  end
+
+  // Member slot writes. While a later page of a fragment is open, its slot holds the fragment's
+  // head page. A member slot of a page without the start flag is therefore read first to find the
+  // head page, and a link then writes the head page into the slot of the next page after its own.
+  // The head page found by a closing slot goes out with the fragment end, which follows it directly.
+  for (genvar s = 0; s < 4; s++) begin : g_member_slot
+    logic read_back;
+
+    assign head_member[s] = head_valid[s] && head_kind[s] == EV_SLOT;
+    assign head_read[s] = head_member[s] && !head_start[s] && !head_fetched[s];
+    assign head_link[s] = head_member[s] && !head_last_end[s];
+    assign request_odd[s] = link_second[s] ? link_odd[s] : head_odd[s];
+    assign request_page[s] = link_second[s] ? head_data[s][27:21] : head_page[s];
+    assign request_data[s] = link_second[s] ? {1'b0, 2'(s), fragment_head[s], 21'd0} : head_data[s];
+    assign read_back = head_odd[s] ? slice_read_done[1] && slice_done_owner[1] == 2'(s)
+                                   : slice_read_done[0] && slice_done_owner[0] == 2'(s);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_fetched[s] <= 1'b0;
+        head_reading[s] <= 1'b0;
+        link_second[s] <= 1'b0;
+      end else begin
+        head_fetched[s] <= !head_pop[s] && (head_fetched[s] || read_back);
+        head_reading[s] <= (head_reading[s] && !read_back) || (slot_grant[s] && head_read[s]);
+        link_second[s] <= !head_pop[s]
+                          && (link_second[s] || (slot_grant[s] && !head_read[s] && head_link[s]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_back) begin
+        fragment_head[s] <= head_odd[s] ? slot_rdata[1][27:21] : slot_rdata[0][27:21];
+      end else if (slot_grant[s] && head_member[s] && head_start[s] && !link_second[s]) begin
+        fragment_head[s] <= head_page[s];
+      end
+      if (slot_grant[s] && !link_second[s]) begin
+        link_odd[s] <= head_data[s][21];
+      end
+    end
   end
 
   ram_256x32 u_slot0 (
@@ -343,7 +415,12 @@ module page_store
   always_ff @(posedge clk) begin
     if (ml_load) begin
       ml_end <= head_kind[ml_pick[1:0]] == EV_ML_END;
-      ml_head <= {ml_pick[1:0], head_page[ml_pick[1:0]]};
+      ml_head[8:7] <= ml_pick[1:0];
+      if (head_kind[ml_pick[1:0]] == EV_ML_END) begin
+        ml_head[6:0] <= fragment_head[ml_pick[1:0]];
+      end else begin
+        ml_head[6:0] <= head_page[ml_pick[1:0]];
+      end
       ml_data <= head_data[ml_pick[1:0]];
     end
   end

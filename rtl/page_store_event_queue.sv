@@ -11,6 +11,8 @@ module page_store_event_queue
   output logic                    head_valid,
   output logic [1:0]              head_kind,
   output logic                    head_odd,
+  output logic                    head_start,
+  output logic                    head_last_end,
   output logic [6:0]              head_page,
   output logic [30:0]             head_data,
   input  logic                    pop
@@ -109,22 +111,27 @@ module page_store_event_queue
     end
   end
 
-  // Head. Its valid bit, kind and page parity feed the slot arbiter, so they are kept in a register
-  // that is prepared a cycle ahead, with the late pop selecting between two prepared values.
+  // Head. Its valid bit, kind, page parity and the start and end flags of a slot feed the slot
+  // arbiter, so they are kept in a register that is prepared a cycle ahead, with the late pop
+  // selecting between two prepared values.
   logic [WIDTH-1:0] head;
   logic [3:0]       after_pointer;
   logic [WIDTH-1:0] after_head;
-  logic [3:0]       status;
-  logic [3:0]       status_kept;
-  logic [3:0]       status_popped;
-  logic [3:0]       status_pushed;
+  logic [5:0]       status;
+  logic [5:0]       status_kept;
+  logic [5:0]       status_popped;
+  logic [5:0]       status_pushed;
+
+  function automatic logic [5:0] status_of(input logic [WIDTH-1:0] value);
+    return {1'b1, value[39:38], value[31], value[18], value[19]};
+  endfunction
 
   assign head = entry[read_pointer[0]][read_pointer[3:1]];
   assign after_pointer = read_pointer + 4'd1;
   assign after_head = entry[after_pointer[0]][after_pointer[3:1]];
-  assign status_pushed = {push_valid != 2'b00, packed_entry[first_port][39:38], packed_entry[first_port][31]};
+  assign status_pushed = status_of(packed_entry[first_port]) & {push_valid != 2'b00, 5'b11111};
   assign status_kept = (count != 5'd0) ? status : status_pushed;
-  assign status_popped = (count >= 5'd2) ? {1'b1, after_head[39:38], after_head[31]} : status_pushed;
+  assign status_popped = (count >= 5'd2) ? status_of(after_head) : status_pushed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,9 +141,11 @@ module page_store_event_queue
     end
   end
 
-  assign head_valid = status[3];
-  assign head_kind = status[2:1];
-  assign head_odd = status[0];
+  assign head_valid = status[5];
+  assign head_kind = status[4:3];
+  assign head_odd = status[2];
+  assign head_start = status[1];
+  assign head_last_end = status[0];
   assign head_page = head[37:31];
   assign head_data = head[30:0];
 
@@ -144,7 +153,7 @@ module page_store_event_queue
   assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head_valid == (count != 5'd0));
   assert property (@(posedge clk) disable iff (!rst_n)
-    !head_valid || (head_kind == head[39:38] && head_odd == head[31]));
+    !head_valid || status == status_of(head));
   assert property (@(posedge clk) disable iff (!rst_n) count + {3'd0, push_count} <= 5'd16);
 
 endmodule

@@ -6,10 +6,12 @@
 // after its last, so each context field is taken from the newest older pass of the channel:
 // S1 takes the whole context from the pass in S3 (its S1 and S2 fields are final), else from
 // the pass in S5, else from the macro; S3 takes the residue and the S4 fields from the pass in S5.
-// S4 changes only S4 fields, which is what makes this enough. A word whose decoder stops at a flag
-// with data of the next frame behind it (again) is issued once more, in the next slot with room.
-// That decision is due while the pass is in S1, so S0 runs the decoders' again logic ahead for
-// every incoming state and S1 only picks the result for the actual state.
+// A member's page record is written at the end of S4 and read in S3, a cycle later at the earliest,
+// so it needs no forwarding. S4 changes only S4 fields and page records, which is what makes this
+// enough. A word whose decoder stops at a flag with data of the next frame behind it (again) is
+// issued once more, in the next slot with room. That decision is due while the pass is in S1, so
+// S0 runs the decoders' again logic ahead for every incoming state and S1 only picks the result
+// for the actual state.
 module slice
   import rla_pkg::*;
 #(
@@ -66,11 +68,15 @@ module slice
   localparam logic [1:0] PASS_OP = 2'd2;
   localparam logic [1:0] PASS_SWEEP = 2'd3;
 
+  localparam logic [2:0] LINES_NONE = 3'd0;
+  localparam logic [2:0] LINES_FULL = 3'd4;
+  localparam logic [2:0] LINES_CONTINUED = 3'd7;
+
   // State context word. Per mode, spare fields hold other state:
   //   plain HDLC: bundle[0] = frame continued on a later page, bundle[1] = sweep mark,
   //               bundle[2] = lead zero (bit mode)
-  //   member:     residue[31:25] head page, [24] head registered, [23] sweep mark, [22] continued,
-  //               [21] lead zero (bit mode)
+  //   member:     the full residue; lines = LINES_CONTINUED for a frame continued with no page
+  //               open, and the page record of the open page holds the other frame flags
   //   ATM:        {fill[0], crc32, proto, bundle, member} = decoder state, whose two top bits the
   //               decoder leaves at zero, so fill[0] holds the SDU open flag and crc32 the SDU
   //               errored flag instead; fill[1] = continued, fill[2] = sweep mark
@@ -78,6 +84,7 @@ module slice
   // data, so that a flag or abort completed by the next word takes back exactly its own bits.
   // The line context holds the partial line, first byte in bits 127:120, each byte as sent. ATM
   // keeps the last word in bits 127:96 while the line is empty and its cell count in bits 7:0.
+  // A partial line holds at most 127 bits, so bit 7 is free, and a member keeps its lead zero there.
   typedef struct packed {
     logic [3:0]  proto;
     logic [6:0]  fill;
@@ -184,6 +191,7 @@ module slice
   logic         s2_old_member;
   logic [6:0]   s2_old_bundle;
   logic [2:0]   s2_prefix;
+  logic         s2_lead_zero;
 
   // S3: loaded into odd cycles, read by S3 and S4
   logic         s3_valid;
@@ -213,6 +221,7 @@ module slice
   logic [31:0]  s3_own_residue;
   logic         s3_from_s5;
   logic         s3_forward_residue;
+  logic         s3_lead_zero;
   logic [127:0] s3_line_full;
   logic [127:0] s3_context_line;
 
@@ -223,7 +232,6 @@ module slice
   logic [2:0]   s4_lines;
   logic         s4_continued;
   logic         s4_mark;
-  logic [6:0]   s4_head;
   logic         s4_registered;
   logic         s4_length_ok;
   logic         s4_fragment;
@@ -467,7 +475,7 @@ module slice
   assign op_change = op_store
                      && (mode != s0_op_cfg.mode
                          || (hdlc && (source_state.member != s0_op_cfg.member
-                                      || (!source_state.member && source_state.crc32 != s0_op_cfg.crc32)
+                                      || source_state.crc32 != s0_op_cfg.crc32
                                       || (source_state.member && source_state.bundle != s0_op_cfg.bundle))));
   assign s1_restart = (word_pass && (s0_start || s0_lost)) || op_change;
   assign decode = (word_pass || again_pass) && !s0_lost && decode_mode != MODE_OFF;
@@ -582,7 +590,7 @@ module slice
   assign carried_ones = bit_state_in[2:0];
   assign head_close = decode && decode_mode == MODE_BIT && s1_start_pos == 5'd0 && carried_ones <= 3'd5
                       && {1'b0, carried_ones} + {1'b0, s1_lead_ones} >= 4'd6;
-  assign lead_zero_in = source_state.member ? source_state.residue[21] : source_state.bundle[2];
+  assign lead_zero_in = source_state.member ? source_line[7] : source_state.bundle[2];
   assign prefix = head_close ? carried_ones + {2'd0, lead_zero_in} : 3'd0;
 
   // The lead zero for the next word: this pass ran open to the end of the word
@@ -603,6 +611,7 @@ module slice
   logic        s1_sync_lost;
   logic [31:0] s1_hold;
   state_t      s1_state;
+  logic        s1_lead_zero;
 
   always_comb begin
     s1_payload = '0;
@@ -616,6 +625,7 @@ module slice
     s1_sync_lost = 1'b0;
     s1_hold = source_line[127:96];
     s1_state = source_state;
+    s1_lead_zero = lead_zero_in;
 
     if (decode) begin
       case (decode_mode)
@@ -626,9 +636,8 @@ module slice
           s1_abort = bit_abort;
           s1_again_pos = bit_again_pos;
           s1_state.proto = bit_state_out;
-          if (source_state.member) begin
-            s1_state.residue[21] = lead_zero_out;
-          end else begin
+          s1_lead_zero = lead_zero_out;
+          if (!source_state.member) begin
             s1_state.bundle[2] = lead_zero_out;
           end
         end
@@ -666,9 +675,8 @@ module slice
       s1_hold = '0;
       if (mode == MODE_BIT) begin
         s1_state.proto = 4'b0111;
-        if (source_state.member) begin
-          s1_state.residue[21] = 1'b0;
-        end else begin
+        s1_lead_zero = 1'b0;
+        if (!source_state.member) begin
           s1_state.bundle[2] = 1'b0;
         end
       end else if (mode == MODE_OCTET) begin
@@ -686,7 +694,7 @@ module slice
       s1_state.bundle = s0_op_cfg.bundle;
       s1_state.proto = (s0_op_cfg.mode == MODE_BIT) ? 4'b0111 : 4'b0000;
       s1_state.fill[0] = 1'b0;
-      s1_state.residue[21] = 1'b0;
+      s1_lead_zero = 1'b0;
       if (s0_op_cfg.mode == MODE_ATM) begin
         s1_state.crc32 = 1'b0;
         s1_state.member = 1'b0;
@@ -844,6 +852,7 @@ module slice
     s2_old_member <= source_state.member;
     s2_old_bundle <= source_state.bundle;
     s2_prefix <= prefix;
+    s2_lead_zero <= s1_lead_zero;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -863,8 +872,7 @@ module slice
   logic [31:0]  pack_data_placed;
   logic [31:0]  pack_own_residue;
 
-  assign s2_crc32 = s2_state.mode == MODE_ATM
-                    || (s2_state.mode != MODE_OFF && !s2_state.member && s2_state.crc32);
+  assign s2_crc32 = s2_state.mode == MODE_ATM || (s2_state.mode != MODE_OFF && s2_state.crc32);
 
   slice_pack u_pack (
     .mode        (s2_state.mode),
@@ -954,15 +962,19 @@ module slice
     s3_own_residue <= pack_own_residue;
     s3_from_s5 <= s3_valid && s3_index == s2_index;
     s3_forward_residue <= s3_valid && s3_index == s2_index && !s2_restart;
+    s3_lead_zero <= s2_lead_zero;
   end
 
-  // The completed line, and the line context with the ATM cell count in its last byte
+  // The completed line, and the line context with the ATM cell count in its last byte or a
+  // member's lead zero in bit 7
   assign s3_line_full = {s3_line_head, s3_line[95:0]};
 
   always_comb begin
     s3_context_line = s3_line;
     if (s3_state.mode == MODE_ATM) begin
       s3_context_line[7:0] = (s3_close || s3_sync_lost) ? 8'd0 : s3_cells;
+    end else if (s3_state.member) begin
+      s3_context_line[7] = s3_lead_zero;
     end
   end
 
@@ -982,32 +994,39 @@ module slice
     .residue         (fold_residue)
   );
 
+  // Page records of the member frames that have a page open: head registered, first page of the
+  // frame, sweep mark. A page is open for one channel at a time, so each record has one owner.
+  logic [127:0] page_registered;
+  logic [127:0] page_first;
+  logic [127:0] page_mark;
+
   // Frame state as the channel's format at the start of the pass holds it
   state_t     frame_source;
   logic [6:0] frame_page;
   logic [2:0] frame_lines;
   logic       frame_continued;
   logic       frame_mark;
-  logic [6:0] frame_head;
   logic       frame_registered;
+  logic       member_open;
 
   assign frame_source = s3_from_s5 ? s5_state : s3_state;
+  assign member_open = frame_source.lines != LINES_NONE && frame_source.lines <= LINES_FULL;
 
   always_comb begin
     frame_page = frame_source.page;
     frame_lines = (s3_old_mode == MODE_OFF) ? 3'd0 : frame_source.lines;
     frame_continued = 1'b0;
     frame_mark = 1'b0;
-    frame_head = '0;
     frame_registered = 1'b0;
     if (s3_old_mode == MODE_ATM) begin
       frame_continued = frame_source.fill[1];
       frame_mark = frame_source.fill[2];
     end else if (s3_old_mode != MODE_OFF && s3_old_member) begin
-      frame_head = frame_source.residue[31:25];
-      frame_registered = frame_source.residue[24];
-      frame_mark = frame_source.residue[23];
-      frame_continued = frame_source.residue[22];
+      frame_lines = (frame_source.lines == LINES_CONTINUED) ? LINES_NONE : frame_source.lines;
+      frame_registered = member_open && page_registered[frame_page];
+      frame_mark = member_open && page_mark[frame_page];
+      frame_continued = frame_source.lines == LINES_CONTINUED
+                        || (member_open && !page_first[frame_page]);
     end else if (s3_old_mode != MODE_OFF) begin
       frame_continued = frame_source.bundle[0];
       frame_mark = frame_source.bundle[1];
@@ -1085,7 +1104,6 @@ module slice
     s4_lines <= frame_lines;
     s4_continued <= frame_continued;
     s4_mark <= frame_mark;
-    s4_head <= frame_head;
     s4_registered <= frame_registered;
     s4_length_ok <= length_ok;
     s4_fragment <= fragment;
@@ -1102,7 +1120,6 @@ module slice
   logic [2:0]    next_lines;
   logic          next_continued;
   logic          next_mark;
-  logic [6:0]    next_head;
   logic          next_registered;
   logic          frame_end;
   logic          take;
@@ -1150,13 +1167,11 @@ module slice
     .lines_in        (s4_lines),
     .continued_in    (s4_continued),
     .mark_in         (s4_mark),
-    .head_in         (s4_head),
     .registered_in   (s4_registered),
     .page_out        (next_page),
     .lines_out       (next_lines),
     .continued_out   (next_continued),
     .mark_out        (next_mark),
-    .head_out        (next_head),
     .registered_out  (next_registered),
     .frame_end       (frame_end),
     .alloc_valid     (alloc_valid),
@@ -1184,8 +1199,7 @@ module slice
   state_t next_state;
   logic   next_crc32;
 
-  assign next_crc32 = s3_state.mode == MODE_ATM
-                      || (s3_state.mode != MODE_OFF && !s3_state.member && s3_state.crc32);
+  assign next_crc32 = s3_state.mode == MODE_ATM || (s3_state.mode != MODE_OFF && s3_state.crc32);
 
   always_comb begin
     next_state = s3_state;
@@ -1200,9 +1214,26 @@ module slice
       next_state.fill[1] = next_continued;
       next_state.fill[2] = next_mark;
     end else if (s3_state.mode != MODE_OFF && s3_state.member) begin
-      next_state.residue[31:16] = {next_head, next_registered, next_mark, next_continued, s3_state.residue[21], 5'd0};
+      if (next_lines == LINES_NONE && next_continued) begin
+        next_state.lines = LINES_CONTINUED;
+      end
     end else if (s3_state.mode != MODE_OFF) begin
       next_state.bundle = {4'd0, s3_state.bundle[2], next_mark, next_continued};
+    end
+  end
+
+  // Page record of a member's open page
+  logic record_write;
+
+  assign record_write = s4_valid && s3_state.member
+                        && (s3_state.mode == MODE_BIT || s3_state.mode == MODE_OCTET)
+                        && next_lines != LINES_NONE && next_lines <= LINES_FULL;
+
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      page_registered[next_page] <= next_registered;
+      page_first[next_page] <= !next_continued;
+      page_mark[next_page] <= next_mark;
     end
   end
 

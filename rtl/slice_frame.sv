@@ -42,13 +42,11 @@ module slice_frame
   input  logic [2:0]    lines_in,
   input  logic          continued_in,
   input  logic          mark_in,
-  input  logic [6:0]    head_in,
   input  logic          registered_in,
   output logic [6:0]    page_out,
   output logic [2:0]    lines_out,
   output logic          continued_out,
   output logic          mark_out,
-  output logic [6:0]    head_out,
   output logic          registered_out,
   output logic          frame_end,
 
@@ -156,14 +154,12 @@ module slice_frame
   logic [2:0] lines_1;
   logic       continued_1;
   logic       registered_1;
-  logic [6:0] head_1;
 
   always_comb begin
     page_1 = write_a ? a_page : page_in;
     lines_1 = lines_in;
     continued_1 = continued_in || a_link;
     registered_1 = registered_in || a_register;
-    head_1 = a_register ? alloc_page : head_in;
     if (a_plain_close) begin
       lines_1 = LS_NONE;
       continued_1 = 1'b1;
@@ -209,13 +205,11 @@ module slice_frame
   logic [2:0] lines_2;
   logic       continued_2;
   logic       registered_2;
-  logic [6:0] head_2;
 
   assign page_2 = (write_b && !b_room) ? alloc_page : page_1;
   assign lines_2 = write_b ? (b_room ? lines_1 + 3'd1 : 3'd1) : lines_1;
   assign continued_2 = continued_1 || b_link;
   assign registered_2 = registered_1 || b_register;
-  assign head_2 = b_register ? alloc_page : head_1;
 
   // Frame end
   logic end_err;
@@ -308,7 +302,6 @@ module slice_frame
     end else if (!end_close) begin
       c_fragment = 1'b0;
       c_slot.lines = 3'd0;
-      c_slot.start = 1'b0;
       c_slot.last_bytes = 4'd0;
       event_c.page = global_page(alloc_page);
     end
@@ -321,17 +314,17 @@ module slice_frame
 
   assign event_c_valid = sweep_close || quota_close || end_close || end_only_alloc;
 
-  // Event M
+  // Event M carries the last page. The page store adds the head page, which it keeps in the slots.
   always_comb begin
     event_m = '0;
     event_m.kind = EV_ML_END;
     event_m.bundle = bundle;
     if (sweep || quota_close) begin
-      event_m.page = global_page(head_in);
+      event_m.page = global_page(page_in);
       event_m.data = {23'd0, global_page(page_in)};
       event_m.err = 1'b1;
     end else begin
-      event_m.page = global_page(head_2);
+      event_m.page = global_page(page_2);
       event_m.data = {23'd0, global_page(page_2)};
       event_m.err = end_err;
     end
@@ -349,14 +342,12 @@ module slice_frame
     lines_out = lines_2;
     continued_out = continued_2;
     mark_out = mark_in && !write_a;
-    head_out = head_2;
     registered_out = registered_2;
     if (sweep) begin
       page_out = page_in;
       lines_out = lines_in;
       continued_out = continued_in;
       registered_out = registered_in;
-      head_out = head_in;
       mark_out = page_open(lines_in) && !mark_in;
       if (sweep_close) begin
         lines_out = registered_in ? LS_DROP_END : LS_NONE;

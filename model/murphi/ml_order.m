@@ -45,10 +45,14 @@ type
 
   page_state_t: enum { PAGE_FREE, PAGE_OPEN, PAGE_CLOSED, PAGE_SENT };
 
-  -- Slot fields are what the reorder slot holds. The rest is reference
-  -- state of the checker and has no hardware.
+  -- Slot fields are what the reorder slot holds: first (the start flag),
+  -- linked, next and last, and while a later page of a fragment is open its
+  -- head page. The rest is reference state of the checker and has no
+  -- hardware.
   page_rec: record
     state: page_state_t;
+    first: boolean;
+    head: page_t;
     linked: boolean;
     next: page_t;
     last: boolean;
@@ -198,11 +202,12 @@ end;
 
 -- Page pool
 
-procedure allocate(p: page_t; l: link_t; s: seq_t);
+procedure allocate(p: page_t; l: link_t; s: seq_t; first: boolean);
 begin
   assert page[p].state = PAGE_FREE "allocated page is not free";
   undefine page[p];
   page[p].state := PAGE_OPEN;
+  page[p].first := first;
   page[p].linked := false;
   page[p].last := false;
   page[p].seq := s;
@@ -217,6 +222,16 @@ begin
   assert page[p].state = holder "page freed by a unit that does not hold it";
   undefine page[p];
   page[p].state := PAGE_FREE;
+end;
+
+-- The head page as the page store finds it in a page's slot. The slice no
+-- longer keeps it.
+function slot_head(p: page_t): page_t;
+begin
+  if page[p].first then
+    return p;
+  end;
+  return page[p].head;
 end;
 
 -- Walk a dropped fragment's slots from its head and free every page
@@ -471,7 +486,7 @@ ruleset l: link_t; p: page_t do
   var
     e: event_rec;
   begin
-    allocate(p, l, 0);
+    allocate(p, l, 0, true);
     link[l].open := true;
     link[l].seq := 0;
     link[l].head := p;
@@ -493,7 +508,7 @@ ruleset l: link_t; p: page_t do
     s: seq_t;
   begin
     s := older(0);
-    allocate(p, l, s);
+    allocate(p, l, s, true);
     link[l].open := true;
     link[l].seq := s;
     link[l].head := p;
@@ -506,13 +521,20 @@ ruleset l: link_t; p: page_t do
     push_event(l, e);
   end;
 
+  -- The link overwrites the head page in the tail's slot, after the page
+  -- store has copied it into the slot of the new page
   rule "fragment takes its next page"
     link[l].open & link[l].length < FRAGMENT_PAGES & page[p].state = PAGE_FREE
   ==>
+  var
+    h: page_t;
   begin
-    allocate(p, l, link[l].seq);
+    h := slot_head(link[l].tail);
+    allocate(p, l, link[l].seq, false);
+    page[p].head := h;
     page[link[l].tail].linked := true;
     page[link[l].tail].next := p;
+    undefine page[link[l].tail].head;
     link[l].tail := p;
     link[l].length := link[l].length + 1;
   end;
@@ -546,7 +568,9 @@ ruleset l: link_t; err: boolean do
 
     undefine e;
     e.kind := EV_END;
-    e.head := link[l].head;
+    e.head := slot_head(link[l].tail);
+    assert e.head = link[l].head "fragment end finds another head page in the slots";
+    undefine page[link[l].tail].head;
     e.last := link[l].tail;
     e.err := err;
     push_event(l, e);
