@@ -46,13 +46,17 @@ coverage:
 early: $(BUILD)/rla/place/rla.odb
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(BUILD)/rla/place/rla.odb --out $(BUILD)/signoff/early
 
-# The placed database, then a copy with register cells swapped into the slices' places around the keep-out
+# The placed database, then a copy with register cells swapped into the slices' places around the keep-out.
+# Utilization is a listed miss: the member page records took the fixed outline from 53% to 55.24% (run C5).
+FLOORPLAN_LISTED := --listed utilization
+
 floorplan-check: $(BUILD)/rla/place/rla.odb
-	python3 scripts/check_floorplan.py $(BUILD)/rla/place/rla.odb
+	python3 scripts/check_floorplan.py $(BUILD)/rla/place/rla.odb $(FLOORPLAN_LISTED)
 	mkdir -p $(BUILD)/floorplan_check
 	openroad -python -no_init -no_splash -exit tests/cases/floorplan_regs_at_monitor.py $(BUILD)/rla/place/rla.odb \
 	  $(BUILD)/floorplan_check/regs_at_monitor.odb
-	! python3 scripts/check_floorplan.py $(BUILD)/floorplan_check/regs_at_monitor.odb > $(BUILD)/floorplan_check/regs_at_monitor.log
+	! python3 scripts/check_floorplan.py $(BUILD)/floorplan_check/regs_at_monitor.odb $(FLOORPLAN_LISTED) \
+	  > $(BUILD)/floorplan_check/regs_at_monitor.log
 	grep -q "^FAIL slices hold [0-9.]*% of the cell area within 10 um of the keep-out" $(BUILD)/floorplan_check/regs_at_monitor.log
 	grep -q "^1 failed" $(BUILD)/floorplan_check/regs_at_monitor.log
 

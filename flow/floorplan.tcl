@@ -221,17 +221,19 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_east $row_site $right_x [lindex $origin 1] $orient HORIZONTAL $right_sites $width
 }
 
-# Placement regions: slices 0 and 1 north of the monitor and 2 and 3 south of it, each pair filling its half
-# of the column between the context macros and the banks. The register block is left to the placer, which
-# puts it by its connections to every unit; a strip of 34 um under its pins held it at 96% and the placement
-# repair's buffers then found no room (run C4). The regions steer global placement only, and the placement
-# stage removes them before legalization, so that later buffers may go anywhere. Macros stay out of the
-# groups, because the global placer counts a member macro as fixed area inside the region wherever it stands.
+# Placement regions keep the other units away from the monitor, so that the slices, drawn north and south by
+# their context macros, close round it: the register block in a strip under its pins on the north edge, and
+# the lane FIFO logic and distributor at the west end of the middle band round the FIFO macros. Regions for
+# the slices themselves, one half of the column each, barred every other unit from the column and cost 69%
+# more wire length (run C4). The regions steer global placement only, and the placement stage removes them
+# before legalization, so that later buffers may go anywhere. Macros stay out of the groups, because the
+# global placer counts a member macro as fixed area inside the region wherever it stands.
 set column_west [expr {$context_end + $macro_halo_um}]
 set column_east [expr {($x0 + $x1) / 2.0 + $macro_channel_um / 2.0}]
 set regions [list \
-  slices_north [list $column_west $middle $column_east $y1] {g_slice[0]. g_slice[1].} \
-  slices_south [list $column_west $y0 $column_east $middle] {g_slice[2]. g_slice[3].}]
+  registers [list $column_west [expr {$y1 - $register_strip_um}] $column_east $y1] {u_regs. u_reg_port.} \
+  west [list $x0 [expr {$y0 + $line_height + $macro_halo_um}] $context_end \
+    [expr {$y1 - $line_height - $macro_halo_um}]] {u_distributor. g_lane[0]. g_lane[1]. g_lane[2]. g_lane[3].}]
 foreach {name box prefixes} $regions {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE

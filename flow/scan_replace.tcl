@@ -24,9 +24,14 @@ proc replace_scan_flops {pairs enable_port} {
     set location [$inst getLocation]
     set orient [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
+    # The new flop keeps its placement region, which the floorplan gave the old one
     set scan [odb::dbInst_create $block $twin $inst_name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     dict for {pin net} $nets {
       [$scan findITerm $pin] connect $net
     }

@@ -12,6 +12,8 @@ set macro_halo_um 2.0
 set state_gap_um 0.960
 set keepout_size_um 25.0
 set keepout_layers {M1 M2 M3 M4}
+# Strip under the register-port pins for the register block, about a quarter filled
+set register_strip_um 60.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set tap_distance_um 25

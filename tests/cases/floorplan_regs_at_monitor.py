@@ -19,12 +19,22 @@ def near(inst):
     return box.xMin() < outer[2] and outer[0] < box.xMax() and box.yMin() < outer[3] and outer[1] < box.yMax()
 
 
+# Cells of equal width change places, so that the copy stays legal and only the units around the keep-out differ
 cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"]
 slices = [inst for inst in cells if inst.getName().startswith("g_slice") and near(inst)]
-registers = [inst for inst in cells if inst.getName().startswith("u_regs.") and not near(inst)]
-for slice_cell, register_cell in zip(slices, registers):
+registers = {}
+for inst in cells:
+    if inst.getName().startswith("u_regs.") and not near(inst):
+        registers.setdefault(inst.getMaster().getWidth(), []).append(inst)
+swapped = 0
+for slice_cell in slices:
+    partners = registers.get(slice_cell.getMaster().getWidth())
+    if not partners:
+        continue
+    register_cell = partners.pop()
     slice_place = slice_cell.getLocation()
     slice_cell.setLocation(*register_cell.getLocation())
     register_cell.setLocation(*slice_place)
-print(f"swapped {min(len(slices), len(registers))} of {len(slices)} slice cells near the keep-out")
+    swapped += 1
+print(f"swapped {swapped} of {len(slices)} slice cells near the keep-out")
 odb.write_db(database, sys.argv[2])
