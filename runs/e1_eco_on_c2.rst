@@ -101,3 +101,27 @@ Decision
 - An ECO with thousands of buffers needs its detailed routing in a session
   of its own, with the held wires protected, before the stage can join the
   chain. That is open.
+
+Why the router worked over the whole block
+------------------------------------------
+
+The stage's own log, read again later, shows the router handed the whole
+design rather than the 14,497 nets that the ECO had touched:
+
+::
+
+    7397 cells new, moved or resized; 14497 nets to route again
+    [INFO DRT-0157] Number of guides:     1134257
+    [INFO DRT-0184] Done with 520292 vertical wires in 11 frboxes and 379799 horizontal wires in 9 frboxes.
+
+Run C2's full route read 1,093,624 guides and assigned 500,023 and 366,434
+wires on the same step. Ending the incremental global route leaves a
+guide for every net, and the detailed router took every net that has one, so
+each net was routed again over its own kept wires. The changes also
+lay everywhere: 3,069 hold buffers at endpoints across the block and 7,397
+cells moved or resized left no routing window clean. Both have to change
+before the stage runs again. The flow now gives the endpoints their hold
+margin before routing (run M1), so that an ECO has tens of cells, not
+thousands. The router must then see only the touched nets: the other nets
+held as special wires in a scratch session, or the guides of untouched nets
+dropped before detailed routing. Neither has been tried yet.

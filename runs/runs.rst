@@ -109,3 +109,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not reached
      - 14,499 after the tree
      - `c3_register_names_and_clock_roots.rst`
+   * - M1
+     - b16294d, on C2's databases
+     - endpoint slacks on placement and global-route estimates against sign-off extraction, one corner a session
+     - -66 median, global route against extraction, at SS
+     - not run
+     - estimates read hold up to 9.1 to 11.6 ps (placement) and 10.4 to 17.0 ps (global route) better on the 99th percentile
+     - not run
+     - not run
+     - 14,475 (C2)
+     - `m1_estimates_against_extraction.rst`
