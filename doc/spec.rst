@@ -1083,10 +1083,13 @@ multiple of eight plus four, and so is the count of rows below the core,
 because macro pins lie on the 48 nm M4 tracks only when the core top is on
 that grid and the core bottom 24 nm off it (the south macros are flipped).
 That gives a core of 5,178 sites by 860 rows, 279.612 x 232.200 um, set 5.4 um
-(20 rows) in from each die edge. Cells, taps and macros fill 53.36% of it at
-floorplan, and 54.34% once placement repair has added its buffers (run C4).
-The floorplan check holds the outline, the 1.2:1 ratio and a utilization
-within two points of 53%. All coordinates below are die coordinates in um.
+(20 rows) in from each die edge. With the frozen RTL, cells, taps and macros
+filled 53.36% of it at floorplan (run C4). The member page records that came
+later add 9.2% of cell area, so the current RTL fills 55.24% at floorplan and
+55.86% once placement repair has added its buffers (run C5). The floorplan
+check holds the outline, the 1.2:1 ratio and a utilization within two points
+of 53%, and reports the last as a listed miss. All coordinates below are die
+coordinates in um.
 
 The keep-out for the chip's monitor is 25 x 25 um, centred a third of the core
 width in from its west edge and at mid-height, from (86.104, 109.000) to
@@ -1131,7 +1134,9 @@ the east edge, far from its banks, and the wire length grew by 69%. A register
 strip of 34 um was filled to 96% and placement repair then found no room for
 917 cells. The page store fills the east part of the middle band, with the
 output reader at the NP pins. The floorplan check requires at least 75% of the
-cell area within 10 um of the keep-out to belong to the slices.
+cell area within 10 um of the keep-out to belong to the slices, and run C5
+placed 97.0% there. Slices 0 and 1 have 80% and 60% of their cells north of
+the keep-out's centre line, and slices 2 and 3 have over 95% south of it.
 
 ::
 

@@ -30,7 +30,7 @@ measured here.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | rtl-checks, 2edba5c |
+| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | rtl-checks in CI, caab59f |
 | clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +27.0 ps | C5, ed8893d |
 | Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 and S2 on C2, 40619b4 |
 | Hold at SS and FF at global route | 0 | +9.5 and +2.0 ps | C2, 40619b4 |
@@ -52,9 +52,9 @@ measured here.
 | SRAM clock ahead of its driving registers | lead of at least 0 | 28.1, 6.9 and -4.7 ps at SS, TT and FF, the last at one context-state SRAM (fail) | own check on C2, d7d79d7 |
 | Hold-buffer area, final | at most 10% of cell area | 2.41% | S1 on C2, 40619b4 |
 | Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.31%, VSS 1.41% | S1 on C2, 40619b4 |
-| Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 27.3 s | rtl-checks, 2edba5c |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | rtl-checks, 2edba5c |
-| Line and branch coverage | 90% | 100% and 100% with four written exclusions | rtl-checks, 2edba5c |
+| Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 28.7 s | rtl-checks in CI, caab59f |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | rtl-checks in CI, caab59f |
+| Line and branch coverage | 90% | 100% and 100% with four written exclusions | rtl-checks in CI, caab59f |
 
 Figures through the fake SRAMs rest on their typical-only views and are
 estimates. The run records are in `runs/`.
@@ -169,9 +169,14 @@ utilization rises to 55.24% at floorplan (run C5).
   review, case 2); a line that finds no page is counted and its frame ends with
   `np_err`. The specification now states the load under which the pool cannot
   run out, and `+test=pool` drives a round just past it.
+- The burst-bound cases of the second review (case 4) drive one slice at
+  2T/5 + 10 issue slots with no word lost (`+test=workload`), but the case
+  past the bound uses a burst term of 60 slots, not 11: with that traffic no
+  word is lost below a term of 40 to 50, since the bound is sufficient rather
+  than tight. The case therefore checks that a loss is counted, not that one
+  starts just past the bound.
 - Mutants that survive the bench: 6 and 13 of 30, and 91, 104 and 105 of 20 in
-  control (rtl-checks, 2edba5c). Mutant 96 survived there because its planted
-  fault sits in slice 1 only; the quota case added since fails on a copy of
-  the RTL with that fault planted by hand. Mutant 105 turns the page store's head-page read of a slot into a read
-  and a write of the same word, which the SRAM model hides, so no port shows
-  it. The others are listed in `runs/s1_signoff_of_c2.rst`.
+  control (rtl-checks in CI at caab59f). Mutant 105 turns the page store's
+  head-page read of a slot into a read and a write of the same word, which the
+  SRAM model hides, so no port shows it. The others are listed in
+  `runs/s1_signoff_of_c2.rst`.
