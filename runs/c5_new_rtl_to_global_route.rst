@@ -59,3 +59,75 @@ Two placements of this RTL went before the one that stands:
 The placement is in ``runs/place.png``. The 384 page-record flops of one slice
 stand at the north-east corner, far from their slice; their paths met setup
 at placement, and they are left as they are for now.
+
+Clock tree and repair
+---------------------
+
+The tree stage took 3,352 s. After it, setup is +19.2 ps at SS and hold
+-0.7 ps at its worst on placement estimates, with 3,833 hold buffers (2.46% of
+cell area; C3 had 3,391 at a 10 ps margin). Utilization is 57.47%.
+
+The own clock check on the tree stage's database, with placement estimates
+and clock wires on M5 (``check_clocks.py --spef placement``):
+
+.. list-table:: Clocks after the tree (ps)
+   :header-rows: 1
+
+   * - Figure
+     - C3
+     - C5
+     - Limit
+   * - clk_core latest register at SS
+     - 365.3
+     - 344.8
+     - 350
+   * - clk_core register skew at SS
+     - 81.6
+     - 62.0
+     - 80
+   * - clk_pkt mean less clk_core mean, SS / TT / FF
+     - not read
+     - 4.0 / 13.5 / 18.4
+     - 40
+   * - Least SRAM lead over its driving registers, SS / TT / FF
+     - 5.4 / -8.8 / -16.9
+     - 10.7 / -27.4 / -48.2
+     - 0
+
+The clk_core root buffer and the clk_reg pads hold the insertion delay and
+the skew within their limits on estimates. The larger SRAM lead did not
+work: the tap search reaches no net early enough near several SRAMs, and
+picks a later one. Slice 0's line context SRAM was tapped 81 ps after its
+target at SS (``cts_taps.rpt``), and ten SRAMs are clocked after their
+driving registers at FF, against six in C3. The tap needs a source early
+enough within reach, for example a branch of its own from the clock root,
+before the lead can hold at FF.
+
+Global route
+------------
+
+Global routing ended with no overflow, but only after 30 extra iterations
+against C3's four, in 24 minutes:
+
+::
+
+    [INFO GRT-0018] Total wirelength: 1437534 um
+    [INFO GRT-0303] Global routing runtime = 00:24:05
+    worst slack max -87.44
+    worst slack min -146.00
+    tns max -234.98
+
+C3's global route had 1,122,420 um, so the wire grew by 28% for 9.6% more
+cells. A scratch global route of the same database with five congestion
+iterations and congestion allowed left 1,082 units of overflow in 683
+g-cells, and 90% of it lay at x < 40 um, y from 60 to 180 um: the lane FIFO
+macros and the west region, into which the floorplan now packs the lane FIFO
+logic and the distributor. Before the regions that logic spread east into
+the middle band. The region needs more room, or the distributor a place of
+its own further east, outside the ring round the keep-out.
+
+Setup (-87.4 ps) and hold (-146.0 ps) read on global-route estimates before
+repair are far worse than after the tree (+19.2 and -0.7 ps). The repair on
+global-route parasitics was still running when this record was written; its
+figures, and the endpoints behind the hold miss, are not yet known. The run
+has not been detail-routed.

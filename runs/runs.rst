@@ -119,3 +119,23 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not run
      - 14,475 (C2)
      - `m1_estimates_against_extraction.rst`
+   * - C4
+     - b16294d, frozen RTL
+     - three placement-region arrangements judged at placement; the slice-halves try through the tree, its global route stopped with overflow after nine extra iterations
+     - +30.1 after placement (slice halves)
+     - 0
+     - 2,585 hold buffers after the tree
+     - still over after nine extra iterations, stopped
+     - not reached
+     - 13,840 after placement
+     - `c4_monitor_regions.rst`
+   * - C5
+     - ed8893d, RTL 2edba5c
+     - new RTL through the tree and global route; repair at global route unfinished at the record
+     - +27.0 after placement, +19.2 after the tree, -87.4 at global route before repair
+     - 0 after the tree
+     - -0.7 ps after the tree with 3,833 hold buffers; -146.0 ps at global route before repair
+     - 0 after 30 extra iterations
+     - not reached
+     - 14,840 after placement, 15,878 after the tree
+     - `c5_new_rtl_to_global_route.rst`
