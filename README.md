@@ -22,9 +22,10 @@ under `signoff/pending`. The figures below come from that layout unless a row
 names a later run. Since then the RTL has changed for two recorded reasons
 (see RTL freeze), the outline is fixed, and the flow puts the slices round the
 monitor keep-out, sets its settings by stage and takes its hold margins from
-a measurement (run M1). Run C5 carries all of it to the tree stage; it has
-not been routed, so `make` on a clean checkout builds a new layout, not the one
-measured here.
+a measurement (run M1). Run C5 carries all of it through global route with
+no overflow, but its repair there had not finished when this was written and
+it has not been detail-routed, so `make` on a clean checkout builds a new
+layout, not the one measured here.
 
 ## Targets and results
 
@@ -138,9 +139,18 @@ utilization rises to 55.24% at floorplan (run C5).
   C3.
 - The latest clk_core register sees the clock at 356.2 ps at SS, over the
   350 ps limit, and one context-state SRAM is clocked 4.7 ps after the
-  registers that feed it at FF (own clock check on C2). The tree stage now
-  buffers the clk_core pin (run E1) and leads the SRAMs by 100 ps at SS
-  instead of 50, since the lead shrank by about 40 ps at FF (run C3).
+  registers that feed it at FF (own clock check on C2). After the tree of run
+  C5, on estimates, the latest register is at 344.8 ps and skew 62.0 ps, but
+  ten SRAMs are clocked after their driving registers at FF, by up to 48.2 ps:
+  the tree stage aims the SRAMs 100 ps ahead at SS, and the tap search finds
+  no net that early near several of them.
+- Global routing of run C5 needed 30 extra iterations to clear its overflow,
+  against four in C3, and the wire grew by 28%. The overflow lies in the west
+  region, where the floorplan now packs the lane FIFO logic and the
+  distributor round the FIFO macros.
+- Setup and hold read -87.4 and -146.0 ps on global-route estimates before
+  repair in run C5 (+19.2 and -0.7 ps after the tree); the repair's outcome is
+  not recorded.
 - The RTL comparison fails on C2 because synthesis numbered the flops (run
   S2). Synthesis keeps register names since run C3 (run X1).
 - Utilization is 55.24% at floorplan and 55.86% placed, over the 53% that
