@@ -127,7 +127,9 @@ the middle band. The region needs more room, or the distributor a place of
 its own further east, outside the ring round the keep-out.
 
 Setup (-87.4 ps) and hold (-146.0 ps) read on global-route estimates before
-repair are far worse than after the tree (+19.2 and -0.7 ps). The repair on
-global-route parasitics was still running when this record was written; its
-figures, and the endpoints behind the hold miss, are not yet known. The run
-has not been detail-routed.
+repair are far worse than after the tree (+19.2 and -0.7 ps). The electrical
+repair on global-route parasitics took about 40 minutes and found 1,218 slew
+violations (557 in C3), resizing 523 cells and adding 2,239 buffers. Setup and
+hold repair had not started when this record was written, so their figures,
+the endpoints behind the hold miss and the time that the 9 ps margin costs
+are not known. The run has not been detail-routed.

@@ -149,8 +149,10 @@ utilization rises to 55.24% at floorplan (run C5).
   region, where the floorplan now packs the lane FIFO logic and the
   distributor round the FIFO macros.
 - Setup and hold read -87.4 and -146.0 ps on global-route estimates before
-  repair in run C5 (+19.2 and -0.7 ps after the tree); the repair's outcome is
-  not recorded.
+  repair in run C5 (+19.2 and -0.7 ps after the tree). Its electrical repair
+  there took about 40 minutes for 1,218 slew violations; the setup and hold
+  repair that follows had not started when this was written, so whether the
+  9 ps hold margin keeps that repair short is not yet known.
 - The RTL comparison fails on C2 because synthesis numbered the flops (run
   S2). Synthesis keeps register names since run C3 (run X1).
 - Utilization is 55.24% at floorplan and 55.86% placed, over the 53% that
