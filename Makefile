@@ -2,7 +2,10 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
-THREADS ?= 8
+# A stage repeats exactly only at a fixed thread count. The stages up to global route run at 4, which
+# leaves room for other work beside them; detailed routing runs at 8.
+THREADS ?= 4
+ROUTE_THREADS ?= 8
 BUILD := build
 SIGNOFF := signoff run signoff/rla.toml
 

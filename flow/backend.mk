@@ -58,6 +58,7 @@ $(RLA_DIR)/cts/rla.odb: $(RLA_DIR)/cts.sha
 $(RLA_DIR)/groute/rla.odb: $(RLA_DIR)/groute.sha
 	$(call run_stage,groute,RLA_INPUT_DB=$(RLA_DIR)/cts/rla.odb openroad -no_splash -exit flow/global_route.tcl)
 
+$(RLA_DIR)/route/rla.odb: THREADS = $(ROUTE_THREADS)
 $(RLA_DIR)/route/rla.odb: $(RLA_DIR)/route.sha
 	$(call run_stage,route,RLA_INPUT_DB=$(RLA_DIR)/groute/rla.odb openroad -no_splash -exit flow/detail_route.tcl)
 

@@ -124,24 +124,27 @@ foreach {first second north} {0 1 1 2 3 0} {
     [expr {$x0 + 2 * $column_pitch}] $line_y $orient
 }
 
-# Lane FIFOs at the west edge on mid-height, in two rows of two where the gap between the context groups
-# allows it and in one row otherwise
+# Lane FIFOs back to back in two rows at mid-height, clear of the west edge. The west column faces west and
+# holds lanes 1 and 2, whose ports lie level with the rows; the east column faces east and holds lanes 0 and 3,
+# whose ports lie above and below them. Each pin edge then faces open rows on the side of its own lane logic.
+# Both columns facing east (run C5) put the first column's pins against the back of the second, and drew
+# the lane wiring across the macros, where only M6 runs horizontally.
 set fifo_width [macro_width fakeregfile_32x46]
 set fifo_height [macro_height fakeregfile_32x46]
-set fifo_pitch [expr {$fifo_width + $macro_channel_um}]
 set middle [expr {($y0 + $y1) / 2.0}]
 set gap [expr {$core_height - 2 * $line_height - 2 * $macro_halo_um}]
-if {$gap >= 2 * $fifo_height + 2 * $macro_halo_um} {
-  set fifo_places [list 0 [expr {$middle + $macro_halo_um}] $fifo_pitch [expr {$middle + $macro_halo_um}] \
-    0 [expr {$middle - $macro_halo_um - $fifo_height}] $fifo_pitch [expr {$middle - $macro_halo_um - $fifo_height}]]
-} elseif {$gap >= $fifo_height} {
-  set fifo_y [expr {$middle - $fifo_height / 2.0}]
-  set fifo_places [list 0 $fifo_y $fifo_pitch $fifo_y [expr {2 * $fifo_pitch}] $fifo_y [expr {3 * $fifo_pitch}] $fifo_y]
-} else {
+if {$gap < 2 * $fifo_height + 2 * $macro_halo_um} {
   error "lane FIFOs do not fit between the context groups"
 }
-foreach lane {0 1 2 3} {x y} $fifo_places {
-  put_macro [find_macro fakeregfile_32x46 "g_lane\\\[$lane\\\]\\.u_lane_fifo\\.u_ram"] [expr {$x0 + $x}] $y MY
+set fifo_x [expr {$x0 + $fifo_offset_um}]
+set upper_y [expr {$middle + $macro_halo_um}]
+set lower_y [expr {$middle - $macro_halo_um - $fifo_height}]
+foreach {lane x y orient} [list \
+  1 $fifo_x $upper_y R0 \
+  2 $fifo_x $lower_y R0 \
+  0 [expr {$fifo_x + $fifo_width}] $upper_y MY \
+  3 [expr {$fifo_x + $fifo_width}] $lower_y MY] {
+  put_macro [find_macro fakeregfile_32x46 "g_lane\\\[$lane\\\]\\.u_lane_fifo\\.u_ram"] $x $y $orient
 }
 
 # Banks in back-to-back pairs on the north and south edges of the east half; the slots follow the north

@@ -32,13 +32,31 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# Paths and endpoint counts before repair, so that each class can be traced to its cause
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/global_route_min_before.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/global_route_max_before.rpt
+foreach side {max min} {
+  if {[catch {puts "endpoints failing $side before repair: [sta::endpoint_violation_count $side]"} msg]} {
+    puts "endpoints failing $side before repair: not counted ($msg)"
+  }
+}
 
 # Repair on global-route parasitics; cells that move are routed again. Global-route estimates read slew up
 # to a quarter better than extraction (runs C2 and S1), hence the slew margin.
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
+
+# Legalization after repair. A cell that finds no site within the default reach once stopped the stage after
+# its repair had run for 90 minutes (run C5), so a second try reaches four times as far.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalization failed ($message), trying again with a wider reach"
+    detailed_placement -max_displacement {2000 400}
+  }
+}
+
 repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_cap_margin_pct
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -46,7 +64,7 @@ set route_setup_margin_ps 10
 repair_timing -setup -setup_margin $route_setup_margin_ps
 repair_timing -hold -hold_margin $route_hold_margin_ps
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 check_placement
 global_connect

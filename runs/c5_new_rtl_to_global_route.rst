@@ -126,10 +126,47 @@ logic and the distributor. Before the regions that logic spread east into
 the middle band. The region needs more room, or the distributor a place of
 its own further east, outside the ring round the keep-out.
 
-Setup (-87.4 ps) and hold (-146.0 ps) read on global-route estimates before
-repair are far worse than after the tree (+19.2 and -0.7 ps). The electrical
-repair on global-route parasitics took about 40 minutes and found 1,218 slew
-violations (557 in C3), resizing 523 cells and adding 2,239 buffers. Setup and
-hold repair had not started when this record was written, so their figures,
-the endpoints behind the hold miss and the time that the 9 ps margin costs
-are not known. The run has not been detail-routed.
+Before repair, 8 endpoints fail setup and 50 fail hold. The worst setup path
+(-87.4 ps) runs into slice 0's line context SRAM. Every hold path worse than
+-50 ps lies in lane 2's clk_line domain, between flops of its Gray-code and
+idle synchronizers, where the launch and capture clocks differ by up to
+182 ps at FF:
+
+::
+
+     153.1  153.1   clock network delay (propagated)     launch, g_rd_gray_sync[5] meta
+     335.4  335.4   clock network delay (propagated)     capture, g_rd_gray_sync[5] q
+    -120.9   slack (VIOLATED)
+
+On placement estimates after the tree the same two clocks arrive at 101.2
+and 115.4 ps, and the path has +44.4 ps of hold. The flops and their leaf
+buffers stand in the 8 um channel between the two columns of lane FIFO
+macros (x 11.5 to 19.5 um), where both columns bring their pins. Global
+routing, whose overflow was worst there, took the clock nets of that channel
+the long way round, and the leaf nets alone gained some 200 ps.
+
+The electrical repair took 52 minutes (1,218 slew and 60 capacitance
+violations, 523 cells resized, 2,239 buffers). Setup repair then mended the
+18 endpoints within its 10 ps margin in a few seconds (+11.7 ps). Hold repair
+found 402 endpoints within its 9 ps margin, inserted 13 buffers and stopped
+with lane 2 at -126.8 ps (``RSZ-0064``), and the legalization after it failed:
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    Total Placement Failures:          7
+    [ERROR DPL-0036] Detailed placement failed.
+
+The seven cells are page-store cells and two bank address flops. The stage
+writes nothing on an error, so where they stood was not read; the bank pin
+channels, 8 um wide and full of logic, are the likely place. Run C5 stops
+here, 1 h 50 min into the stage, and is not detail-routed.
+
+What follows for run C6:
+
+- The lane FIFO macros stand back to back, their pin edges facing open rows
+  on the side of their own lane logic, which removes their channel.
+- Legalization at global route tries again with a wider reach before the
+  stage gives up, since it comes after more than an hour of repair.
+- Blockages in the bank channels were tried and dropped (run C6).

@@ -32,11 +32,11 @@ started=$SECONDS
 make rtl-checks SIGNOFF_JOBS=6 > build/ci/rtl_checks.log 2>&1 &
 rtl_checks_pid=$!
 
-# Layout flow through placement on 8 cores, then its checks
-step place make place THREADS=8
+# Layout flow through placement at the flow's pinned thread count, then its checks
+step place make place
 step early make early
 step floorplan make floorplan-check
-step scan make scan THREADS=8
+step scan make scan
 step scan_check make scan-check
 step model make model-test
 step xprop make xprop

@@ -165,12 +165,11 @@ utilization rises to 55.24% at floorplan (run C5).
   net that had a guide and the repair had touched cells everywhere
   (`runs/e1_eco_on_c2.rst`). Routing only the touched nets is not yet written.
 - Detailed routing took 2 h 52 min on eleven threads and peaked at 41 GB (run
-  C2). Its log shows memory growing with the progress of the first pass
-  (12.7 GB at 10%, 34.6 GB at 100%) and staying there while the markers fell,
-  so it follows the routed design rather than the thread count, and fewer
-  threads would save only the first 10 GB or so. The flow routes with 8
-  threads (`THREADS`), which leaves seven cores for a sign-off group beside it;
-  whether the memory then leaves room for one has not been measured.
+  C2). The memory follows the share of the die that the router has swept, not
+  the thread count or the allocator (run M2), so nothing over about 6 GB can
+  run beside it. The stages up to global route run at 4 threads (`THREADS`)
+  and detailed routing at 8 (`ROUTE_THREADS`); a stage repeats exactly only
+  at its own count.
 - The design is about twice the planned 50,000 cells (105,277 placed, run
   C5); the page store alone is about 23,600. The 384 page-record flops of one
   slice were placed at the north-east corner, far from their slice (run C5).
