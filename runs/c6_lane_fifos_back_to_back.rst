@@ -91,3 +91,58 @@ distributor's grant and back to the lane's pop logic (``buffer_rd_idx`` to
 ``rd_ptr`` and ``issued``). Lanes 1 and 2 now sit west of the macro pair and
 the distributor east of it, so these paths cross the pair twice. At
 placement the loss is 2.3 ps.
+
+After the tree, on placement estimates, clk_core's registers see the clock
+between 277.3 and 347.4 ps at SS (skew 70.1 ps) and clk_pkt's at 321.6 ps on
+the mean; hold buffers take 2.44% of cell area (``cts_clocks.rpt``,
+``cts_hold_buffers.rpt``).
+
+Global route
+------------
+
+The stage took 1,886 s against more than 110 minutes for C5's, which did
+not finish. Global routing itself cleared its overflow in three extra
+iterations and 1 min 36 s:
+
+::
+
+    [INFO GRT-0018] Total wirelength: 1266845 um
+    [INFO GRT-0303] Global routing runtime = 00:01:36
+    worst slack max -37.02
+    worst slack min -7.83
+    endpoints failing max before repair: 11
+    endpoints failing min before repair: 91
+
+.. list-table:: Global route
+   :header-rows: 1
+
+   * - Figure
+     - C5
+     - C6
+   * - Extra congestion iterations
+     - 30
+     - 3
+   * - Wire length (um)
+     - 1,437,534
+     - 1,266,845
+   * - Setup and hold at SS before repair (ps)
+     - -87.4 and -146.0
+     - -37.0 and -7.8
+   * - Slew violations for electrical repair
+     - 1,218
+     - 768 (365 cells resized, 993 buffers)
+   * - Endpoints within the hold margin
+     - 402, stopped at -126.8 ps
+     - 350, all mended by 582 hold buffers
+   * - Setup and hold after repair, SS (ps)
+     - not reached
+     - +11.1 and +17.0
+   * - Setup and hold after repair, FF (ps)
+     - not reached
+     - +459.7 and +8.5
+
+The legalization after hold repair failed once, on five page-store cells,
+two of them bank address flops, and one hold buffer (``DPL-0036``). The
+second, wider try placed every cell, the farthest 41.0 um from where repair
+had put it. The cells that were moved that far were not listed, so the
+bank channels remain the likely place.

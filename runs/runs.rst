@@ -131,11 +131,41 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `c4_monitor_regions.rst`
    * - C5
      - ed8893d, RTL 2edba5c
-     - new RTL through the tree and global route; repair at global route unfinished at the record
-     - +27.0 after placement, +19.2 after the tree, -87.4 at global route before repair
+     - new RTL through the tree and global route; stopped at global route by a failed legalization after hold repair
+     - +27.0 after placement, +19.2 after the tree, -87.4 at global route before repair, +11.7 after setup repair
      - 0 after the tree
-     - -0.7 ps after the tree with 3,833 hold buffers; -146.0 ps at global route before repair
+     - -0.7 ps after the tree with 3,833 hold buffers; -146.0 ps at global route before repair, -126.8 ps after (lane 2 clock detours)
      - 0 after 30 extra iterations
      - not reached
      - 14,840 after placement, 15,878 after the tree
      - `c5_new_rtl_to_global_route.rst`
+   * - M2
+     - 3f73444, on C2's global-route database
+     - start of detailed routing's first pass at 4 threads, with two allocators
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14,454 (C2)
+     - `m2_router_memory.rst`
+   * - T1
+     - fbb8ac8, on C5's scan database, scratch tree script
+     - SRAM clock branch from the root, placement estimates, no repair
+     - -56.0 before repair (all paths)
+     - -666.6 before repair
+     - least SRAM lead -20.7, -20.4 and -21.8 ps at SS, TT and FF
+     - not run
+     - not run
+     - not measured
+     - `t1_sram_clock_branch.rst`
+   * - C6
+     - 3f73444, RTL 2edba5c
+     - lane FIFOs back to back; global route with repair, no overflow; detailed route started
+     - +24.7 after placement, +6.2 after the tree, -37.0 at global route before repair, +11.1 after
+     - 0 at global route
+     - +17.0 ps at SS and +8.5 ps at FF at global route, 582 hold buffers there
+     - 0 after 3 extra iterations
+     - not reached at the record
+     - 15,861 after the tree
+     - `c6_lane_fifos_back_to_back.rst`
