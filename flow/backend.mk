@@ -6,10 +6,9 @@ CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(
 GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) \
   $(SETTINGS)/place.tcl $(SETTINGS)/groute.tcl
 ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
-# The ECO stage is not yet part of the chain to the final database: its routing failed in run E1
-ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) flow/eco.tcl flow/eco_common.tcl flow/report.tcl $(FLOW_COMMON) \
-  $(SETTINGS)/place.tcl
-FINISH_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) flow/finish.tcl flow/report.tcl \
+ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/report.tcl \
+  $(FLOW_COMMON) $(SETTINGS)/place.tcl
+FINISH_INPUTS := $(RLA_DIR)/eco/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) flow/finish.tcl flow/report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl
 VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON)
 
@@ -41,7 +40,7 @@ $(RLA_DIR)/route.sha: $(RLA_DIR)/groute/rla.odb FORCE
 $(RLA_DIR)/eco.sha: $(RLA_DIR)/route/rla.odb FORCE
 	$(call input_hash,$(ECO_INPUTS),openroad -version)
 
-$(RLA_DIR)/final.sha: $(RLA_DIR)/route/rla.odb FORCE
+$(RLA_DIR)/final.sha: $(RLA_DIR)/eco/rla.odb FORCE
 	$(call input_hash,$(FINISH_INPUTS),openroad -version; klayout -v)
 
 $(RLA_DIR)/views.sha: $(RLA_DIR)/final/rla.odb FORCE
@@ -66,7 +65,7 @@ $(RLA_DIR)/eco/rla.odb: $(RLA_DIR)/eco.sha
 	$(call run_stage,eco,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb openroad -no_splash -exit flow/eco.tcl)
 
 $(RLA_DIR)/final/rla.odb: $(RLA_DIR)/final.sha
-	$(call run_stage,final,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb RLA_CHAINS=$(RLA_DIR)/scan/chains.json \
+	$(call run_stage,final,RLA_INPUT_DB=$(RLA_DIR)/eco/rla.odb RLA_CHAINS=$(RLA_DIR)/scan/chains.json \
 	  openroad -no_splash -exit flow/finish.tcl)
 
 $(RLA_DIR)/views/rla.lef: $(RLA_DIR)/views.sha

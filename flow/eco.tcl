@@ -1,6 +1,5 @@
-# ECO on the routed database: slew, capacitance and hold repair on extracted parasitics, then one
-# incremental route. The clock roots that run E1 also changed here are now built in the tree stage. The
-# stage is not in the chain to the final database, since its routing failed in run E1.
+# ECO on the routed database: slew, capacitance and hold repair on extracted parasitics, then a route of
+# the touched nets alone
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings/design.tcl
 source $flow_dir/settings/place.tcl
@@ -14,12 +13,6 @@ eco_open
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The router's last markers lie on these nets, where the context-state SRAMs of neighbouring slices face
-# each other; they are routed again with the rest
-set marker_nets {g_slice[0].u_slice.state_rdata[0] g_slice[2].u_slice.state_rdata[0]}
-foreach name $marker_nets {
-  eco_find_net $name
-}
 eco_record
 
 # Extracted parasitics of the routed layout. A net that the repair changes loses its extracted values.
@@ -32,10 +25,12 @@ foreach corner [dict keys $corners] {
 set summary [list [timing_summary extracted]]
 puts [lindex $summary end]
 
-set eco_slew_margin_pct 15
-set eco_cap_margin_pct 15
-set eco_hold_margin_ps 15
-set eco_setup_margin_ps 10
+# The parasitics are extracted, so the margins cover only the sign-off extraction's own differences. Run
+# E1's 15 ps of hold margin took 3,069 buffers and moved 7,397 cells.
+set eco_slew_margin_pct 5
+set eco_cap_margin_pct 5
+set eco_hold_margin_ps 3
+set eco_setup_margin_ps 3
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 if {[sta::worst_slack -max] < $eco_setup_margin_ps} {
@@ -44,6 +39,18 @@ if {[sta::worst_slack -max] < $eco_setup_margin_ps} {
 lappend summary [timing_summary repaired]
 puts [lindex $summary end]
 
+# An ECO this large belongs in the stages before routing, and would route most of the die again
+set eco_cell_limit 1000
+set changed 0
+foreach inst [$block getInsts] {
+  if {![eco_unchanged $inst]} {
+    incr changed
+  }
+}
+if {$changed > $eco_cell_limit} {
+  error "the ECO changed $changed cells, more than $eco_cell_limit"
+}
+
 eco_legalize
 write_db $out/placed.odb
-eco_finish $summary [eco_route $marker_nets $reports/eco_drc.rpt] $reports/eco.rpt
+eco_finish $summary [eco_route {} $reports/eco_drc.rpt] $reports/eco.rpt

@@ -114,6 +114,66 @@ proc eco_find_net {name} {
 
 # Route again what eco_changed_nets finds. Returns the counts of changed cells and rerouted nets, and the
 # router's markers.
+#
+# The detailed router visits every routing window that holds a regular net with wires, which on this
+# block is the whole die, whatever the guides say. The route therefore runs in sessions of their own
+# (eco_route.tcl) that hold every other net as special wiring, and their new wiring comes back as
+# encoder commands. Those sessions read no Liberty or parasitics.
+set eco_route_script [file join [file dirname [info script]] eco_route.tcl]
+
+# Each window of 7 by 7 gcells that a routed net's guides reach costs the route session about 45 MB until
+# the end of the router's pass, and 4 s at four threads, on top of 3 GB and a minute for the held block.
+# Nets go to the sessions in groups that reach at most this many windows, so that a session stays under
+# 10 GB.
+set eco_route_windows 120
+
+# Nets from west to east in groups whose guides reach at most eco_route_windows routing windows
+proc eco_route_groups {names} {
+  set block [ord::get_db_block]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set window [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  set order {}
+  foreach name $names {
+    set windows [dict create]
+    set x_sum 0.0
+    set guides [[$block findNet $name] getGuides]
+    foreach guide $guides {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $window}]} {$x <= ([$box xMax] - 1) / $window} {incr x} {
+        for {set y [expr {[$box yMin] / $window}]} {$y <= ([$box yMax] - 1) / $window} {incr y} {
+          dict set windows $x,$y 1
+        }
+      }
+      set x_sum [expr {$x_sum + [$box xCenter]}]
+    }
+    lappend order [list $name [expr {$x_sum / max(1, [llength $guides])}] [dict keys $windows]]
+  }
+  set groups {}
+  set group {}
+  set group_windows [dict create]
+  foreach entry [lsort -real -index 1 $order] {
+    lassign $entry name x windows
+    set merged $group_windows
+    foreach key $windows {
+      dict set merged $key 1
+    }
+    if {$group ne "" && [dict size $merged] > $::eco_route_windows} {
+      lappend groups $group
+      set group {}
+      set merged [dict create]
+      foreach key $windows {
+        dict set merged $key 1
+      }
+    }
+    lappend group $name
+    set group_windows $merged
+  }
+  if {$group ne ""} {
+    lappend groups $group
+  }
+  return $groups
+}
+
 proc eco_route {extra drc_report} {
   set block [ord::get_db_block]
   set cells_changed 0
@@ -133,14 +193,43 @@ proc eco_route {extra drc_report} {
   global_route -end_incremental -congestion_report_file [file rootname $drc_report]_congestion.rpt
   global_connect
 
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter 24 -drc_report_iter_step 5 -verbose 1
+  set groups [eco_route_groups $dirty]
+  puts "[llength $dirty] nets to route in [llength $groups] sessions"
+
+  # Route each group in a session of its own
+  set dir $::env(RLA_STAGE_DIR)
   set markers 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  set reports {}
+  set index 0
+  foreach group $groups {
+    incr index
+    write_db $dir/route_in.odb
+    set file [open $dir/route_nets.txt w]
+    puts $file [join $group \n]
     close $file
+    set report [file rootname $drc_report]_$index.rpt
+    set log [file rootname $drc_report]_$index.log
+    set ::env(RLA_ECO_DB) $dir/route_in.odb
+    set ::env(RLA_ECO_NETS) $dir/route_nets.txt
+    set ::env(RLA_ECO_WIRES) $dir/route_wires.tcl
+    set ::env(RLA_ECO_DRC) $report
+    file delete -force $report $dir/route_wires.tcl
+    if {[catch {exec openroad -no_splash -exit $::eco_route_script >& $log}]} {
+      error "the ECO's route session $index failed, see $log"
+    }
+    source $dir/route_wires.tcl
+    if {[file exists $report]} {
+      set file [open $report]
+      incr markers [regexp -all -line {^\s*violation type:} [read $file]]
+      close $file
+      lappend reports $report
+    }
   }
+  file delete -force $drc_report
+  if {$reports ne ""} {
+    exec cat {*}$reports > $drc_report
+  }
+
   global_connect
   if {![design_is_routed -verbose]} {
     error "the ECO left unrouted nets"

@@ -169,3 +169,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not reached at the record
      - 15,861 after the tree
      - `c6_lane_fifos_back_to_back.rst`
+   * - E2
+     - d135678, on C2's routed database
+     - ECO route of touched nets alone, in sessions that hold the other nets as special wiring
+     - not timed
+     - not timed
+     - 20 and 160 test hold buffers
+     - not run
+     - 0 router markers in both cases; untouched nets unchanged
+     - +160 buffers
+     - `e2_eco_route_of_touched_nets.rst`

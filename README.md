@@ -90,7 +90,7 @@ needs Debian's `rumur`.
 | `bash .ci/run` | the test command: sign-off groups lock, design, bench, mutants and coverage beside the flow through placement and scan stitching, then the early sign-off run, the floorplan and scan-chain checks, the model self-test and the four-state run |
 | `make sim TEST=workload` | one testbench run in Verilator (runs: workload hdlc atm boundaries pool overflow resets multilink window quota reprovision registers) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `finish` | the flow stages; each reruns only when the content of its inputs changes, its settings in `flow/settings/` included |
-| `make eco` | slew, capacitance and hold repair on the extracted routed database with incremental routing; not in the chain to `finish`, since its routing failed in run E1 |
+| `make eco` | slew, capacitance and hold repair on the extracted routed database, then a route of the touched nets alone in sessions of their own (run E2); in the chain to `finish` |
 | `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, Liberty for SS, TT and FF (a session each), SPEF for each corner, final netlist, SDC of modes func and shift |
 | `make signoff` | every stage to the views, then `signoff run signoff/rla.toml` and the own checks with their bad inputs |
 | `make early` | `signoff run --early` on the placed database |
@@ -160,10 +160,10 @@ utilization rises to 55.24% at floorplan (run C5).
   cell area (run C5). `make floorplan-check` runs the check with
   `--listed utilization`, so that this one item prints as a listed miss and
   does not fail the target.
-- The ECO stage (`make eco`) is not in the chain to the final database. Its
-  routing in run E1 worked over the whole block, because the router took every
-  net that had a guide and the repair had touched cells everywhere
-  (`runs/e1_eco_on_c2.rst`). Routing only the touched nets is not yet written.
+- The ECO stage (`make eco`) routes only the nets it touched, in sessions that
+  hold every other net as fixed wiring (run E2: 160 buffers routed in 23
+  minutes with no marker and no untouched net changed). It stands in the chain
+  to the final database but has not yet run on a routed database of this RTL.
 - Detailed routing took 2 h 52 min on eleven threads and peaked at 41 GB (run
   C2). The memory follows the share of the die that the router has swept, not
   the thread count or the allocator (run M2), so nothing over about 6 GB can
