@@ -20,31 +20,33 @@ hand-off views, is run C2 (commit 40619b4), and it has been through one whole
 fca455a): 24 checks pass, and rtl, routing, slack and electrical stay open
 under `signoff/pending`. The figures below come from that layout unless a row
 names a later run. Since then the RTL has changed for two recorded reasons
-(see RTL freeze), the outline is fixed, and the flow puts the slices round the
-monitor keep-out, sets its settings by stage and takes its hold margins from
-a measurement (run M1). Run C5 carries all of it through global route with
-no overflow, but its repair there had not finished when this was written and
-it has not been detail-routed, so `make` on a clean checkout builds a new
-layout, not the one measured here.
+(see RTL freeze), the outline is fixed, the slices close round the monitor
+keep-out, and the flow's settings go by stage with hold margins from a
+measurement (run M1). Run C6 carries all of it through global route with no
+overflow after three extra iterations, and with setup and hold met at SS and
+FF on global-route estimates. Its detailed route was running when this was
+written, so `make` on a clean checkout builds a layout that has not yet been
+signed off.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | rtl-checks in CI, caab59f |
-| clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +27.0 ps | C5, ed8893d |
+| clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +24.7 ps | C6, 3f73444 |
+| Setup and hold at global route, SS and FF (estimated wires) | 0 | setup +11.1 ps; hold +17.0 and +8.5 ps | C6, 3f73444 |
+| Global-route overflow | 0 | 0 after 3 extra iterations | C6, 3f73444 |
 | Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 and S2 on C2, 40619b4 |
-| Hold at SS and FF at global route | 0 | +9.5 and +2.0 ps | C2, 40619b4 |
 | Hold at SS, TT, FF after routing, func and shift | 0 | func -29.2, -19.4, -17.0 ps; shift -210.5, -169.6, -155.5 ps (fail) | S2 on C2, 40619b4 |
 | Slew and capacitance after routing | Liberty and SDC limits | 32 pins over 0.32 ns slew, one over capacitance (fail) | S2 on C2, 40619b4 |
 | Router and routing-check markers | 0 | 2, both where two context-state SRAMs abut (fail) | C2 and S2, 40619b4 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | S2 on C2, 40619b4 |
 | Equivalence, LVS, DRC, crossings, IR drop, power | pass | pass (DRC on 150 of 750 windows; 118.6 mW) | S2 on C2, 40619b4 |
 | RTL comparison of the final netlist | pass | 1,179 of 14,239 registers differ behind unnamed flops (fail); passes on a synthesized netlist with register names | S2 on C2, 40619b4; X1 |
-| Size | about 50,000 cells | 105,277 placed cells | C5, ed8893d |
-| Utilization | 53% | 55.24% at floorplan, 55.86% placed (over, listed) | C5, ed8893d |
+| Size | about 50,000 cells | 105,263 placed cells | C6, 3f73444 |
+| Utilization | 53% | 55.87% placed (over, listed) | C6, 3f73444 |
 | Outline | 1.2:1, die at most 70,571 um2 | 290.412 x 243.000 um, 70,570 um2, core 1.204:1 | C5, ed8893d |
-| Slices round the monitor | at least 75% of cell area within 10 um of the keep-out | 97.0% | C5, ed8893d |
+| Slices round the monitor | at least 75% of cell area within 10 um of the keep-out | 97.0% | C6, 3f73444 |
 | SLVT share of cells, final | at most 28% | 21.8% | S1 on C2, 40619b4 |
 | Scan shift through all 32 chains, final netlist | no error | pass | S1 on C2, 40619b4 |
 | Four-state run, control outputs after reset | no X | pass | S1 on C2, 40619b4 |
@@ -139,23 +141,23 @@ utilization rises to 55.24% at floorplan (run C5).
   C3.
 - The latest clk_core register sees the clock at 356.2 ps at SS, over the
   350 ps limit, and one context-state SRAM is clocked 4.7 ps after the
-  registers that feed it at FF (own clock check on C2). After the tree of run
-  C5, on estimates, the latest register is at 344.8 ps and skew 62.0 ps, but
-  ten SRAMs are clocked after their driving registers at FF, by up to 48.2 ps:
-  the tree stage aims the SRAMs 100 ps ahead at SS, and the tap search finds
-  no net that early near several of them.
-- Global routing of run C5 needed 30 extra iterations to clear its overflow,
-  against four in C3, and the wire grew by 28%. The overflow lies in the west
-  region, where the floorplan now packs the lane FIFO logic and the
-  distributor round the FIFO macros.
-- Setup and hold read -87.4 and -146.0 ps on global-route estimates before
-  repair in run C5 (+19.2 and -0.7 ps after the tree). Its electrical repair
-  there took about 40 minutes for 1,218 slew violations; the setup and hold
-  repair that follows had not started when this was written, so whether the
-  9 ps hold margin keeps that repair short is not yet known.
+  registers that feed it at FF (own clock check on C2). On C6's global-route
+  database, with placement estimates, the latest register is at 355.4 ps and
+  skew 72.1 ps, and ten SRAMs, seven of them in the north row, are clocked
+  after their driving registers at TT or FF, by up to 50.5 ps. The north
+  row's clock pins lie about 360 um of wire from the clk_core port on the
+  south edge. Three attempts
+  have missed this limit: taps aimed 50 ps ahead (C3) and 100 ps ahead (C5),
+  and a branch of the SRAMs' own from the root (T1, -21.8 ps at FF but
+  -20.7 ps at SS).
+- Run C5 stopped at global route. Its clock nets in the channel between the
+  two lane FIFO columns were detoured by global routing, up to 182 ps of skew
+  at FF in lane 2, and the legalization after hold repair failed. With the
+  FIFOs back to back, run C6 routed globally with no overflow in three extra
+  iterations and met setup and hold there, in a 31-minute stage.
 - The RTL comparison fails on C2 because synthesis numbered the flops (run
   S2). Synthesis keeps register names since run C3 (run X1).
-- Utilization is 55.24% at floorplan and 55.86% placed, over the 53% that
+- Utilization is 55.87% placed (run C6), over the 53% that
   the fixed outline was sized for, because the member page records add 9.2% of
   cell area (run C5). `make floorplan-check` runs the check with
   `--listed utilization`, so that this one item prints as a listed miss and
@@ -170,8 +172,8 @@ utilization rises to 55.24% at floorplan (run C5).
   run beside it. The stages up to global route run at 4 threads (`THREADS`)
   and detailed routing at 8 (`ROUTE_THREADS`); a stage repeats exactly only
   at its own count.
-- The design is about twice the planned 50,000 cells (105,277 placed, run
-  C5); the page store alone is about 23,600. The 384 page-record flops of one
+- The design is about twice the planned 50,000 cells (105,263 placed, run
+  C6); the page store alone is about 23,600. The 384 page-record flops of one
   slice were placed at the north-east corner, far from their slice (run C5).
 - A bundle whose members mix CRC-16 and CRC-32 is checked correctly, but the
   network processor cannot tell the FCS length of a fragment, so the interface
