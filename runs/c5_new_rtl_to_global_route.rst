@@ -56,7 +56,7 @@ Two placements of this RTL went before the one that stands:
      - 12.8%
      - 97.0%
 
-The placement is in ``runs/place.png``. The 384 page-record flops of one slice
+The placement was in ``runs/place.png`` until run C6 replaced it. The 384 page-record flops of one slice
 stand at the north-east corner, far from their slice; their paths met setup
 at placement, and they are left as they are for now.
 

@@ -146,3 +146,9 @@ two of them bank address flops, and one hold buffer (``DPL-0036``). The
 second, wider try placed every cell, the farthest 41.0 um from where repair
 had put it. The cells that were moved that far were not listed, so the
 bank channels remain the likely place.
+
+The placement, coloured by unit, is in ``runs/place.png``
+(``scripts/layout_picture.py``). The lane FIFO pair stands at mid-height on
+the west edge with the lane logic round it, and the 384 page-record flops of
+one slice still stand in the north-east corner beside the network-processor
+logic.

@@ -12,7 +12,7 @@ ASAP7 for 850 MHz with four engine slices, 23 SRAM macros and four clocks.
 The final GDS in the platform's layer colours: the 23 SRAM macros stand in two
 rows along the north and south edges with the cell area between them, and the
 hatched square west of centre is the monitor keep-out. `runs/place.png` shows
-the placed cells coloured by unit (run C5).
+the placed cells coloured by unit, with a legend (run C6).
 
 **Status: not signed off.** The only layout that has been routed, with GDS and
 hand-off views, is run C2 (commit 40619b4), and it has been through one whole
