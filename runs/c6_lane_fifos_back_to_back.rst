@@ -149,6 +149,6 @@ bank channels remain the likely place.
 
 The placement, coloured by unit, is in ``runs/place.png``
 (``scripts/layout_picture.py``). The lane FIFO pair stands at mid-height on
-the west edge with the lane logic round it, and the 384 page-record flops of
-one slice still stand in the north-east corner beside the network-processor
-logic.
+the west edge with the lane logic round it. A cluster of slice cells still
+stands in the north-east corner beside the network-processor logic, where run
+C5 had one slice's 384 page-record flops; its members were not listed again.
