@@ -1,5 +1,5 @@
-# Clock trees: register trees, clock gates and SRAM clocks tapped from them, clk_pkt padding, then setup
-# and hold repair at SS and FF
+# Clock trees: register trees, clock gates tapped from them, SRAM branches from the clock roots, root padding,
+# then setup and hold repair at SS and FF
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings/design.tcl
 source $flow_dir/settings/place.tcl
@@ -24,9 +24,10 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
-# SRAM clock pins and clock gates leave the clock nets while the trees are built, and are tapped from the
-# register trees afterwards. The tree builder would put the SRAMs on a macro tree of their own, and it pads
-# every free register to the latency of the gated branches, which took clk_core to 402 ps at SS.
+# SRAM clock pins and clock gates leave the clock nets while the trees are built. The tree builder would
+# balance the SRAMs' macro tree with the registers, and it pads every free register to the latency of the
+# gated branches, which took clk_core to 402 ps at SS. The gates are tapped from the register trees
+# afterwards, and the SRAMs get branches of their own from the clock roots.
 set taps {}
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -145,15 +146,14 @@ proc expected_arrival {candidate base x y} {
   return [expr {$arrival + $base + 0.25 * (abs($driver_x - $x) + abs($driver_y - $y))}]
 }
 
-# The candidate within reach that brings the tap closest to its target; a little more for each um of wire,
-# so that near nets win a tie
-proc choose_tap {candidates target base x y {reach Inf}} {
+# The candidate that brings the tap closest to its target; a little more for each um of wire, so that near
+# nets win a tie
+proc choose_tap {candidates target base x y} {
   set best {}
   set best_cost Inf
   foreach candidate $candidates {
     lassign $candidate net driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance > $reach} continue
     set cost [expr {abs([expected_arrival $candidate $base $x $y] - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -204,20 +204,12 @@ proc register_arrivals {corner} {
   return $arrivals
 }
 
-# Taps: a buffer beside a register tree net drives each clock gate and SRAM clock pin. A gate's registers
-# then see the clock with the free registers' mean, and an SRAM clock pin 100 ps before it, which gives the
-# 2,500 macro inputs their hold margin without hold buffers. Both are set at SS. Aiming the SRAMs at FF
-# instead took early trunk nets far from the SRAMs, whose wires slowed the whole tree. Each tap is chosen
-# from the arrival it needs and corrected from the one it gets.
-# An SRAM's tap path is mostly wire, which the fast corner speeds up less than the registers' buffers, so a
-# lead of 50 ps at SS came to -5 to +10 ps at FF (run C3). Every SRAM input comes straight from a register
-# with about 1 ns of setup slack, so the larger lead costs nothing there.
-set macro_lead_ps 100.0
-set tap_buffers [dict create gate [$db findMaster BUFx4_ASAP7_75t_$clock_flavour] \
-  macro [$db findMaster BUFx12f_ASAP7_75t_$clock_flavour]]
+# Gate taps: a buffer beside a register tree net drives each clock gate, so that the gate's registers see
+# the clock with the free registers' mean at SS. Each tap is chosen from the arrival it needs and corrected
+# from the one it gets.
+set gate_tap_buffer [$db findMaster BUFx4_ASAP7_75t_$clock_flavour]
 set gate_sinks {}
 set free {}
-set arrivals [register_arrivals slow]
 foreach tap $taps {
   lassign $tap kind inst pin port
   if {$kind eq "gate"} {
@@ -232,90 +224,67 @@ set index 0
 set placed {}
 foreach tap $taps {
   lassign $tap kind inst pin port
-  set buffer [odb::dbInst_create $block [dict get $tap_buffers $kind] clock_tap_$index]
+  if {$kind ne "gate"} continue
+  set buffer [odb::dbInst_create $block $gate_tap_buffer clock_tap_$index]
   set tap_net [odb::dbNet_create $block clock_tap_net_$index]
   $tap_net setSigType CLOCK
   [$buffer findITerm Y] connect $tap_net
   [$inst findITerm $pin] connect $tap_net
-  # First guess: 25 ps through the tap, 90 ps more through a gate and its branch
-  lappend placed [list $kind $inst $pin $port $buffer [expr {$kind eq "gate" ? 115.0 : 25.0}]]
+  # First guess: 115 ps through the tap, the gate and its branch
+  lappend placed [list $kind $inst $pin $port $buffer 115.0]
   incr index
 }
 
-# The gates first, since they set the registers' mean, then the SRAMs. A gate's tap stands beside the tree
-# net's driver, so that the long wire hangs on the tap buffer. An SRAM's stands halfway, and its tree net
-# is searched near the SRAM first, because a long wire behind the 25 fF clock pin is slow and hard to predict.
-foreach {phase corner passes} {gate slow 4 macro slow 3} {
-  set arrivals [register_arrivals $corner]
-  for {set pass 0} {$pass < $passes} {incr pass} {
-    set candidates {}
-    set means {}
-    foreach port [lsort -unique [lmap tap $placed {lindex $tap 3}]] {
-      dict set candidates $port [tree_nets $port $corner]
-      dict set means $port [mean_arrival $arrivals [dict get $free $port]]
-    }
-    foreach tap $placed {
-      lassign $tap kind inst pin port buffer base
-      if {$kind ne $phase} continue
-      lassign [location_um [$inst findITerm $pin]] x y
-      if {$kind eq "gate"} {
-        set choice [choose_tap [dict get $candidates $port] [dict get $means $port] $base $x $y]
-        set near 0.05
-      } else {
-        set target [expr {[dict get $means $port] - $macro_lead_ps}]
-        for {set reach 40.0} {$reach <= 400.0} {set reach [expr {$reach + 20.0}]} {
-          set choice [choose_tap [dict get $candidates $port] $target $base $x $y $reach]
-          if {$choice ne "" && [expected_arrival $choice $base $x $y] <= $target + 10.0} break
-        }
-        set near 0.5
-      }
-      lassign $choice net driver_x driver_y
-      [$buffer findITerm A] connect $net
-      $buffer setLocation [expr {round(((1 - $near) * $driver_x + $near * $x) * $dbu)}] \
-        [expr {round(((1 - $near) * $driver_y + $near * $y) * $dbu)}]
-      $buffer setPlacementStatus PLACED
-    }
-    estimate_parasitics -placement
-    set arrivals [register_arrivals $corner]
-
-    # Each tap's delay beyond its tree net, from what it reached; later passes take the mean of the
-    # old and new figure, because every tap also moves the registers' mean a little
-    set corrected {}
-    set errors {}
-    foreach tap $placed {
-      lassign $tap kind inst pin port buffer base
-      if {$kind ne $phase} {
-        lappend corrected $tap
-        continue
-      }
-      set mean [mean_arrival $arrivals [dict get $free $port]]
-      set net [[$buffer findITerm A] getNet]
-      lassign [net_location $net] driver_x driver_y
-      lassign [location_um [$inst findITerm $pin]] x y
-      if {$kind eq "gate"} {
-        set reached [mean_arrival $arrivals [dict get $gate_sinks [$inst getName]]]
-        lappend errors [expr {$reached - $mean}]
-      } else {
-        set reached [clock_arrival_ps [$inst getName]/$pin $corner]
-        lappend errors [expr {$reached - $mean + $macro_lead_ps}]
-      }
-      set measured [expr {$reached - [net_arrival $net $port $corner] - 0.25 * (abs($driver_x - $x) + abs($driver_y - $y))}]
-      lappend corrected [list $kind $inst $pin $port $buffer [expr {$pass ? 0.5 * ($base + $measured) : $measured}]]
-    }
-    set placed $corrected
-    puts [format "%s taps, pass %d: %.1f to %.1f ps off target" $phase $pass \
-      [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+# A tap stands beside its tree net's driver, so that the long wire hangs on the tap buffer
+set arrivals [register_arrivals slow]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set candidates {}
+  set means {}
+  foreach port [lsort -unique [lmap tap $placed {lindex $tap 3}]] {
+    dict set candidates $port [tree_nets $port slow]
+    dict set means $port [mean_arrival $arrivals [dict get $free $port]]
   }
+  foreach tap $placed {
+    lassign $tap kind inst pin port buffer base
+    lassign [location_um [$inst findITerm $pin]] x y
+    set choice [choose_tap [dict get $candidates $port] [dict get $means $port] $base $x $y]
+    lassign $choice net driver_x driver_y
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [expr {round((0.95 * $driver_x + 0.05 * $x) * $dbu)}] \
+      [expr {round((0.95 * $driver_y + 0.05 * $y) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  set arrivals [register_arrivals slow]
+
+  # Each tap's delay beyond its tree net, from what it reached; later passes take the mean of the old and
+  # new figure, because every tap also moves the registers' mean a little
+  set corrected {}
+  set errors {}
+  foreach tap $placed {
+    lassign $tap kind inst pin port buffer base
+    set mean [mean_arrival $arrivals [dict get $free $port]]
+    set net [[$buffer findITerm A] getNet]
+    lassign [net_location $net] driver_x driver_y
+    lassign [location_um [$inst findITerm $pin]] x y
+    set reached [mean_arrival $arrivals [dict get $gate_sinks [$inst getName]]]
+    lappend errors [expr {$reached - $mean}]
+    set measured [expr {$reached - [net_arrival $net $port slow] - 0.25 * (abs($driver_x - $x) + abs($driver_y - $y))}]
+    lappend corrected [list $kind $inst $pin $port $buffer [expr {$pass ? 0.5 * ($base + $measured) : $measured}]]
+  }
+  set placed $corrected
+  puts [format "gate taps, pass %d: %.1f to %.1f ps off target" $pass \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 }
 
-# A pad buffer between a port and its loads, with the taps left on the port where they are
-proc pad_port {port name skip_taps} {
+# A pad buffer between a port and its loads; loads whose instance name matches keep stay on the port
+proc pad_port {port name {keep ""}} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set pad_net [odb::dbNet_create $block ${name}_net]
   $pad_net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
-    if {$skip_taps && [string match clock_tap_* [[$iterm getInst] getName]]} continue
+    if {$keep ne "" && [string match $keep [[$iterm getInst] getName]]} continue
     $iterm connect $pad_net
   }
   set pad [odb::dbInst_create $block $::pad_buffer $name]
@@ -357,16 +326,248 @@ foreach port [lsort -unique [lmap tap $placed {lindex $tap 3}]] {
     set gap [expr {[mean_arrival $arrivals $gate_pins] - [mean_arrival $arrivals [dict get $free $port]]}]
     puts [format "%s gated registers trail the free ones by %.1f ps after %d pad buffers" $port $gap $pads]
     if {$gap < 10.0} break
-    pad_port $port ${port}_free_pad_$pads 1
+    pad_port $port ${port}_free_pad_$pads clock_tap_*
   }
 }
 
-# A buffer at the clk_core pin takes the long root wire off the port, whose driver then sees one input. On the
-# routed database of run C2 it took 47 ps off clk_core's mean on placement estimates, with BUFx12f the best of
-# BUFx4, BUFx8, BUFx12f and BUFx16f (run E1).
+# A buffer at the clk_core pin takes the long root wire off the port's driver. On the routed database of run
+# C2 it took 47 ps off clk_core's mean on placement estimates, with BUFx12f the best of BUFx4, BUFx8, BUFx12f
+# and BUFx16f (run E1).
 set pad_buffer [$db findMaster BUFx12f_ASAP7_75t_$clock_flavour]
-pad_port clk_core clk_core_root 0
+pad_port clk_core clk_core_root
 set pad_buffer [$db findMaster BUFx4_ASAP7_75t_$clock_flavour]
+
+# SRAM branches
+# Each SRAM clock pin gets a buffer beside it, fed by BUFx12f repeaters every 60 um up the free column above
+# its port and across to the pin. Tapping late register tree nets left SRAMs far from an early net 81 ps
+# behind their target at SS (run C5), and the tree builder's macro tree hung twelve SRAMs on one buffer
+# (run T1). 60 um beat 35, 40 and 50 um, and BUFx12f beat BUFx10 and BUFx16f; 75 to 125 um and BUFx24
+# did worse (run T2).
+proc driving_registers {inst} {
+  set found {}
+  set seen {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[$master isBlock]} continue
+      if {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+        dict set found [plain [$driver getName]]/CLK 1
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc branch_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A spot on a macro or its 2 um halo moves sideways to the middle of the channel on the nearer side;
+# legalization moved such buffers up to 50 um (run T1)
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+proc clear_of_macros {x y} {
+  set best $x
+  set best_shift Inf
+  foreach direction {-1 1} {
+    set moved $x
+    for {set step 0} {$step < 8} {incr step} {
+      set covering ""
+      foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$moved > $x0 - 3.0 && $moved < $x1 + 3.0 && $y > $y0 - 3.0 && $y < $y1 + 3.0} {
+          set covering $box
+        }
+      }
+      if {$covering eq ""} break
+      lassign $covering x0 y0 x1 y1
+      set moved [expr {$direction < 0 ? $x0 - 4.0 : $x1 + 4.0}]
+    }
+    if {$covering eq "" && abs($moved - $x) < $best_shift} {
+      set best $moved
+      set best_shift [expr {abs($moved - $x)}]
+    }
+  }
+  return $best
+}
+
+# The branch to the north rows starts on the clk_core port net, ahead of the root pad, and the others behind
+# it. The north SRAMs sit about 360 um of wire from the port and gain the root pad's delay; the port's driver
+# sees a second input, which slows the registers by about 10 ps at SS (run T2). Each row has a column
+# of its own: rows sharing one loaded its repeaters with each other's branches, which cost the north row
+# 10 ps at SS.
+set chain_master [$db findMaster BUFx12f_ASAP7_75t_$clock_flavour]
+set head_master [$db findMaster BUFx16f_ASAP7_75t_$clock_flavour]
+set chain_spacing_um 60.0
+set north_rise_um 150.0
+set heads {}
+set shared {}
+set chains {}
+set index 0
+foreach tap [lsearch -all -inline -index 0 $taps macro] {
+  lassign $tap kind inst pin port
+  lassign [location_um [$inst findITerm $pin]] x y
+  set port_net [[$block findBTerm $port] getNet]
+  lassign [net_location $port_net] port_x port_y
+  set north [expr {$y - $port_y > $north_rise_um}]
+  set root_pad [$block findInst ${port}_root]
+  if {$root_pad eq "NULL"} {
+    set net $port_net
+  } else {
+    if {![dict exists $heads $port $north]} {
+      set input [expr {$north ? $port_net : [[$root_pad findITerm Y] getNet]}]
+      lassign [location_um [$root_pad findITerm Y]] head_x head_y
+      dict set heads $port $north [branch_buffer $head_master ${port}_sram_head_$north $input $head_x $head_y]
+    }
+    set net [[[dict get $heads $port $north] findITerm Y] getNet]
+  }
+
+  # Repeaters every chain spacing, none within 18 um of the pin, where the SRAM's own buffer stands
+  lassign [net_location $net] root_x root_y
+  set rise [expr {abs($y - $root_y)}]
+  set length [expr {$rise + abs($x - $root_x)}]
+  for {set along $chain_spacing_um} {$along < $length - 0.3 * $chain_spacing_um} {set along [expr {$along + $chain_spacing_um}]} {
+    if {$along <= $rise} {
+      set buffer_x $root_x
+      set buffer_y [expr {$root_y + ($y > $root_y ? $along : -$along)}]
+    } else {
+      set buffer_x [expr {$root_x + ($x > $root_x ? $along - $rise : $rise - $along)}]
+      set buffer_y $y
+    }
+    set key [list [$net getName] [expr {round($buffer_x)}] [expr {round($buffer_y)}] [expr {round($y)}]]
+    if {![dict exists $shared $key]} {
+      set buffer_x [clear_of_macros $buffer_x $buffer_y]
+      dict set shared $key [branch_buffer $chain_master sram_clock_[dict size $shared] $net $buffer_x $buffer_y]
+    }
+    set net [[[dict get $shared $key] findITerm Y] getNet]
+  }
+  set leaf [branch_buffer $chain_master sram_clock_leaf_$index $net [clear_of_macros $x $y] $y]
+  [$inst findITerm $pin] connect [[$leaf findITerm Y] getNet]
+  lappend chains [list $inst $pin $port $leaf [driving_registers $inst]]
+  incr index
+}
+puts "[llength $chains] SRAM clock pins on [expr {[dict size $heads] + [dict size $shared] + $index}] branch buffers"
+estimate_parasitics -placement
+
+# Clock latency in ps of every register, by clock, pin and corner
+proc register_latencies {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set times $clock [sta::get_full_name $pin] [dict map {corner seconds} $corners {expr {$seconds * 1e12}}]
+    }
+  }
+  return $times
+}
+
+# Each SRAM's lead at both corners: the mean latency of the registers of its clock that drive its inputs,
+# less its own; empty where no register of its clock drives it
+proc sram_leads {chains times} {
+  set leads {}
+  foreach corner {slow fast} {
+    set values {}
+    foreach chain $chains {
+      lassign $chain inst pin port leaf registers
+      set arrivals [lmap register $registers {
+        if {![dict exists $times $port $register]} continue
+        dict get $times $port $register $corner
+      }]
+      if {![llength $arrivals]} {
+        lappend values ""
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      lappend values [expr {$mean - [clock_arrival_ps [$inst getName]/$pin $corner]}]
+    }
+    dict set leads $corner $values
+  }
+  return $leads
+}
+
+proc least {values} {
+  return [tcl::mathfunc::min {*}[lsearch -all -inline -not $values ""]]
+}
+
+# Register pads between the clk_core port and its root pad, behind the north branch's head, while an SRAM
+# leads by less than 20 ps at FF and the latest register stays within 335 ps at SS. They delay every register
+# and no SRAM. The limit leaves room for scripts/check_clocks.py, which takes the late arrival and reads the
+# latest register 8 ps later than this midway figure (run T2).
+set latest_limit_ps 335.0
+set pad_delay_ps 20.5
+for {set pads 0} {1} {incr pads} {
+  set times [register_latencies]
+  set leads [sram_leads $chains $times]
+  set latest [tcl::mathfunc::max {*}[lmap {pin corners} [dict get $times clk_core] {dict get $corners slow}]]
+  puts [format "least SRAM lead %.1f ps at SS and %.1f ps at FF, latest clk_core register %.1f ps at SS, after %d register pads" \
+    [least [dict get $leads slow]] [least [dict get $leads fast]] $latest $pads]
+  if {[least [dict get $leads fast]] >= 20.0 || $latest + $pad_delay_ps > $latest_limit_ps} break
+  pad_port clk_core clk_core_register_pad_$pads clk_core_sram_head_*
+}
+
+# Pads in front of each SRAM's own buffer until its lead at SS is within a pad of 90 ps. A chain of buffers
+# speeds up with the registers' tree at FF, so it keeps most of its lead there; above 180 ps the SRAMs'
+# 218 ps read data would come back inside the flops' hold window.
+set macro_lead_ps 90.0
+set pads 0
+for {set round 0} {$round < 4} {incr round} {
+  set leads [dict get [sram_leads $chains [register_latencies]] slow]
+  set known [lsearch -all -inline -not $leads ""]
+  puts [format "SRAMs lead their registers by %.1f to %.1f ps at SS after %d pad buffers" \
+    [tcl::mathfunc::min {*}$known] [tcl::mathfunc::max {*}$known] $pads]
+  set padded {}
+  foreach chain $chains lead $leads {
+    lassign $chain inst pin port first registers
+    set add [expr {$lead eq "" ? 0 : int(floor(($lead - $macro_lead_ps) / $pad_delay_ps))}]
+    for {set i 0} {$i < $add} {incr i} {
+      set pad [branch_buffer $pad_buffer sram_clock_pad_$pads [[$first findITerm A] getNet] \
+        {*}[lmap value [$first getLocation] {expr {$value / double($dbu)}}]]
+      [$first findITerm A] connect [[$pad findITerm Y] getNet]
+      set first $pad
+      incr pads
+    }
+    lappend padded [list $inst $pin $port $first $registers]
+  }
+  if {$padded eq $chains} break
+  set chains $padded
+  estimate_parasitics -placement
+}
+foreach chain $chains lead [dict get [sram_leads $chains [register_latencies]] fast] {
+  lassign $chain inst pin
+  if {$lead ne ""} {
+    puts [format "%s lead at FF %.1f ps" [plain [$inst getName]]/$pin $lead]
+  }
+}
 
 # clk_pkt padding at its root, so that its registers see the clock with clk_core's insertion delay
 for {set pads 0} {1} {incr pads} {
@@ -376,7 +577,7 @@ for {set pads 0} {1} {incr pads} {
   if {$pads == 30} {
     error "clk_pkt still trails clk_core by $gap ps after $pads pad buffers"
   }
-  pad_port clk_pkt clk_pkt_pad_$pads 0
+  pad_port clk_pkt clk_pkt_pad_$pads
 }
 
 # clk_reg padding at its root to clk_core's mean. In shift all four clocks run in phase, and clk_reg's short
@@ -393,10 +594,11 @@ for {set round 0} {1} {incr round} {
   }
   set add [expr {max(1, int(round(($gap - 5.0) / $pad_delay_ps)))}]
   for {set i 0} {$i < $add} {incr i} {
-    pad_port clk_reg clk_reg_pad_$reg_pads 0
+    pad_port clk_reg clk_reg_pad_$reg_pads
     incr reg_pads
   }
 }
+
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites
 detailed_placement
 

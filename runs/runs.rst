@@ -179,3 +179,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 0 router markers in both cases; untouched nets unchanged
      - +160 buffers
      - `e2_eco_route_of_touched_nets.rst`
+   * - T2
+     - d135678 with the tree script of the next commit, on C6's scan database
+     - SRAM branches ahead of the root pad; whole tree stage with repair, placement estimates
+     - +3.4 after the tree
+     - 0
+     - +11.9 ps at SS with 2,905 hold buffers; least SRAM lead 52.1, 35.6 and 26.0 ps at SS, TT and FF
+     - not run
+     - not run
+     - not measured
+     - `t2_sram_branches_and_register_pads.rst`
