@@ -143,13 +143,13 @@ utilization rises to 55.24% at floorplan (run C5).
   350 ps limit, and one context-state SRAM is clocked 4.7 ps after the
   registers that feed it at FF (own clock check on C2). On C6's global-route
   database, with placement estimates, the latest register is at 355.4 ps and
-  skew 72.1 ps, and ten SRAMs, seven of them in the north row, are clocked
-  after their driving registers at TT or FF, by up to 50.5 ps. The north
-  row's clock pins lie about 360 um of wire from the clk_core port on the
-  south edge. Three attempts
-  have missed this limit: taps aimed 50 ps ahead (C3) and 100 ps ahead (C5),
-  and a branch of the SRAMs' own from the root (T1, -21.8 ps at FF but
-  -20.7 ps at SS).
+  ten SRAMs, seven of them in the north row, are clocked after their driving
+  registers at TT or FF, by up to 50.5 ps. Taps aimed 50 and 100 ps ahead
+  (C3, C5) and a branch from the root (T1) missed the SRAM limit. The tree
+  stage now gives the SRAMs branches of their own, the north row's ahead of
+  the root pad (run T2): on placement estimates every SRAM leads by at least
+  52.1, 35.6 and 26.0 ps at SS, TT and FF, the latest register is at 331.2 ps
+  and the own clock check passes. This tree has not been routed.
 - Run C5 stopped at global route. Its clock nets in the channel between the
   two lane FIFO columns were detoured by global routing, up to 182 ps of skew
   at FF in lane 2, and the legalization after hold repair failed. With the
