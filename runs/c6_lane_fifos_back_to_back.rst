@@ -152,3 +152,13 @@ The placement, coloured by unit, is in ``runs/place.png``
 the west edge with the lane logic round it. A cluster of slice cells still
 stands in the north-east corner beside the network-processor logic, where run
 C5 had one slice's 384 page-record flops; its members were not listed again.
+
+Detailed route
+--------------
+
+The detailed route started on C6's global-route database at 8 threads. Its
+first pass took 64 minutes and left 31,497 markers, against 28,573 for C2's.
+The second pass had reached 70% with 17,491 markers after 1 h 55 min when
+the machine stopped, and the database went with the build folder. C6 was not
+routed again, because the tree stage changed next (run T2), and run C7
+carries the same placement through the new tree.

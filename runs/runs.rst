@@ -161,12 +161,12 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `t1_sram_clock_branch.rst`
    * - C6
      - 3f73444, RTL 2edba5c
-     - lane FIFOs back to back; global route with repair, no overflow; detailed route started
+     - lane FIFOs back to back; global route with repair, no overflow; detailed route stopped in its second pass by the machine's stop
      - +24.7 after placement, +6.2 after the tree, -37.0 at global route before repair, +11.1 after
      - 0 at global route
      - +17.0 ps at SS and +8.5 ps at FF at global route, 582 hold buffers there
      - 0 after 3 extra iterations
-     - not reached at the record
+     - 31,497 router markers after the first pass, 17,491 at 70% of the second
      - 15,861 after the tree
      - `c6_lane_fifos_back_to_back.rst`
    * - E2
