@@ -107,17 +107,22 @@ ci:
 
 # The project's own checks of what sign-off does not measure, on the final database
 OWN_SELFTEST := $(BUILD)/own_checks/selftest
-.PHONY: own-checks own-checks-selftest xprop
+.PHONY: own-checks own-checks-selftest xprop port-timing
 
 xprop:
 	python3 scripts/xprop_sim.py
+
+# The Liberty models against the extracted netlist at the ports, a session per corner and side. The views are
+# not a prerequisite, so that the check never starts the flow. Missing views fail it.
+port-timing:
+	RLA_VIEWS=$(BUILD)/rla/views RLA_WORK=$(BUILD)/own_checks/port_timing openroad -no_splash -exit scripts/check_port_timing.tcl
 
 # Every check runs, and the target fails if any of them does
 own-checks:
 	status=0; \
 	for check in "python3 scripts/scan_shift_sim.py" "python3 scripts/xprop_sim.py" "python3 scripts/check_clocks.py" \
 	  "python3 scripts/check_hold_buffers.py" "python3 scripts/check_vt.py" \
-	  "openroad -no_splash -exit scripts/check_hold_tt.tcl"; do \
+	  "openroad -no_splash -exit scripts/check_hold_tt.tcl" "openroad -no_splash -exit scripts/check_port_timing.tcl"; do \
 	  echo "== $$check"; $$check || status=1; \
 	done; exit $$status
 
@@ -142,3 +147,7 @@ own-checks-selftest:
 	RLA_DB=$(BUILD)/rla/final/rla.odb RLA_OUT_DB=$(OWN_SELFTEST)/hold_tt_late_capture.odb openroad -no_splash -exit tests/cases/hold_tt_late_capture.tcl
 	! RLA_DB=$(OWN_SELFTEST)/hold_tt_late_capture.odb RLA_LOG_DIR=$(OWN_SELFTEST)/hold_tt openroad -no_splash -exit scripts/check_hold_tt.tcl > $(OWN_SELFTEST)/hold_tt.log
 	grep -q "^FAIL hold at TT: worst hold slack -" $(OWN_SELFTEST)/hold_tt.log
+	python3 tests/cases/port_timing_early_setup.py $(BUILD)/rla/views $(OWN_SELFTEST)/port_timing_views
+	! RLA_VIEWS=$(OWN_SELFTEST)/port_timing_views RLA_WORK=$(OWN_SELFTEST)/port_timing RLA_CORNERS=slow \
+	  openroad -no_splash -exit scripts/check_port_timing.tcl > $(OWN_SELFTEST)/port_timing.log
+	grep -Eq "^FAIL slow np_ready setup: netlist .* ps, model .* ps, -[3-9][0-9]\.[0-9] ps apart" $(OWN_SELFTEST)/port_timing.log

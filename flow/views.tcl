@@ -19,12 +19,13 @@ if {$mode ne "model"} {
   exit
 }
 
-# The timing model comes from the same constraints less set_driving_cell, because write_timing_model
-# would count the driving cell of the clock port into every arc and hide hold at the top
+# The timing model comes from the same constraints less set_driving_cell and set_load. write_timing_model
+# would count the driving cell of the clock port into every arc and hide hold at the top, and it keeps the
+# output load in its base delay and adds the top's load from its tables on top.
 set file [open $::env(RLA_SDC)]
 set constraints [read $file]
 close $file
-regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
+regsub -all -line {^\s*set_(driving_cell|load)\s.*$} $constraints {} constraints
 set model_sdc $out/${top}_model_$corner.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $constraints

@@ -98,7 +98,8 @@ needs Debian's `rumur`.
 | `make early` | `signoff run --early` on the placed database |
 | `make rtl-checks` | the sign-off groups lock, design, bench, mutants and coverage (`make mutants` and `make coverage` run parts of it) |
 | `make floorplan-check`, `make scan-check` | the floorplan check on the placed database with its bad copy, and the scan-chain check on the stitched one with its two bad copies |
-| `make own-checks`, `make own-checks-selftest` | the own checks on the final database (scan shift, four-state run, clocks, hold buffers, SLVT share, hold at TT), and each on its bad input |
+| `make own-checks`, `make own-checks-selftest` | the own checks on the final database and views (scan shift, four-state run, clocks, hold buffers, SLVT share, hold at TT, port timing of the Liberty models), and each on its bad input |
+| `make port-timing` | the port paths timed on the Liberty model and on the extracted netlist at SS, TT and FF, a session each, failing where the two differ by more than 5 ps |
 | `make model` | model checking of the multilink rules (about 2 minutes) |
 
 `build/` holds every result and can be a link to a cache folder; a clean checkout
