@@ -204,10 +204,24 @@ Hand-off views
    * - SDC
      - constraints of modes func and shift as the integrator reads them
 
-The Liberty models are written one corner to an OpenROAD session, from the
-constraints without ``set_driving_cell``, because with several corners loaded
-the fast model takes the slow clock-to-output, and the driving cell of the clock
-port would be counted into every arc. The views of run C2 carry the hold and
+The Liberty models are written one corner to an OpenROAD session, because with
+several corners loaded the fast model takes the slow clock-to-output. They come
+from the constraints without ``set_driving_cell`` and ``set_load``. The driving
+cell of the clock port would be counted into every arc, and the output load
+would be kept in the base delay and then added again from the load tables.
+
+``make port-timing`` checks the models against the block they stand for. At
+each corner it times the ports that have a budget of their own (the lanes, the
+NP link outputs, ``np_ready`` and the register port) twice, once on the final
+netlist with that corner's SPEF and once on a top whose only instance is the
+``rla`` cell of that corner's model. Both read the same model constraints, and
+a port fails where the worst setup or hold slack of the two differs by more
+than 5 ps, under half of the tree stage's 12 ps hold margin. The model holds
+none of the registers that the budgets count from, so both sides read the
+constraints with ideal clocks and propagate them afterwards. The slacks of the
+check are therefore counted from the clock pins and are not the sign-off
+slacks. The registers take only bits 15:0 of ``reg_wdata``, so bits 31:16
+must have no path on either side. The views of run C2 carry the hold and
 slew misses of run S1 (see the README). Every timing figure through the fake
 SRAMs rests on their typical-only view, so the timing models are estimates in
 the same way.

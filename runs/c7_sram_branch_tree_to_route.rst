@@ -1,0 +1,175 @@
+The SRAM branch tree through detailed route (run C7)
+====================================================
+
+Run C7 builds commit bcd4ba7 from an empty build folder: run C6's RTL,
+floorplan and placement with the tree stage of run T2, which gives the SRAMs
+clock branches of their own. Every stage up to global route ran at the flow's
+pinned 4 threads, and the detailed route at 14, because no other layout was
+there to be signed off beside it.
+
+Placement and the tree
+----------------------
+
+Synthesis, floorplan, placement and scan repeated run C6 exactly: 105,263
+placed cells, 55.87% utilization and +24.7 ps of setup at SS, so runs at a
+fixed thread count repeat from a clean build. The tree stage took 3,322 s and
+gave the figures that run T2 measured on C6's scan database.
+
+.. list-table:: After the tree, placement estimates
+   :header-rows: 1
+
+   * - Figure
+     - C6
+     - C7
+   * - Setup and hold at SS (ps)
+     - +6.2 and +11.7
+     - +3.4 and +11.9
+   * - Hold buffers, share of cell area
+     - 3,793, 2.44%
+     - 2,905, 1.88%
+   * - Cell area (um2), utilization
+     - 15,860.8, 57.44%
+     - 15,778.9, 57.32%
+
+Global route
+------------
+
+The stage took 1,419 s (C6: 1,886 s). Global routing cleared its overflow in
+two extra iterations:
+
+::
+
+    [INFO GRT-0018] Total wirelength: 1257396 um
+    [INFO GRT-0303] Global routing runtime = 00:01:33
+    worst slack max -54.44
+    worst slack min -5.33
+    endpoints failing max before repair: 18
+    endpoints failing min before repair: 2
+
+The worst setup path before repair is again the read side of lane 2's FIFO
+(``issued[1]``), which setup repair mended with 26 resized cells and 6
+buffers. Within the 9 ps hold margin stood 64 endpoints, each mended by one
+buffer, and the single legalization after hold repair moved no cell more than
+8.9 um. Run C6 needed 582 hold buffers here and a second, wider legalization.
+
+.. list-table:: Global route
+   :header-rows: 1
+
+   * - Figure
+     - C6
+     - C7
+   * - Extra congestion iterations
+     - 3
+     - 2
+   * - Wire length (um)
+     - 1,266,845
+     - 1,257,396
+   * - Setup and hold at SS before repair (ps)
+     - -37.0 and -7.8
+     - -54.4 and -5.3
+   * - Slew violations for electrical repair
+     - 768 (365 cells resized, 993 buffers)
+     - 743 (317 cells resized, 1,055 buffers)
+   * - Hold buffers at global route
+     - 582
+     - 64
+   * - Setup and hold after repair, SS (ps)
+     - +11.1 and +17.0
+     - +14.2 and +23.2
+   * - Setup and hold after repair, FF (ps)
+     - +459.7 and +8.5
+     - +468.6 and +8.6
+
+The own clock check on the global-route database, with placement estimates
+and clock wires on M5, passes: the latest clk_core register at 331.2 ps at SS,
+skew 72.1 ps, clk_pkt within 19.8 ps of clk_core, and every SRAM ahead of its
+registers by at least 52.1, 35.6 and 26.0 ps at SS, TT and FF. On C6's
+global-route database the same check read 355.4 ps and a least lead of
+-50.5 ps.
+
+Detailed route
+--------------
+
+Detailed routing ran on 14 threads and finished clean in 2 h 55 min, at a
+peak of 42.0 GB. The first pass took 48 minutes (C6: 64 minutes on 8
+threads) and the second 63:
+
+::
+
+    iteration     0      1      2     3    4    5    6
+    markers   31014   4236   2728    97    5    5    0
+
+    [INFO DRT-0267] cpu time = 33:36:42, elapsed time = 02:55:38, memory = 37465.19 (MB), peak = 41984.12 (MB)
+
+The two M4 spacing markers of C2, where the context-state SRAMs of
+neighbouring slices abutted, are gone with the 0.96 um space between them
+(run C3). The router's memory stayed where run M2 found it, so on this
+machine nothing large runs beside it at any thread count. Fourteen threads
+took the first pass from 64 to 48 minutes against C6's eight.
+
+ECO
+---
+
+The ECO stage ran for the first time on a routed database of this RTL. On
+extracted parasitics it found hold short at every corner and six slew
+violations, and mended them with 6 hold buffers, 5 slew buffers and one
+resized cell:
+
+::
+
+    extracted  slow   setup     19.4 ps  hold    -15.7 ps
+    extracted  typ    setup    330.9 ps  hold    -14.6 ps
+    extracted  fast   setup    482.9 ps  hold    -17.3 ps
+    extracted  slew violations 6, capacitance violations 0
+    repaired   slow   setup     19.4 ps  hold     15.6 ps
+    repaired   typ    setup    330.9 ps  hold     13.1 ps
+    repaired   fast   setup    482.9 ps  hold      3.6 ps
+    12 cells new, moved or resized; 23 nets to route again
+
+The worst hold endpoint before repair was ``u_np_tx.commit_pointer[0]``
+(-17.3 ps at FF).
+
+Clocks after routing
+--------------------
+
+The own clock check on the routed database with its extracted parasitics
+(the ECO's ``start.spef``) passes insertion, skew and the SRAM lead, and
+fails the clk_pkt match at SS:
+
+.. list-table:: Own clock check (ps)
+   :header-rows: 1
+
+   * - Figure
+     - C2, extracted
+     - C7, placement estimates at global route
+     - C7, extracted after routing
+     - Limit
+   * - clk_core latest register, SS
+     - 356.2
+     - 331.2
+     - 316.0
+     - 350
+   * - clk_core skew, SS
+     - 73.1
+     - 72.1
+     - 63.1
+     - 80
+   * - Least SRAM lead, SS / TT / FF
+     - 28.1 / 6.9 / -4.7
+     - 52.1 / 35.6 / 26.0
+     - 56.4 / 39.9 / 30.8
+     - 0
+   * - clk_core to clk_pkt mean, SS / TT / FF
+     - up to 19.1
+     - 9.0 / 15.6 / 19.8
+     - 42.3 / 29.2 / 22.0
+     - 40
+
+The clk_pkt registers' mean arrival fell from 305.8 ps on placement
+estimates to 247.5 ps extracted at SS, while clk_core's moved only from
+296.8 to 289.8 ps. The tree stage matched the two clocks on estimates that
+put clock wires on M5. Why clk_pkt's tree came out 58 ps faster than that
+estimate, and clk_core's only 7 ps, has not been looked into. One buffer ahead of the
+clk_pkt root adds about 17 ps at SS and 12 ps at FF (run T2), which would
+bring the three corners to about 25, 15 and 10 ps. That pad belongs in the
+ECO stage, measured on the extracted parasitics, and has not been written.
