@@ -127,7 +127,10 @@ resized cell:
     12 cells new, moved or resized; 23 nets to route again
 
 The worst hold endpoint before repair was ``u_np_tx.commit_pointer[0]``
-(-17.3 ps at FF).
+(-17.3 ps at FF). The 23 touched nets went to one route session, which held
+every other net as special wiring and routed them with no marker in 6 min
+33 s at a peak of 5.9 GB (62 markers after its first pass, 14 and 8 after the
+next two). The whole stage took 1,225 s.
 
 Clocks after routing
 --------------------

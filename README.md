@@ -14,19 +14,16 @@ rows along the north and south edges with the cell area between them, and the
 hatched square west of centre is the monitor keep-out. `runs/place.png` shows
 the placed cells coloured by unit, with a legend (run C6).
 
-**Status: not signed off.** The only layout that has been routed, with GDS and
-hand-off views, is run C2 (commit 40619b4), and it has been through one whole
-`signoff run` in both modes at every corner (run S2, configuration of commit
-fca455a): 24 checks pass, and rtl, routing, slack and electrical stay open
-under `signoff/pending`. The figures below come from that layout unless a row
-names a later run. Since then the RTL has changed for two recorded reasons
-(see RTL freeze), the outline is fixed, the slices close round the monitor
-keep-out, and the flow's settings go by stage with hold margins from a
-measurement (run M1). Run C6 carries all of it through global route with no
-overflow after three extra iterations, and with setup and hold met at SS and
-FF on global-route estimates. Its detailed route was running when this was
-written, so `make` on a clean checkout builds a layout that has not yet been
-signed off.
+**Status: not signed off.** Run C7 (flow of commit 3ff0de8, the same as
+bcd4ba7 up to the views) built every stage from an empty build folder:
+detailed route clean with no router marker, and the ECO stage on it with 6
+hold and 5 slew buffers. Its whole sign-off run has not yet been made. The
+only layout that has been through one whole `signoff run` in both modes at
+every corner is run C2 (run S2, commit 40619b4): 24 checks passed, and rtl,
+routing, slack and electrical stay open under `signoff/pending`. Where a row
+below names C2 or S2, the figure has not yet been measured on C7. On C7's
+extracted parasitics the own clock check passes insertion, skew and the SRAM
+lead, and fails the clk_pkt match at SS by 2.3 ps.
 
 ## Targets and results
 
@@ -34,12 +31,13 @@ signed off.
 |---|---|---|---|
 | Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | rtl-checks in CI, caab59f |
 | clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +24.7 ps | C6, 3f73444 |
-| Setup and hold at global route, SS and FF (estimated wires) | 0 | setup +11.1 ps; hold +17.0 and +8.5 ps | C6, 3f73444 |
-| Global-route overflow | 0 | 0 after 3 extra iterations | C6, 3f73444 |
+| Setup and hold at global route, SS and FF (estimated wires) | 0 | setup +14.2 ps; hold +23.2 and +8.6 ps | C7, bcd4ba7 |
+| Setup and hold after routing and ECO, flow's timing on extracted parasitics, SS, TT, FF | 0 | setup +19.4 ps at SS; hold +15.6, +13.1 and +3.6 ps (before the ECO -15.7, -14.6, -17.3) | C7, bcd4ba7 |
+| Global-route overflow | 0 | 0 after 2 extra iterations | C7, bcd4ba7 |
 | Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 and S2 on C2, 40619b4 |
 | Hold at SS, TT, FF after routing, func and shift | 0 | func -29.2, -19.4, -17.0 ps; shift -210.5, -169.6, -155.5 ps (fail) | S2 on C2, 40619b4 |
 | Slew and capacitance after routing | Liberty and SDC limits | 32 pins over 0.32 ns slew, one over capacitance (fail) | S2 on C2, 40619b4 |
-| Router and routing-check markers | 0 | 2, both where two context-state SRAMs abut (fail) | C2 and S2, 40619b4 |
+| Router and routing-check markers | 0 | router 0 after routing and after the ECO (C7); routing check 2 on C2, where two context-state SRAMs abutted | C7, bcd4ba7; S2 on C2, 40619b4 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | S2 on C2, 40619b4 |
 | Equivalence, LVS, DRC, crossings, IR drop, power | pass | pass (DRC on 150 of 750 windows; 118.6 mW) | S2 on C2, 40619b4 |
 | RTL comparison of the final netlist | pass | 1,179 of 14,239 registers differ behind unnamed flops (fail); passes on a synthesized netlist with register names | S2 on C2, 40619b4; X1 |
@@ -50,9 +48,9 @@ signed off.
 | SLVT share of cells, final | at most 28% | 21.8% | S1 on C2, 40619b4 |
 | Scan shift through all 32 chains, final netlist | no error | pass | S1 on C2, 40619b4 |
 | Four-state run, control outputs after reset | no X | pass | S1 on C2, 40619b4 |
-| Insertion delay at SS, clk_core and clk_pkt, extracted | at most 350 ps, within 40 ps | mean 319.4 and 319.6 ps; latest register 356.2 ps (over) and 346.6 ps; 0.2 to 19.1 ps apart over the corners | own check on C2, d7d79d7 |
-| Skew per domain, extracted | at most 80 ps | registers 73.1 ps at SS (own check), 70.6 ps (sign-off clocks check) | own check on C2, d7d79d7; S1 |
-| SRAM clock ahead of its driving registers | lead of at least 0 | 28.1, 6.9 and -4.7 ps at SS, TT and FF, the last at one context-state SRAM (fail) | own check on C2, d7d79d7 |
+| Insertion delay at SS, clk_core and clk_pkt, extracted | at most 350 ps, within 40 ps | mean 289.8 and 247.5 ps, latest clk_core register 316.0 ps; clk_pkt 42.3, 29.2 and 22.0 ps ahead of clk_core at SS, TT and FF (fail at SS) | own check on C7's routed database, bcd4ba7 |
+| Skew per domain, extracted | at most 80 ps | clk_core 63.1, clk_pkt 50.6, clk_line 10.6, clk_reg 8.3 ps at SS (own check); 70.6 ps on C2 (sign-off clocks check) | own check on C7, bcd4ba7; S1 on C2 |
+| SRAM clock ahead of its driving registers | lead of at least 0 | least lead 56.4, 39.9 and 30.8 ps at SS, TT and FF | own check on C7's routed database, bcd4ba7 |
 | Hold-buffer area, final | at most 10% of cell area | 2.41% | S1 on C2, 40619b4 |
 | Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.31%, VSS 1.41% | S1 on C2, 40619b4 |
 | Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 28.7 s | rtl-checks in CI, caab59f |
@@ -128,34 +126,27 @@ utilization rises to 55.24% at floorplan (run C5).
 
 ## Open items
 
-- Hold fails after routing: the pkt reset pin into its synchronizer in func
-  (-29.2 ps at SS), and the register port crossing from clk_reg into clk_core
-  in shift (-210.5 ps, 66 endpoints), where all clocks run together, with
-  scan_out[31] at FF (run S2). The own hold check at TT fails for the same
-  paths. The tree stage now pads clk_reg to clk_core's mean (run C3) and
-  repairs hold with the margins that run M1 measured (12 ps on placement
-  estimates, 9 ps at global route); not yet measured after routing.
-- 32 pins exceed the slew limit and one output its capacitance limit (run
-  S2). Global route repairs slew with a 25% margin since run C3.
-- Two router markers remain where the context-state SRAMs of neighbouring
-  slices abut on M4 (run S2). The floorplan spaces them 0.96 um apart since run
-  C3.
-- The latest clk_core register sees the clock at 356.2 ps at SS, over the
-  350 ps limit, and one context-state SRAM is clocked 4.7 ps after the
-  registers that feed it at FF (own clock check on C2). On C6's global-route
-  database, with placement estimates, the latest register is at 355.4 ps and
-  ten SRAMs, seven of them in the north row, are clocked after their driving
-  registers at TT or FF, by up to 50.5 ps. Taps aimed 50 and 100 ps ahead
-  (C3, C5) and a branch from the root (T1) missed the SRAM limit. The tree
-  stage now gives the SRAMs branches of their own, the north row's ahead of
-  the root pad (run T2): on placement estimates every SRAM leads by at least
-  52.1, 35.6 and 26.0 ps at SS, TT and FF, the latest register is at 331.2 ps
-  and the own clock check passes. This tree has not been routed.
-- Run C5 stopped at global route. Its clock nets in the channel between the
-  two lane FIFO columns were detoured by global routing, up to 182 ps of skew
-  at FF in lane 2, and the legalization after hold repair failed. With the
-  FIFOs back to back, run C6 routed globally with no overflow in three extra
-  iterations and met setup and hold there, in a 31-minute stage.
+- Hold after routing was last judged by sign-off on C2, where it failed: the
+  pkt reset pin into its synchronizer in func (-29.2 ps at SS), and the
+  register port crossing from clk_reg into clk_core in shift (-210.5 ps, 66
+  endpoints), with scan_out[31] at FF (run S2). On C7's extracted parasitics
+  the flow's own timing read hold -15.7, -14.6 and -17.3 ps at SS, TT and FF,
+  and the ECO stage mended it with 6 buffers to +15.6, +13.1 and +3.6 ps. No
+  sign-off run has yet judged C7.
+- 32 pins exceeded the slew limit and one output its capacitance limit on C2
+  (run S2). On C7's extracted parasitics the ECO stage found six slew
+  violations and buffered them; sign-off has not yet judged C7.
+- C2 kept two router markers where the context-state SRAMs of neighbouring
+  slices abutted on M4 (run S2). With the 0.96 um space between them (run
+  C3), C7 routed with no marker; the sign-off routing check has not yet run
+  on it.
+- The clk_pkt registers are clocked 42.3 ps ahead of clk_core's on the mean at
+  SS, over the 40 ps limit (own clock check on C7's routed database). The tree
+  stage matched the two on placement estimates, which put clk_pkt 58 ps later
+  than extraction does. A pad ahead of the clk_pkt root in the ECO stage, set
+  from the extracted difference, is the planned fix and has not been
+  written. Insertion (316.0 ps), skew (63.1 ps) and the SRAM lead (at least
+  30.8 ps) pass on C7, where C2 missed the first and the last.
 - The RTL comparison fails on C2 because synthesis numbered the flops (run
   S2). Synthesis keeps register names since run C3 (run X1).
 - Utilization is 55.87% placed (run C6), over the 53% that
@@ -164,15 +155,14 @@ utilization rises to 55.24% at floorplan (run C5).
   `--listed utilization`, so that this one item prints as a listed miss and
   does not fail the target.
 - The ECO stage (`make eco`) routes only the nets it touched, in sessions that
-  hold every other net as fixed wiring (run E2: 160 buffers routed in 23
-  minutes with no marker and no untouched net changed). It stands in the chain
-  to the final database but has not yet run on a routed database of this RTL.
-- Detailed routing took 2 h 52 min on eleven threads and peaked at 41 GB (run
-  C2). The memory follows the share of the die that the router has swept, not
-  the thread count or the allocator (run M2), so nothing over about 6 GB can
-  run beside it. The stages up to global route run at 4 threads (`THREADS`)
-  and detailed routing at 8 (`ROUTE_THREADS`); a stage repeats exactly only
-  at its own count.
+  hold every other net as fixed wiring. On C7 it changed 12 cells and routed
+  23 nets in one session of 6.5 minutes with no marker (run C7).
+- Detailed routing took 2 h 55 min on 14 threads and peaked at 42 GB (run C7).
+  The memory follows the share of the die that the router has swept, not the
+  thread count or the allocator (run M2), so nothing over about 6 GB can run
+  beside it at any thread count. The stages up to global route run at 4
+  threads (`THREADS`) and detailed routing at 8 (`ROUTE_THREADS`); C7 routed
+  at 14 from the command line. A stage repeats exactly only at its own count.
 - The design is about twice the planned 50,000 cells (105,263 placed, run
   C6); the page store alone is about 23,600. The 384 page-record flops of one
   slice were placed at the north-east corner, far from their slice (run C5).
