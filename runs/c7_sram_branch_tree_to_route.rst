@@ -176,3 +176,12 @@ estimate, and clk_core's only 7 ps, has not been looked into. One buffer ahead o
 clk_pkt root adds about 17 ps at SS and 12 ps at FF (run T2), which would
 bring the three corners to about 25, 15 and 10 ps. That pad belongs in the
 ECO stage, measured on the extracted parasitics, and has not been written.
+
+Final database
+--------------
+
+The finishing stage (fill, GDS) took 860 s. Its report, on the ECO's
+extracted timing, shows every pin within the slew and capacitance limits,
+the nearest at 301.4 ps against 320 ps (``u_page_store.bank_wdata[237]``) and
+17.9 fF against 23.04 fF. The routed layout is in ``runs/route.png``
+(``scripts/gds_picture.py`` on the final GDS).

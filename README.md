@@ -7,11 +7,12 @@ checked, channel-tagged bursts of 64-byte pages on a 128-bit link to the network
 processor, with MLPPP and MLFR fragments put back in sequence. It is built in
 ASAP7 for 850 MHz with four engine slices, 23 SRAM macros and four clocks.
 
-![Routed layout, run C2](runs/route.png)
+![Routed layout, run C7](runs/route.png)
 
 The final GDS in the platform's layer colours: the 23 SRAM macros stand in two
 rows along the north and south edges with the cell area between them, and the
-hatched square west of centre is the monitor keep-out. `runs/place.png` shows
+hatched square west of centre is the monitor keep-out. The lane FIFO
+macros stand back to back at mid-height on the west edge. `runs/place.png` shows
 the placed cells coloured by unit, with a legend (run C6).
 
 **Status: not signed off.** Run C7 (flow of commit 3ff0de8, the same as
