@@ -185,3 +185,39 @@ extracted timing, shows every pin within the slew and capacitance limits,
 the nearest at 301.4 ps against 320 ps (``u_page_store.bank_wdata[237]``) and
 17.9 fF against 23.04 fF. The routed layout is in ``runs/route.png``
 (``scripts/gds_picture.py`` on the final GDS).
+
+Sign-off groups and own checks
+------------------------------
+
+The views took 868 s. A whole ``make signoff`` on C7 did not fit in the
+session, so the groups ran side by side with ``--only`` and folders of their
+own (``signoff run signoff/rla.toml -j 3 --only timing``, ``layout``, and
+``-j 2`` for ``logic`` and ``decks,gatesim``), next to ``make own-checks``.
+These had finished when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on C7
+   * - placement, grid, macros, size, structure, equiv, crossings, corners
+     - pass
+   * - antenna, frozen
+     - not applicable (no antenna rules in the kit; nothing frozen)
+   * - lvs
+     - fail: 24 wires, vias or pins of the database missing from the GDS,
+       all on M2 at x 190.374 um (y 31.743, 40.617, 44.937, 47.403,
+       52.497 um and 19 more)
+   * - own scan shift, four-state run, hold buffers, SLVT share
+     - pass: 32 chains of 546 to 547 flops; no X on 8 control outputs;
+       2,975 hold buffers, 1.90% of cell area; 22.7% SLVT
+   * - own clock check
+     - fail: clk_pkt 42.3 ps ahead of clk_core at SS
+
+The missing GDS shapes stand in one column, which points at one net or one
+kind of shape that the GDS stream drops, perhaps the patch rectangles that
+the ECO's route session writes back through the wire encoder. Which nets own
+them has not been found. The remaining groups (slack, clocks, electrical,
+routing, power, IR drop, DRC, gate-level simulation and the RTL comparison)
+and the own hold check at TT and port-timing check had not finished, and
+their results are not recorded here.

@@ -191,7 +191,7 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `t2_sram_branches_and_register_pads.rst`
    * - C7
      - bcd4ba7 to global route, 3ff0de8 from the views on
-     - every stage from an empty build folder with the tree of run T2; detailed route clean; ECO
+     - every stage from an empty build folder with the tree of run T2; detailed route clean; ECO, final, views; sign-off groups in part, lvs failing on 24 M2 shapes missing from the GDS
      - +3.4 after the tree, +14.2 at global route, +19.4 extracted after routing
      - 0
      - +11.9 ps at SS after the tree with 2,905 hold buffers; 64 at global route; extracted after routing -15.7, -14.6 and -17.3 ps at SS, TT and FF, +15.6, +13.1 and +3.6 after 6 ECO hold buffers

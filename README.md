@@ -18,7 +18,10 @@ the placed cells coloured by unit, with a legend (run C6).
 **Status: not signed off.** Run C7 (flow of commit 3ff0de8, the same as
 bcd4ba7 up to the views) built every stage from an empty build folder:
 detailed route clean with no router marker, and the ECO stage on it with 6
-hold and 5 slew buffers. Its whole sign-off run has not yet been made. The
+hold and 5 slew buffers. Its whole sign-off run has not yet been made. Of
+the sign-off groups run on it so far, lvs fails: 24 M2 shapes of the
+database, all at x 190.374 um, are missing from the GDS (cause not yet
+found). The
 only layout that has been through one whole `signoff run` in both modes at
 every corner is run C2 (run S2, commit 40619b4): 24 checks passed, and rtl,
 routing, slack and electrical stay open under `signoff/pending`. Where a row
