@@ -213,11 +213,25 @@ These had finished when this was written:
        2,975 hold buffers, 1.90% of cell area; 22.7% SLVT
    * - own clock check
      - fail: clk_pkt 42.3 ps ahead of clk_core at SS
+   * - own hold check at TT
+     - func pass at +11.9 ps; shift fail at -93.8 ps, 28 endpoints,
+       TNS -2,159.7 ps
+
+In shift all four clocks run together, and the worst hold paths at TT run
+from clk_line registers of lane 0 into the first stages of the lane FIFO's
+Gray-code synchronizers on clk_core. clk_line reaches its registers at
+109.0 ps and clk_core at 244.3 ps, so a 41 ps clock-to-output and one NOR
+gate leave -93.8 ps. The other endpoints in the report are the register
+port, lane drop counters, the pkt reset synchronizer, ``u_np_tx`` and one
+clk_pkt lockup latch. The ECO's timing read +13.1 ps of hold at TT, so the
+flow's own constraints do not time these paths as mode shift does, and no
+stage repaired them. Padding
+clk_line in shift, or hold repair in a shift view, has not been tried.
 
 The missing GDS shapes stand in one column, which points at one net or one
 kind of shape that the GDS stream drops, perhaps the patch rectangles that
 the ECO's route session writes back through the wire encoder. Which nets own
 them has not been found. The remaining groups (slack, clocks, electrical,
 routing, power, IR drop, DRC, gate-level simulation and the RTL comparison)
-and the own hold check at TT and port-timing check had not finished, and
-their results are not recorded here.
+and the port-timing check had not finished, and their results are not
+recorded here.

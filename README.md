@@ -40,6 +40,7 @@ lead, and fails the clk_pkt match at SS by 2.3 ps.
 | Global-route overflow | 0 | 0 after 2 extra iterations | C7, bcd4ba7 |
 | Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 and S2 on C2, 40619b4 |
 | Hold at SS, TT, FF after routing, func and shift | 0 | func -29.2, -19.4, -17.0 ps; shift -210.5, -169.6, -155.5 ps (fail) | S2 on C2, 40619b4 |
+| Hold at TT after routing, own check, func and shift | 0 | func +11.9 ps; shift -93.8 ps, 28 endpoints, clk_line into the lane FIFOs' synchronizers on clk_core (fail) | own check on C7, 3ff0de8 |
 | Slew and capacitance after routing | Liberty and SDC limits | 32 pins over 0.32 ns slew, one over capacitance (fail) | S2 on C2, 40619b4 |
 | Router and routing-check markers | 0 | router 0 after routing and after the ECO (C7); routing check 2 on C2, where two context-state SRAMs abutted | C7, bcd4ba7; S2 on C2, 40619b4 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | S2 on C2, 40619b4 |
