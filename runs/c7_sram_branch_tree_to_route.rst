@@ -200,8 +200,16 @@ These had finished when this was written:
 
    * - Check
      - Result on C7
-   * - placement, grid, macros, size, structure, equiv, crossings, corners
-     - pass
+   * - placement, grid, macros, size, structure, equiv, crossings, corners,
+       parasitics, electrical
+     - pass (electrical only once its C2 row in ``signoff/pending`` is
+       removed, since nothing fails under it)
+   * - slack
+     - func passes at SS, TT and FF; hold in shift fails at -92.8, -93.8 and
+       -99.2 ps at SS, TT and FF (27, 28 and 46 endpoints), worst
+       ``g_lane[0].u_lane_fifo.g_wr_gray_sync[5].u_sync.d`` to its ``meta``
+       flop. The C2 misses (``rst_pkt_n`` in func, the register port crossing
+       at -210.5 ps in shift) are gone.
    * - antenna, frozen
      - not applicable (no antenna rules in the kit; nothing frozen)
    * - lvs
@@ -231,7 +239,8 @@ clk_line in shift, or hold repair in a shift view, has not been tried.
 The missing GDS shapes stand in one column, which points at one net or one
 kind of shape that the GDS stream drops, perhaps the patch rectangles that
 the ECO's route session writes back through the wire encoder. Which nets own
-them has not been found. The remaining groups (slack, clocks, electrical,
-routing, power, IR drop, DRC, gate-level simulation and the RTL comparison)
+them has not been found. The remaining checks (clocks, sdc, constrained,
+exceptions, routing, power, IR drop, DRC, gate-level simulation and the RTL
+comparison)
 and the port-timing check had not finished, and their results are not
 recorded here.

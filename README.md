@@ -39,9 +39,9 @@ lead, and fails the clk_pkt match at SS by 2.3 ps.
 | Setup and hold after routing and ECO, flow's timing on extracted parasitics, SS, TT, FF | 0 | setup +19.4 ps at SS; hold +15.6, +13.1 and +3.6 ps (before the ECO -15.7, -14.6, -17.3) | C7, bcd4ba7 |
 | Global-route overflow | 0 | 0 after 2 extra iterations | C7, bcd4ba7 |
 | Setup at SS after routing, func and shift | 0 | +58.0 ps and +4,203.6 ps | S1 and S2 on C2, 40619b4 |
-| Hold at SS, TT, FF after routing, func and shift | 0 | func -29.2, -19.4, -17.0 ps; shift -210.5, -169.6, -155.5 ps (fail) | S2 on C2, 40619b4 |
+| Hold at SS, TT, FF after routing, func and shift | 0 | func passes at every corner; shift -92.8, -93.8, -99.2 ps (27, 28 and 46 endpoints, fail) | sign-off timing group on C7, 3ff0de8 |
 | Hold at TT after routing, own check, func and shift | 0 | func +11.9 ps; shift -93.8 ps, 28 endpoints, clk_line into the lane FIFOs' synchronizers on clk_core (fail) | own check on C7, 3ff0de8 |
-| Slew and capacitance after routing | Liberty and SDC limits | 32 pins over 0.32 ns slew, one over capacitance (fail) | S2 on C2, 40619b4 |
+| Slew and capacitance after routing | Liberty and SDC limits | pass | sign-off timing group on C7, 3ff0de8 |
 | Router and routing-check markers | 0 | router 0 after routing and after the ECO (C7); routing check 2 on C2, where two context-state SRAMs abutted | C7, bcd4ba7; S2 on C2, 40619b4 |
 | Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | S2 on C2, 40619b4 |
 | Equivalence, LVS, DRC, crossings, IR drop, power | pass | pass (DRC on 150 of 750 windows; 118.6 mW) | S2 on C2, 40619b4 |
@@ -131,16 +131,14 @@ utilization rises to 55.24% at floorplan (run C5).
 
 ## Open items
 
-- Hold after routing was last judged by sign-off on C2, where it failed: the
-  pkt reset pin into its synchronizer in func (-29.2 ps at SS), and the
-  register port crossing from clk_reg into clk_core in shift (-210.5 ps, 66
-  endpoints), with scan_out[31] at FF (run S2). On C7's extracted parasitics
-  the flow's own timing read hold -15.7, -14.6 and -17.3 ps at SS, TT and FF,
-  and the ECO stage mended it with 6 buffers to +15.6, +13.1 and +3.6 ps. No
-  sign-off run has yet judged C7.
-- 32 pins exceeded the slew limit and one output its capacitance limit on C2
-  (run S2). On C7's extracted parasitics the ECO stage found six slew
-  violations and buffered them; sign-off has not yet judged C7.
+- Hold in shift fails after routing at -92.8, -93.8 and -99.2 ps at SS, TT
+  and FF (sign-off timing group on C7): in shift all clocks run together, and
+  clk_line reaches the lane FIFOs' registers about 135 ps before clk_core
+  reaches the first stages of their Gray synchronizers. The flow's own
+  constraints do not time these paths as mode shift does, so no stage
+  repaired them. Func passes at every corner, and C2's misses (the pkt reset
+  synchronizer, the register port crossing) are gone. Slew and capacitance
+  pass on C7.
 - C2 kept two router markers where the context-state SRAMs of neighbouring
   slices abutted on M4 (run S2). With the 0.96 um space between them (run
   C3), C7 routed with no marker; the sign-off routing check has not yet run
