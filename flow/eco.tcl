@@ -1,5 +1,6 @@
-# ECO on the routed database: slew, capacitance and hold repair on extracted parasitics, then a route of
-# the touched nets alone
+# ECO on the routed database, in two rounds on extracted parasitics, each ending in a route of the nets that
+# it touched: first the clocks (pads at the roots, buffers for clock pins over the slew limit), then slew,
+# capacitance, hold and setup repair on the clocks as they are routed
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings/design.tcl
 source $flow_dir/settings/place.tcl
@@ -10,20 +11,125 @@ set out $::env(RLA_STAGE_DIR)
 set reports $::env(RLA_REPORT_DIR)
 
 eco_open
+# The crossings' hold in mode shift, which the func constraints leave out
+read_sdc [file join $flow_dir .. constraints shift_crossings.sdc]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 eco_record
 
-# Extracted parasitics of the routed layout. A net that the repair changes loses its extracted values.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/start.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $out/start.spef
+# Extracted parasitics of the routed layout, from a session of its own (flow/eco_extract.tcl), which keeps
+# the extractor's reordering of the wires out of this database. A net that the repair changes loses its
+# extracted values.
+proc eco_extract {spef} {
+  set db_file [file rootname $spef].odb
+  write_db $db_file
+  set log [file rootname $spef].log
+  set ::env(RLA_ECO_DB) $db_file
+  set ::env(RLA_ECO_SPEF) $spef
+  if {[catch {exec openroad -no_splash -exit [file join $::flow_dir eco_extract.tcl] >& $log}]} {
+    error "the ECO's extraction session failed, see $log"
+  }
+  file delete $db_file
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $spef
+  }
 }
+eco_extract $out/start.spef
 set summary [list [timing_summary extracted]]
 puts [lindex $summary end]
+
+# Clock roots. The tree stage pads clk_pkt and clk_reg to clk_core's mean arrival on placement estimates,
+# which put clk_pkt 58 ps later than extraction did in run C7, and leaves clk_line short, which in shift,
+# where all four clocks run in phase, left clk_line registers 115 ps ahead of the clk_core synchronizers
+# that they feed. A clock whose registers see the clock more than 10 ps ahead of clk_core's on the mean at
+# SS gets pad buffers at its port, by their estimated delay (20.5 ps at SS, run E1), and is measured again.
+# Each new pad sits between the port and the earlier first cell, so the long root net keeps its extracted
+# values, and only the short net between pads has none until the final stage extracts it.
+proc eco_pad_port {port name} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set pad_net [odb::dbNet_create $block ${name}_net]
+  $pad_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm connect $pad_net
+  }
+  set pad [odb::dbInst_create $block $::eco_pad_buffer $name]
+  [$pad findITerm A] connect $port_net
+  [$pad findITerm Y] connect $pad_net
+  set box [[$block findBTerm $port] getBBox]
+  $pad setLocation [$box xMin] [$box yMin]
+  $pad setPlacementStatus PLACED
+}
+set eco_pad_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
+set eco_pad_delay_ps 20.5
+set eco_pads {}
+foreach clock {clk_pkt clk_line clk_reg} {
+  set pads 0
+  for {set round 0} {1} {incr round} {
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
+    puts [format "clk_core leads %s by %.1f ps at SS after %d ECO pads" $clock $gap $pads]
+    if {$gap < 10.0} break
+    if {$round == 4} {
+      error "$clock still trails clk_core by $gap ps after $pads ECO pads"
+    }
+    set add [expr {max(1, int(round(($gap - 5.0) / $eco_pad_delay_ps)))}]
+    for {set i 0} {$i < $add} {incr i} {
+      eco_pad_port $clock ${clock}_eco_pad_$pads
+      incr pads
+    }
+  }
+  lappend eco_pads $clock $pads
+}
+
+# Clock pins over the slew limit. The tree builder's last level drove some gated registers of the slices
+# from up to 130 um away, and run C7 had 37 register clock pins over sign-off's 60 ps at TT, worst 168.9 ps
+# (sign-off check clocks), on five nets. A buffer at the centre of a net's slow clock pins takes them over.
+# The limit here applies to the worst corner, which is slower than TT.
+set eco_clock_slew_ps 50.0
+set eco_leaf_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $eco_clock_slew_ps} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
+}
+set eco_leaves 0
+dict for {name iterms} $slow_clock_pins {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set leaf_name clock_eco_leaf_$eco_leaves
+  set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+  $leaf_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm connect $leaf_net
+  }
+  set leaf [odb::dbInst_create $block $eco_leaf_buffer $leaf_name]
+  [$leaf findITerm A] connect [eco_find_net $name]
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+  $leaf setPlacementStatus PLACED
+  puts "$leaf_name takes [llength $iterms] clock pins of $name"
+  incr eco_leaves
+}
+
+# The clock changes are routed and extracted before the repair, which then times the clocks as they are
+lappend summary [format "%-10s ECO pads %s, leaf buffers %d" clocks $eco_pads $eco_leaves]
+if {[llength [lsearch -all -not -exact [dict values $eco_pads] 0]] || $eco_leaves} {
+  eco_legalize
+  lassign [eco_route {} $reports/eco_clock_drc.rpt] cells nets markers
+  lappend summary [format "%-10s %d cells new, moved or resized; %d nets rerouted; %d markers" clocks $cells \
+    $nets $markers]
+  eco_record
+  eco_extract $out/clocks.spef
+  lappend summary [timing_summary clocks]
+}
+puts [join $summary \n]
 
 # The parasitics are extracted, so the margins cover only the sign-off extraction's own differences. Run
 # E1's 15 ps of hold margin took 3,069 buffers and moved 7,397 cells.

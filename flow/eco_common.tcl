@@ -203,25 +203,59 @@ proc eco_route {extra drc_report} {
   set index 0
   foreach group $groups {
     incr index
-    write_db $dir/route_in.odb
-    set file [open $dir/route_nets.txt w]
-    puts $file [join $group \n]
-    close $file
-    set report [file rootname $drc_report]_$index.rpt
-    set log [file rootname $drc_report]_$index.log
-    set ::env(RLA_ECO_DB) $dir/route_in.odb
-    set ::env(RLA_ECO_NETS) $dir/route_nets.txt
-    set ::env(RLA_ECO_WIRES) $dir/route_wires.tcl
-    set ::env(RLA_ECO_DRC) $report
-    file delete -force $report $dir/route_wires.tcl
-    if {[catch {exec openroad -no_splash -exit $::eco_route_script >& $log}]} {
-      error "the ECO's route session $index failed, see $log"
-    }
-    source $dir/route_wires.tcl
-    if {[file exists $report]} {
-      set file [open $report]
-      incr markers [regexp -all -line {^\s*violation type:} [read $file]]
+    # A session that leaves markers against a held net runs again with that net's wires destroyed and the
+    # net routed with the group, since held nets are fixed to the router. Run C8's first session left one
+    # M2 short between a new buffer's net and a held net beside its pin.
+    for {set attempt 1} {1} {incr attempt} {
+      write_db $dir/route_in.odb
+      set file [open $dir/route_nets.txt w]
+      puts $file [join $group \n]
       close $file
+      set report [file rootname $drc_report]_$index.rpt
+      set log [file rootname $drc_report]_$index.log
+      if {$attempt > 1} {
+        set report [file rootname $drc_report]_${index}_$attempt.rpt
+        set log [file rootname $drc_report]_${index}_$attempt.log
+      }
+      set ::env(RLA_ECO_DB) $dir/route_in.odb
+      set ::env(RLA_ECO_NETS) $dir/route_nets.txt
+      set ::env(RLA_ECO_WIRES) $dir/route_wires.tcl
+      set ::env(RLA_ECO_DRC) $report
+      file delete -force $report $dir/route_wires.tcl
+      if {[catch {exec openroad -no_splash -exit $::eco_route_script >& $log}]} {
+        error "the ECO's route session $index failed, see $log"
+      }
+      source $dir/route_wires.tcl
+      set found 0
+      set held {}
+      if {[file exists $report]} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set found [regexp -all -line {^\s*violation type:} $text]
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+          if {$name ni $group && $name ni $held} {
+            set net [eco_find_net $name]
+            if {![$net isSpecial]} {
+              lappend held [$net getName]
+            }
+          }
+        }
+      }
+      puts "ECO route session $index, attempt $attempt: [llength $group] nets, $found markers,\
+        [llength $held] held nets among them"
+      if {!$found || ![llength $held] || $attempt == 3} break
+      foreach name $held {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend group {*}$held
+      lappend dirty {*}$held
+    }
+    incr markers $found
+    if {$found} {
       lappend reports $report
     }
   }

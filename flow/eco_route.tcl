@@ -77,6 +77,17 @@ detailed_route -output_drc $::env(RLA_ECO_DRC) -droute_end_iter 24 -drc_report_i
 set out [open $::env(RLA_ECO_WIRES) w]
 puts $out "set block \[ord::get_db_block\]"
 puts $out "set tech \[\[ord::get_db\] getTech\]"
+# The tree's non-default rules belong to the block, the kit's to the technology
+puts $out {proc eco_rule {name} {
+  set rule [[ord::get_db_block] findNonDefaultRule $name]
+  if {$rule eq "NULL"} {
+    set rule [[[ord::get_db] getTech] findNonDefaultRule $name]
+  }
+  if {$rule eq "NULL"} {
+    error "non-default rule $name is in neither the block nor the technology"
+  }
+  return $rule
+}}
 puts $out "set encoder \[odb::dbWireEncoder\]"
 set decoder [odb::dbWireDecoder]
 set routed 0
@@ -96,7 +107,7 @@ foreach net [$block getNets] {
     # A path's non-default rule follows it in the stream, but the encoder takes it with the path
     if {$op == 11} {
       set rule [$decoder getRule]
-      lappend pending "\[\[\$tech findNonDefaultRule [[$rule getNonDefaultRule] getName]\] getLayerRule\
+      lappend pending "\[\[eco_rule [[$rule getNonDefaultRule] getName]\] getLayerRule\
         \[\$tech findLayer [[$rule getLayer] getName]\]\]"
       continue
     }

@@ -18,6 +18,7 @@ set corners {slow SS typ TT fast FF}
 read_kit_corners $corners
 set ::clock_tree_built 1
 read_constraints flow
+read_sdc [file join $flow_dir .. constraints shift_crossings.sdc]
 set_kit_rc
 
 # Fill in every flavour, because a gap takes fill of its neighbours' implant
@@ -169,6 +170,32 @@ exec klayout -zz -rd design_name=$top -rd in_def=$out/$top.def -rd in_files=[joi
   -rd seal_file= -rd out_file=$out/$top.gds -rd tech_file=$out/$top.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
+# Every wire segment of the database, for flow/gds_wires.py, which adds what the DEF reader left out
+set file [open $out/wires.tsv w]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        puts $file [join [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] \
+          [$shape yMax]] \t]
+      }
+    }
+  }
+}
+close $file
+set gds_wires [exec klayout -zz -rd gds=$out/$top.gds -rd wires=$out/wires.tsv -rd dbu=$dbu \
+  -r $flow_dir/gds_wires.py 2>@ stderr]
+puts $gds_wires
+regexp {gds_wires pieces_added (\d+)} $gds_wires -> gds_pieces_added
+file delete $out/wires.tsv
+
 # Timing on extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -263,6 +290,7 @@ proc report_hold_buffers {file} {
 
 # Reports
 set report [open $reports/final.rpt w]
+puts $report [format "%-28s %8d" gds_wire_pieces_added $gds_pieces_added]
 foreach corner [dict keys $corners] {
   foreach {check side} {setup -max hold -min} {
     puts $report [format "%-28s %8.1f %10.1f" "${check}_wns_tns_ps $corner" [sta::worst_slack -corner $corner $side] \

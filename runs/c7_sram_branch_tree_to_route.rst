@@ -244,3 +244,66 @@ exceptions, routing, power, IR drop, DRC, gate-level simulation and the RTL
 comparison)
 and the port-timing check had not finished, and their results are not
 recorded here.
+
+Sign-off groups, second part
+----------------------------
+
+The remaining groups ran in the next session on a copy of C7's synthesized
+netlist, final database and GDS in a checkout of its own, so that the build
+folder was free for the ECO of run C8 (``--only
+clocks,sdc,constrained,exceptions``, ``routing,power,ir``, ``rtl,gatesim``
+and ``drc``, each at ``-j 2`` or ``-j 3`` with its own ``--out``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on C7
+   * - sdc, constrained, exceptions, gatesim, power, ir
+     - pass: 24 of 24 gate-level runs; 120.9 mW at TT on the workload;
+       IR drop 1.40% on VDD and 1.50% on VSS
+   * - rtl
+     - pass (the RTL comparison of the final netlist with register names;
+       10 of 55,191 compare points rest on 20,000 random cycles); the C2 row
+       in ``signoff/pending`` is removed
+   * - clocks
+     - fail: clock-pin slew at TT 168.85 ps against 60 ps, 37 of 17,494
+       register clock pins over, on five leaf nets of gated slice clocks whose
+       last tree buffer stands 50 to 130 um from its registers
+   * - routing
+     - fail: 42,391 markers, 31,885 of them minimum area (27,221 on M2) and
+       10,443 corner spacing (7,331 on M3), with a few end-of-line and
+       spacing markers; no short and no open net
+   * - drc (150 of 750 windows)
+     - fail: V1.M2.EN.2 33,738, M3.S.6 2,608, M2.S.6 395, V1.S.3 15,
+       M4.S.2 4, M2.S.2 1, and the 24 missing GDS shapes of lvs
+
+The hold misses in shift are 24 Gray-code synchronizer inputs and 4 idle
+synchronizer inputs of the lane FIFOs (clk_line to clk_core) at every
+corner, and at FF also the ``rst_line_n`` synchronizer, 16 register-port
+data flops and the request synchronizer (clk_reg to clk_core). The other
+paths listed in ``hold.rpt`` are the worst of their groups and meet hold;
+the list in the section above misread them as misses.
+
+The routing and drc markers, and the missing GDS shapes, have one cause.
+The router left the routed database clean: the router's own checker
+(``drt::check_drc``) finds no marker at the reported places in
+``build/rla/route/rla.odb``, and the same places hold hundreds of markers in
+the final database. Between the two, 26,297 nets changed their wires, not
+only the 23 that the ECO rerouted. The ECO extracted parasitics in its own
+session, and ``extract_parasitics`` orders every net's wire in place: it
+joins the router's segments into paths through the pins and drops the
+router's patches, for example net ``_00006_``::
+
+    routed   0 4 4 0 4 4 0 4 7 0 4 7 0 4 7 0 4 7 0 4 7 0 4 8 0 4 8 12
+    final    0 4 9 7 4 7 4 7 7 9 1 4 4 7 9 12
+
+(wire opcodes: 0 path, 4 point, 7 via, 8 patch, 9 pin, 1 junction,
+12 end). The ECO then wrote those wires into its database. The lost patches
+give the V1 enclosure and minimum-area markers. Where a joined path now ends
+in the router's short step of zero extension, ``( 190380 * ) ( 190377 * 0 )``,
+KLayout's DEF reader draws one path without the 6 nm that the database's
+segment reaches past the step: those are the 24 shapes of lvs (26 pieces,
+all on M2 over scan-flop pins). The finishing stage extracts only after it
+has written its database, so C2, which had no ECO, was not touched. Run C8
+moves the ECO's extraction into a session of its own.
