@@ -84,8 +84,11 @@ foreach clock {clk_pkt clk_line clk_reg} {
 
 # Clock pins over the slew limit. The tree builder's last level drove some gated registers of the slices
 # from up to 130 um away, and run C7 had 37 register clock pins over sign-off's 60 ps at TT, worst 168.9 ps
-# (sign-off check clocks), on five nets. A buffer at the centre of a net's slow clock pins takes them over.
-# The limit here applies to the worst corner, which is slower than TT.
+# (sign-off check clocks), on five nets. The limit here applies to the worst corner, which is slower than
+# TT. Where every load of a net is such a pin, its driver moves to their centre, so that the long wire feeds
+# one buffer input and the registers' latency stays; otherwise a new buffer at the centre of the slow pins
+# takes them over. In run C8 a new buffer at the end of a 130 um wire took twelve registers from 300 to
+# 334 ps at SS, and clk_core's skew to 87 ps.
 set eco_clock_slew_ps 50.0
 set eco_leaf_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
 set slow_clock_pins {}
@@ -95,6 +98,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set eco_leaves 0
+set eco_moved_drivers 0
 dict for {name iterms} $slow_clock_pins {
   set x 0.0
   set y 0.0
@@ -103,6 +107,25 @@ dict for {name iterms} $slow_clock_pins {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
+  set x [expr {round($x / [llength $iterms])}]
+  set y [expr {round($y / [llength $iterms])}]
+  set net [eco_find_net $name]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver ne "" && [llength [$net getBTerms]] == 0 && $loads == [llength $iterms]} {
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts "[$driver getName] moves to the centre of the [llength $iterms] clock pins of $name"
+    incr eco_moved_drivers
+    continue
+  }
   set leaf_name clock_eco_leaf_$eco_leaves
   set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
   $leaf_net setSigType CLOCK
@@ -110,17 +133,18 @@ dict for {name iterms} $slow_clock_pins {
     $iterm connect $leaf_net
   }
   set leaf [odb::dbInst_create $block $eco_leaf_buffer $leaf_name]
-  [$leaf findITerm A] connect [eco_find_net $name]
+  [$leaf findITerm A] connect $net
   [$leaf findITerm Y] connect $leaf_net
-  $leaf setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+  $leaf setLocation $x $y
   $leaf setPlacementStatus PLACED
   puts "$leaf_name takes [llength $iterms] clock pins of $name"
   incr eco_leaves
 }
 
 # The clock changes are routed and extracted before the repair, which then times the clocks as they are
-lappend summary [format "%-10s ECO pads %s, leaf buffers %d" clocks $eco_pads $eco_leaves]
-if {[llength [lsearch -all -not -exact [dict values $eco_pads] 0]] || $eco_leaves} {
+lappend summary [format "%-10s ECO pads %s, leaf buffers %d, drivers moved %d" clocks $eco_pads $eco_leaves \
+  $eco_moved_drivers]
+if {[llength [lsearch -all -not -exact [dict values $eco_pads] 0]] || $eco_leaves || $eco_moved_drivers} {
   eco_legalize
   lassign [eco_route {} $reports/eco_clock_drc.rpt] cells nets markers
   lappend summary [format "%-10s %d cells new, moved or resized; %d nets rerouted; %d markers" clocks $cells \
