@@ -8,7 +8,24 @@ the NP link on the east, the register port on the north and the clocks, core
 reset and scan pins on the south. The pin positions and the macro placement
 inside are given in the specification, section Floorplan. The behaviour at the
 ports is in the interface specification. This note covers what the chip team
-has to provide around the block.
+has to provide around the block. Unless a figure names another run, it comes
+from run C8 (``runs/c8_eco_clock_round_and_shift_hold.rst``): its own checks
+and its whole ``signoff run`` (``build/signoff/whole_c8``).
+
+Placing two copies
+------------------
+
+The two copies may stand unmirrored (R0) or mirrored about the vertical axis
+(MY). Mirroring about the vertical axis keeps every row, the M6 supply straps
+(horizontal, 5.4 um pitch, first at y = 0.513 um) and every pin's layer and
+y position, and moves the lane pins to the east edge and the NP link to the
+west, which suits a port whose framer lies east of it. The keep-out for the
+monitor then lies at x' = 290.412 um - x. Mirroring about the horizontal
+axis (MX, R180) is not allowed: the supply straps would no longer stand at
+the offsets of a chip grid laid for the first copy, and the clock and reset
+pins would move to the north edge, away from the PLL side. Each copy is a
+hard macro to be put on the row and track grid (``place_macro``). Only the
+unmirrored block has been through sign-off.
 
 Clocks
 ------
@@ -46,12 +63,65 @@ of each other, to match the framer and the NP. The NP link is timed to the
 the boundary. ``clk_line`` and ``clk_reg`` cross into ``clk_core`` only
 through synchronizers inside the block and need no relation to it.
 
-In scan shift all four clock pins run at 100 MHz in phase. From run C3 on,
-the flow pads the ``clk_reg`` tree to ``clk_core``'s mean insertion delay, so
-that the register port's crossings and its scan chain meet hold there with
-the pins in phase; in run C2 the ``clk_reg`` tree was about 250 ps shorter and
-those paths missed hold in shift by up to 210 ps. The ``clk_core`` pin then
-drives a single buffer beside it, and ``clk_pkt`` its first pad buffer.
+The insertion delays from the pins to the registers, on the extracted
+parasitics of the final layout (own clock check, ``scripts/check_clocks.py``;
+the SRAMs are left out of the register figures):
+
+.. list-table:: Insertion delay at the registers (ps), run C8
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Skew
+   * - ``clk_core``
+     - SS / TT / FF
+     - 289.9 / 228.9 / 197.2
+     - 252.9 / 199.3 / 171.6
+     - 340.9 / 275.3 / 240.4
+     - 88.0 / 76.0 / 68.8
+   * - ``clk_pkt``
+     - SS / TT / FF
+     - 289.3 / 231.9 / 202.1
+     - 283.4 / 226.3 / 196.5
+     - 334.1 / 259.9 / 219.4
+     - 50.7 / 33.6 / 22.9
+   * - ``clk_line``
+     - SS / TT / FF
+     - 267.3 / 204.4 / 171.2
+     - 262.8 / 200.6 / 167.7
+     - 273.2 / 209.6 / 176.1
+     - 10.4 / 9.0 / 8.4
+   * - ``clk_reg``
+     - SS / TT / FF
+     - 294.4 / 226.7 / 189.2
+     - 290.7 / 223.2 / 185.6
+     - 299.0 / 231.0 / 193.5
+     - 8.3 / 7.8 / 7.9
+
+``clk_pkt``'s mean stands 0.6, 3.0 and 4.9 ps after ``clk_core``'s at SS, TT
+and FF (limit 40 ps), and every SRAM is clocked at least 56.4, 39.9 and
+30.8 ps ahead of the registers that drive it. ``clk_core``'s skew at SS,
+88.0 ps, is over the 80 ps that the requirements allow (see the README's open
+items); its latest registers are twelve flops of slice 0 behind an ECO clock
+buffer. The chip's tree must deliver ``clk_core`` to the framer and
+``clk_pkt`` to the NP with these insertion delays counted, since the port
+budgets count from the mean arrival at the port registers.
+
+In scan shift all four clock pins run at 100 MHz in phase, driven by the
+tester's clock through the chip, and the chip must keep them in phase at the
+block pins. Inside the block every clock tree is padded at its root to
+``clk_core``'s mean insertion delay: ``clk_reg`` in the tree stage, and
+``clk_pkt`` and ``clk_line`` in the ECO stage on extracted parasitics, so that
+the crossings between the clocks and the lockup latches of the scan chains
+meet hold against the same edge. The ECO's hold repair also times the
+clk_line, clk_reg and clk_core crossings as mode shift does
+(``constraints/shift_crossings.sdc``). In run C7, without the ``clk_line``
+pads, those crossings missed hold in shift by up to 99 ps. The ``clk_core``
+pin drives a single buffer beside it, and ``clk_pkt``, ``clk_line`` and
+``clk_reg`` the first of their pad buffers.
 
 Resets and power-up
 -------------------
@@ -138,15 +208,61 @@ mode shift every port gets 30% of the 10 ns period (3,000 ps) each way. In
 mode func ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in
 mode shift at 1.
 
+The budgets are met at every corner. The worst slack of each interface in
+mode func, from the sign-off timing of run C8 (``scripts/port_slacks.py
+build/signoff/whole_c8``, which reads each endpoint's worst path; an input
+port counts where it starts an endpoint's worst path, so an input figure can
+only be the same as or better than the true worst):
+
+.. list-table:: Worst slack at the ports in mode func (ps), setup / hold
+   :header-rows: 1
+
+   * - Interface
+     - SS
+     - TT
+     - FF
+   * - Lanes (lane_* in, clk_line)
+     - +1,764.6 / +46.9
+     - +1,842.9 / +25.2
+     - +1,882.1 / +11.1
+   * - NP link outputs (np_* out, clk_pkt)
+     - +906.4 / +86.4
+     - +969.2 / +56.8
+     - +1,006.0 / +39.0
+   * - np_ready (in, clk_pkt)
+     - +625.6 / +46.8
+     - +725.5 / +26.5
+     - +780.4 / +12.7
+   * - Register port inputs (clk_reg)
+     - +11,107.7 / +80.0
+     - +11,204.4 / +49.6
+     - +11,254.8 / +32.4
+   * - Register port outputs (clk_reg)
+     - +11,249.2 / +89.8
+     - +11,299.2 / +58.9
+     - +11,327.0 / +40.2
+
+
 Scan and test
 -------------
 
 The block has 32 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, whose
-lengths differ by at most one flop. With the 15,939 flops of run P1 each chain
-holds 498 or 499 flops, so one load takes 5.0 us at 100 MHz. The chains are
-built by location after placement, with a lockup latch wherever a chain passes
-from one clock tree to another, and exist only in the layout netlist
-(``scan_out`` is tied to 0 in the RTL).
+lengths differ by at most one flop. The 17,491 scan flops of the final
+netlist (16,591 on ``clk_core``, 670 on ``clk_line``, 153 on ``clk_pkt`` and
+77 on ``clk_reg``) stand 547 to a chain in chains 0 to 18 and 546 in chains
+19 to 31, so one load takes 5.47 us at 100 MHz. Chain 0 holds ``clk_line``
+flops alone; chain 1 passes from ``clk_line`` to ``clk_core`` and chain 2
+from ``clk_pkt`` to ``clk_core``, and chain 31 from ``clk_core`` to
+``clk_reg``, each through a lockup latch (run C8, stage scan).
+The chains are built by location after placement and exist only in the
+layout netlist (``scan_out`` is tied to 0 in the RTL). The own shift
+simulation of the final netlist shifts a pattern through all 32 chains with
+no wrong bit (run C8).
+
+The shift constraints are mode shift of ``constraints/rla.sdc``: all four
+clocks at 10 ns, 300 ps of setup and 10 ps of hold uncertainty, and 30% of
+the period (3,000 ps) outside the block at every port. Hold in shift passes
+at every corner in sign-off (run C8).
 
 In shift ``scan_en`` and ``test_mode`` are both 1. ``scan_en`` selects the scan
 inputs of every flop and opens every clock gate, and ``test_mode`` bypasses the
@@ -165,19 +281,28 @@ pass over it on M5 to M7.
 Power and IR drop
 -----------------
 
+The block takes 120.9 mW at TT on the workload run (``+test=workload``, every
+lane at full rate, mode func; sign-off check power of run C8): 96.5 mW in the
+23 SRAM macros as their Liberty views give it, 10.9 mW in the clock trees,
+3.4 mW of leakage and the rest in the logic. The fake SRAMs' views are only
+estimates, so the figure is one too.
+
 The block's supply pins are the VDD and VSS straps of its grid on M6, at a
-5.4 um pitch across the whole block. The grid has rails on M1 and M2 and
-straps on M5 and M6, and the macros connect to the M5 straps that cross them.
-The static IR-drop analysis uses 2.0 mW per 256x128 macro and 1.2 mW per other
-macro, 37.2 mW for the 23 macros, plus the cells.
+5.4 um pitch across the whole block, first at y = 0.513 um. The grid has rails
+on M1 and M2 and straps on M5 and M6, and the macros connect to the M5 straps
+that cross them. The static IR-drop analysis takes the cells' power from the
+workload and the macros' from the limits of the specification: 2.0 mW per
+256x128 macro and 1.2 mW per other macro, 37.2 mW for the 23 macros.
 
 The requirement allows 3% static IR drop per rail, and in a hierarchy that
 limit is shared out between the levels, because their drops add. The block's
 sign-off limit is still the whole 3%, measured from its M6 straps. The share
 that the chip grid takes to the straps, and so the block's own share, has not
 been agreed yet and is an open item. With the supplies fed over the 43 M6 pin
-shapes of each rail, the static drop at the workload's power is 1.31% on VDD
-and 1.41% on VSS (run S1).
+shapes of each rail, the static drop at the workload's power is 1.40% on VDD
+(9.8 mV) and 1.50% on VSS (10.5 mV), worst at the lane FIFO macros on the
+west edge (run C8). The block thus uses half of the 3%, and leaves 1.5% to
+the chip grid down to its straps.
 
 Hand-off views
 --------------
@@ -221,7 +346,41 @@ none of the registers that the budgets count from, so both sides read the
 constraints with ideal clocks and propagate them afterwards. The slacks of the
 check are therefore counted from the clock pins and are not the sign-off
 slacks. The registers take only bits 15:0 of ``reg_wdata``, so bits 31:16
-must have no path on either side. The views of run C2 carry the hold and
-slew misses of run S1 (see the README). Every timing figure through the fake
+must have no path on either side.
+
+On the views of run C8 the check fails: the models are optimistic against the
+extracted netlist at every corner, by up to 24.9 ps of setup (register port
+inputs at SS) and 23.2 ps of hold (``np_ready`` and the register port
+inputs at SS), and 392 of the checked port sides stand more than 5 ps apart.
+
+.. list-table:: Largest difference, netlist less model, run C8 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - lanes
+     - -20.3 / -14.7 / -11.8
+     - -19.1 / -14.2 / -12.0
+   * - NP link outputs
+     - 0.0 / 0.0 / 0.0
+     - -17.6 / -12.9 / -10.1
+   * - ``np_ready``
+     - -17.2 / -13.0 / -10.7
+     - -23.2 / -17.3 / -14.1
+   * - register port inputs
+     - -24.9 / -18.1 / -14.4
+     - -23.2 / -17.1 / -13.8
+   * - register port outputs
+     - 0.0 / 0.0 / 0.0
+     - -13.9 / -9.9 / -7.1
+
+The input differences follow the 5% on-chip-variation derate of the
+constraints, which the models do not carry, and the output hold differences
+the models' single clock-to-output, which is the late one. Until the models
+carry both, the chip should time the block's ports on the final netlist with
+its SPEF (``build/rla/views/rla.v`` and ``rla_*.spef``), or take these
+differences off the slacks that the models give. The item is listed in
+``signoff/pending`` as ``port_timing``. Every timing figure through the fake
 SRAMs rests on their typical-only view, so the timing models are estimates in
 the same way.

@@ -191,7 +191,7 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `t2_sram_branches_and_register_pads.rst`
    * - C7
      - bcd4ba7 to global route, 3ff0de8 from the views on
-     - every stage from an empty build folder with the tree of run T2; detailed route clean; ECO, final, views; sign-off groups in part, lvs failing on 24 M2 shapes missing from the GDS
+     - every stage from an empty build folder with the tree of run T2; detailed route clean; ECO, final, views; every sign-off group run in parts: shift hold, clock-pin slew, routing (42,391 markers), DRC and LVS fail, the last three because the ECO's in-place extraction reordered the wires
      - +3.4 after the tree, +14.2 at global route, +19.4 extracted after routing
      - 0
      - +11.9 ps at SS after the tree with 2,905 hold buffers; 64 at global route; extracted after routing -15.7, -14.6 and -17.3 ps at SS, TT and FF, +15.6, +13.1 and +3.6 after 6 ECO hold buffers
@@ -199,3 +199,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 0 router markers after 6 iterations
      - 15,779 after the tree
      - `c7_sram_branch_tree_to_route.rst`
+   * - C8
+     - C7's routed database (bcd4ba7), 54675d8 from the ECO on
+     - ECO with a clock round and the crossings' shift hold, extraction in its own session; final, views; one whole sign-off run: every check passes but routing (8 markers between ECO-routed and held nets)
+     - +19.3 in sign-off (func, SS)
+     - 0
+     - +13.0, +10.8 and +3.5 ps at SS, TT and FF in func and shift (sign-off), after 104 ECO hold buffers; C7's shift misses gone
+     - not rerun
+     - router 0 in every ECO session; sign-off routing check 8
+     - 15,914 final
+     - `c8_eco_clock_round_and_shift_hold.rst`
