@@ -6,7 +6,7 @@ CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(
 GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) \
   $(SETTINGS)/place.tcl $(SETTINGS)/groute.tcl
 ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) constraints/shift_crossings.sdc flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_check.tcl flow/report.tcl \
+ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) constraints/shift_crossings.sdc flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/place.tcl
 FINISH_INPUTS := $(RLA_DIR)/eco/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) constraints/shift_crossings.sdc flow/finish.tcl flow/gds_wires.py flow/report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl

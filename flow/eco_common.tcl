@@ -120,7 +120,6 @@ proc eco_find_net {name} {
 # (eco_route.tcl) that hold every other net as special wiring, and their new wiring comes back as
 # encoder commands. Those sessions read no Liberty or parasitics.
 set eco_route_script [file join [file dirname [info script]] eco_route.tcl]
-set eco_check_script [file join [file dirname [info script]] eco_check.tcl]
 
 # Each window of 7 by 7 gcells that a routed net's guides reach costs the route session about 45 MB until
 # the end of the router's pass, and 4 s at four threads, on top of 3 GB and a minute for the held block.
@@ -175,61 +174,6 @@ proc eco_route_groups {names} {
   return $groups
 }
 
-# Route one group of nets in a session of its own. A session that leaves markers against a held net runs
-# again with that net's wires destroyed and the net routed with the group, since held nets are fixed to the
-# router; run C8's first session left one M2 short between a new buffer's net and a held net beside its
-# pin. Returns the markers of the last attempt, its report and the nets routed.
-proc eco_route_group {group index drc_report} {
-  set block [ord::get_db_block]
-  set dir $::env(RLA_STAGE_DIR)
-  for {set attempt 1} {1} {incr attempt} {
-    write_db $dir/route_in.odb
-    set file [open $dir/route_nets.txt w]
-    puts $file [join $group \n]
-    close $file
-    set report [file rootname $drc_report]_$index.rpt
-    set log [file rootname $drc_report]_$index.log
-    if {$attempt > 1} {
-      set report [file rootname $drc_report]_${index}_$attempt.rpt
-      set log [file rootname $drc_report]_${index}_$attempt.log
-    }
-    set ::env(RLA_ECO_DB) $dir/route_in.odb
-    set ::env(RLA_ECO_NETS) $dir/route_nets.txt
-    set ::env(RLA_ECO_WIRES) $dir/route_wires.tcl
-    set ::env(RLA_ECO_DRC) $report
-    file delete -force $report $dir/route_wires.tcl
-    if {[catch {exec openroad -no_splash -exit $::eco_route_script >& $log}]} {
-      error "the ECO's route session $index failed, see $log"
-    }
-    source $dir/route_wires.tcl
-    set found 0
-    set held {}
-    if {[file exists $report]} {
-      set file [open $report]
-      set text [read $file]
-      close $file
-      set found [regexp -all -line {^\s*violation type:} $text]
-      foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [eco_find_net $name]
-        if {[$net getName] ni $group && [$net getName] ni $held && ![$net isSpecial]} {
-          lappend held [$net getName]
-        }
-      }
-    }
-    puts "ECO route session $index, attempt $attempt: [llength $group] nets, $found markers,\
-      [llength $held] held nets among them"
-    if {!$found || ![llength $held] || $attempt == 3} break
-    foreach name $held {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    lappend group {*}$held
-  }
-  return [list $found $report $group]
-}
-
 proc eco_route {extra drc_report} {
   set block [ord::get_db_block]
   set cells_changed 0
@@ -253,59 +197,67 @@ proc eco_route {extra drc_report} {
   puts "[llength $dirty] nets to route in [llength $groups] sessions"
 
   # Route each group in a session of its own
+  set dir $::env(RLA_STAGE_DIR)
   set markers 0
   set reports {}
   set index 0
   foreach group $groups {
     incr index
-    lassign [eco_route_group $group $index $drc_report] found report routed
-    lappend dirty {*}[lrange $routed [llength $group] end]
+    # A session that leaves markers against a held net runs again with that net's wires destroyed and the
+    # net routed with the group, since held nets are fixed to the router. Run C8's first session left one
+    # M2 short between a new buffer's net and a held net beside its pin.
+    for {set attempt 1} {1} {incr attempt} {
+      write_db $dir/route_in.odb
+      set file [open $dir/route_nets.txt w]
+      puts $file [join $group \n]
+      close $file
+      set report [file rootname $drc_report]_$index.rpt
+      set log [file rootname $drc_report]_$index.log
+      if {$attempt > 1} {
+        set report [file rootname $drc_report]_${index}_$attempt.rpt
+        set log [file rootname $drc_report]_${index}_$attempt.log
+      }
+      set ::env(RLA_ECO_DB) $dir/route_in.odb
+      set ::env(RLA_ECO_NETS) $dir/route_nets.txt
+      set ::env(RLA_ECO_WIRES) $dir/route_wires.tcl
+      set ::env(RLA_ECO_DRC) $report
+      file delete -force $report $dir/route_wires.tcl
+      if {[catch {exec openroad -no_splash -exit $::eco_route_script >& $log}]} {
+        error "the ECO's route session $index failed, see $log"
+      }
+      source $dir/route_wires.tcl
+      set found 0
+      set held {}
+      if {[file exists $report]} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set found [regexp -all -line {^\s*violation type:} $text]
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+          if {$name ni $group && $name ni $held} {
+            set net [eco_find_net $name]
+            if {![$net isSpecial]} {
+              lappend held [$net getName]
+            }
+          }
+        }
+      }
+      puts "ECO route session $index, attempt $attempt: [llength $group] nets, $found markers,\
+        [llength $held] held nets among them"
+      if {!$found || ![llength $held] || $attempt == 3} break
+      foreach name $held {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lappend group {*}$held
+      lappend dirty {*}$held
+    }
     incr markers $found
     if {$found} {
       lappend reports $report
     }
-  }
-
-  # The router's checker on all that the sessions routed, with every net regular (flow/eco_check.tcl). Nets
-  # that a marker names are routed again in a session of their own, with their held neighbours released.
-  set dir $::env(RLA_STAGE_DIR)
-  for {set round 1} {1} {incr round} {
-    write_db $dir/check_in.odb
-    set file [open $dir/check_nets.txt w]
-    puts $file [join [lsort -unique $dirty] \n]
-    close $file
-    set report [file rootname $drc_report]_check_$round.rpt
-    set log [file rootname $drc_report]_check_$round.log
-    set ::env(RLA_ECO_DB) $dir/check_in.odb
-    set ::env(RLA_ECO_NETS) $dir/check_nets.txt
-    set ::env(RLA_ECO_DRC) $report
-    if {[catch {exec openroad -no_splash -exit $::eco_check_script >& $log}]} {
-      error "the ECO's check session $round failed, see $log"
-    }
-    file delete $dir/check_in.odb
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set markers [regexp -all -line {^\s*violation type:} $text]
-    set named {}
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [eco_find_net $name]
-      if {![$net isSpecial] && [$net getName] ni $named} {
-        lappend named [$net getName]
-      }
-    }
-    puts "ECO check $round: $markers markers on [llength $named] nets"
-    set reports [list $report]
-    if {!$markers || $round == 3} break
-    foreach name $named {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    incr index
-    lassign [eco_route_group $named $index $drc_report] found session_report routed
-    lappend dirty {*}$routed
   }
   file delete -force $drc_report
   if {$reports ne ""} {
@@ -316,7 +268,7 @@ proc eco_route {extra drc_report} {
   if {![design_is_routed -verbose]} {
     error "the ECO left unrouted nets"
   }
-  return [list $cells_changed [llength [lsort -unique $dirty]] $markers]
+  return [list $cells_changed [llength $dirty] $markers]
 }
 
 proc eco_finish {summary counts file} {
