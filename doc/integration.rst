@@ -9,8 +9,8 @@ reset and scan pins on the south. The pin positions and the macro placement
 inside are given in the specification, section Floorplan. The behaviour at the
 ports is in the interface specification. This note covers what the chip team
 has to provide around the block. Unless a figure names another run, it comes
-from run C8 (``runs/c8_eco_clock_round_and_shift_hold.rst``): its own checks
-and its whole ``signoff run`` (``build/signoff/whole_c8``).
+from run C9 (``runs/c9_leaf_drivers_moved.rst``), the best routed database so
+far: its own checks and its whole ``signoff run``.
 
 Placing two copies
 ------------------
@@ -67,7 +67,7 @@ The insertion delays from the pins to the registers, on the extracted
 parasitics of the final layout (own clock check, ``scripts/check_clocks.py``;
 the SRAMs are left out of the register figures):
 
-.. list-table:: Insertion delay at the registers (ps), run C8
+.. list-table:: Insertion delay at the registers (ps), run C9
    :header-rows: 1
 
    * - Clock
@@ -78,10 +78,10 @@ the SRAMs are left out of the register figures):
      - Skew
    * - ``clk_core``
      - SS / TT / FF
-     - 289.9 / 228.9 / 197.2
+     - 289.8 / 228.8 / 197.2
      - 252.9 / 199.3 / 171.6
-     - 340.9 / 275.3 / 240.4
-     - 88.0 / 76.0 / 68.8
+     - 321.9 / 254.8 / 223.2
+     - 69.0 / 55.5 / 51.6
    * - ``clk_pkt``
      - SS / TT / FF
      - 289.3 / 231.9 / 202.1
@@ -101,12 +101,10 @@ the SRAMs are left out of the register figures):
      - 299.0 / 231.0 / 193.5
      - 8.3 / 7.8 / 7.9
 
-``clk_pkt``'s mean stands 0.6, 3.0 and 4.9 ps after ``clk_core``'s at SS, TT
+``clk_pkt``'s mean stands 0.5, 3.1 and 4.9 ps after ``clk_core``'s at SS, TT
 and FF (limit 40 ps), and every SRAM is clocked at least 56.4, 39.9 and
-30.8 ps ahead of the registers that drive it. ``clk_core``'s skew at SS,
-88.0 ps, is over the 80 ps that the requirements allow (see the README's open
-items); its latest registers are twelve flops of slice 0 behind an ECO clock
-buffer. The chip's tree must deliver ``clk_core`` to the framer and
+30.8 ps ahead of the registers that drive it. Every skew is within the
+80 ps that the requirements allow. The chip's tree must deliver ``clk_core`` to the framer and
 ``clk_pkt`` to the NP with these insertion delays counted, since the port
 budgets count from the mean arrival at the port registers.
 
@@ -209,8 +207,8 @@ mode func ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in
 mode shift at 1.
 
 The budgets are met at every corner. The worst slack of each interface in
-mode func, from the sign-off timing of run C8 (``scripts/port_slacks.py
-build/signoff/whole_c8``, which reads each endpoint's worst path; an input
+mode func, from the sign-off timing of run C9 (``scripts/port_slacks.py
+build/signoff/whole_c9``, which reads each endpoint's worst path; an input
 port counts where it starts an endpoint's worst path, so an input figure can
 only be the same as or better than the true worst):
 
@@ -253,16 +251,17 @@ netlist (16,591 on ``clk_core``, 670 on ``clk_line``, 153 on ``clk_pkt`` and
 19 to 31, so one load takes 5.47 us at 100 MHz. Chain 0 holds ``clk_line``
 flops alone; chain 1 passes from ``clk_line`` to ``clk_core`` and chain 2
 from ``clk_pkt`` to ``clk_core``, and chain 31 from ``clk_core`` to
-``clk_reg``, each through a lockup latch (run C8, stage scan).
+``clk_reg``, each through a lockup latch (stage scan of run C7, which C8 and
+C9 share).
 The chains are built by location after placement and exist only in the
 layout netlist (``scan_out`` is tied to 0 in the RTL). The own shift
 simulation of the final netlist shifts a pattern through all 32 chains with
-no wrong bit (run C8).
+no wrong bit (run C9).
 
 The shift constraints are mode shift of ``constraints/rla.sdc``: all four
 clocks at 10 ns, 300 ps of setup and 10 ps of hold uncertainty, and 30% of
 the period (3,000 ps) outside the block at every port. Hold in shift passes
-at every corner in sign-off (run C8).
+at every corner in sign-off (run C9).
 
 In shift ``scan_en`` and ``test_mode`` are both 1. ``scan_en`` selects the scan
 inputs of every flop and opens every clock gate, and ``test_mode`` bypasses the
@@ -282,7 +281,7 @@ Power and IR drop
 -----------------
 
 The block takes 120.9 mW at TT on the workload run (``+test=workload``, every
-lane at full rate, mode func; sign-off check power of run C8): 96.5 mW in the
+lane at full rate, mode func; sign-off check power of run C9): 96.5 mW in the
 23 SRAM macros as their Liberty views give it, 10.9 mW in the clock trees,
 3.4 mW of leakage and the rest in the logic. The fake SRAMs' views are only
 estimates, so the figure is one too.
@@ -301,7 +300,7 @@ that the chip grid takes to the straps, and so the block's own share, has not
 been agreed yet and is an open item. With the supplies fed over the 43 M6 pin
 shapes of each rail, the static drop at the workload's power is 1.40% on VDD
 (9.8 mV) and 1.50% on VSS (10.5 mV), worst at the lane FIFO macros on the
-west edge (run C8). The block thus uses half of the 3%, and leaves 1.5% to
+west edge (run C9). The block thus uses half of the 3%, and leaves 1.5% to
 the chip grid down to its straps.
 
 Hand-off views
@@ -348,12 +347,13 @@ check are therefore counted from the clock pins and are not the sign-off
 slacks. The registers take only bits 15:0 of ``reg_wdata``, so bits 31:16
 must have no path on either side.
 
-On the views of run C8 the check fails: the models are optimistic against the
-extracted netlist at every corner, by up to 24.9 ps of setup (register port
-inputs at SS) and 23.2 ps of hold (``np_ready`` and the register port
-inputs at SS), and 392 of the checked port sides stand more than 5 ps apart.
+On the views of run C9 the check fails, as on C8's to the tenth of a
+picosecond: the models are optimistic against the extracted netlist at every
+corner, by up to 24.9 ps of setup (register port inputs at SS) and 23.2 ps of
+hold (``np_ready`` and the register port inputs at SS), and 392 of the
+checked port sides stand more than 5 ps apart.
 
-.. list-table:: Largest difference, netlist less model, run C8 (ps)
+.. list-table:: Largest difference, netlist less model, run C9 (ps)
    :header-rows: 1
 
    * - Ports
@@ -384,3 +384,19 @@ differences off the slacks that the models give. The item is listed in
 ``signoff/pending`` as ``port_timing``. Every timing figure through the fake
 SRAMs rests on their typical-only view, so the timing models are estimates in
 the same way.
+
+Open items for integration
+--------------------------
+
+- The block is not signed off. Its best layout (run C9) passes every check
+  of the sign-off command but routing, which finds 8 markers at 3 places where
+  the ECO routed a net beside one that it held fixed (see the README).
+- The Liberty models are optimistic at the ports by up to 24.9 ps (section
+  Hand-off views): time the ports on the netlist and SPEF, or take the
+  differences off.
+- The share of the 3% static IR-drop budget between the chip grid and the
+  block has not been agreed; the block uses 1.50% of it on its own.
+- Every figure through the fake SRAMs (their timing, power and the IR drop
+  near them) is an estimate.
+- Only the unmirrored block has been through sign-off; a copy mirrored about
+  the vertical axis is allowed by construction.

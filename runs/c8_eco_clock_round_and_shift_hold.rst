@@ -163,9 +163,11 @@ every untouched net as special wiring, and their checker does not judge
 end-of-line and corner spacing against it. ``drt::check_drc`` on the final
 database, over boxes round the rerouted nets with every net regular, finds
 exactly these 8 markers once the markers that name no rerouted net (29,
-where a box edge cuts other nets) are left out. Commit fdf0435 runs that
-check after each ECO round (``flow/eco_check.tcl``) and routes the nets that
-it names again.
+where a box edge cuts other nets) are left out. Commit fdf0435 ran that
+check after each ECO round (``flow/eco_check.tcl``) and routed the nets that
+it named again; run C10 showed that this moves the markers rather than
+clearing them, and the check was taken out again
+(``runs/c10_eco_route_check.rst``).
 
 Own checks
 ----------

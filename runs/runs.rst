@@ -209,3 +209,23 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - router 0 in every ECO session; sign-off routing check 8
      - 15,914 final
      - `c8_eco_clock_round_and_shift_hold.rst`
+   * - C9
+     - C7's routed database (bcd4ba7), c216b21 from the ECO on
+     - C8 with the slow leaf nets' drivers moved to their registers; one whole sign-off run: SIGNOFF OPEN, 27 passed, routing open (the same 8 markers); every own check but port timing passes
+     - +19.3 in sign-off (func, SS)
+     - 0
+     - +11.5, +10.7 and +3.1 ps at SS, TT and FF in func and shift (sign-off), after 110 ECO hold buffers
+     - not rerun
+     - router 0 in every ECO session; sign-off routing check 8
+     - 15,914 final
+     - `c9_leaf_drivers_moved.rst`
+   * - C10
+     - C7's routed database (bcd4ba7), fdf0435 from the ECO on
+     - C9 with a route check after each ECO round; stopped in the clock round when rerouting did not clear a corner-spacing marker and the third check was killed at 26 GB
+     - not reached
+     - not reached
+     - not reached
+     - not rerun
+     - check: 1 marker, moved along net439 by each reroute
+     - not reached
+     - `c10_eco_route_check.rst`

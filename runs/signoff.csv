@@ -1,15 +1,15 @@
 name,figure,value
 rla,bench_line_gbps,39.81
-rla,cell_area_um2,15914.3
+rla,cell_area_um2,15914.1
 rla,core_area_um2,64925.9
 rla,die_area_um2,70570.1
 rla,excepted_endpoints,268
 rla,exceptions,12
-rla,hold_slack_ns,0.003475
+rla,hold_slack_ns,0.003146
 rla,max_delays_ns,1.1764
 rla,period_ns,1.1764
-rla,power_mw,120.909
+rla,power_mw,120.903
 rla,setup_slack_ns,0.01934
 rla,synth_cells,102997
 rla,timed_endpoints,75388
-rla,wire_length_um,1.03922e+06
+rla,wire_length_um,1.03899e+06
