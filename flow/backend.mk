@@ -8,20 +8,23 @@ GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/re
 ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) constraints/shift_crossings.sdc flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/place.tcl
-FINISH_INPUTS := $(RLA_DIR)/eco/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) constraints/shift_crossings.sdc flow/finish.tcl flow/gds_wires.py flow/report.tcl \
+RECHECK_INPUTS := $(RLA_DIR)/eco/rla.odb $(RLA_DIR)/route/rla.odb flow/eco_recheck.tcl flow/eco_common.tcl \
+  flow/eco_route.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(RLA_DIR)/recheck/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) constraints/shift_crossings.sdc flow/finish.tcl flow/gds_wires.py flow/report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl
 VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl $(FLOW_COMMON)
 
 # One session for each mode's constraints and for each corner's timing model
 VIEW_SESSIONS := slow:func slow:shift slow:model typ:model fast:model
 
-.PHONY: scan cts groute route eco finish views
+.PHONY: scan cts groute route eco recheck finish views
 
 scan: $(RLA_DIR)/scan/rla.odb
 cts: $(RLA_DIR)/cts/rla.odb
 groute: $(RLA_DIR)/groute/rla.odb
 route: $(RLA_DIR)/route/rla.odb
 eco: $(RLA_DIR)/eco/rla.odb
+recheck: $(RLA_DIR)/recheck/rla.odb
 finish: $(RLA_DIR)/final/rla.odb
 views: $(RLA_DIR)/views/rla.lef
 
@@ -40,7 +43,10 @@ $(RLA_DIR)/route.sha: $(RLA_DIR)/groute/rla.odb FORCE
 $(RLA_DIR)/eco.sha: $(RLA_DIR)/route/rla.odb FORCE
 	$(call input_hash,$(ECO_INPUTS),openroad -version)
 
-$(RLA_DIR)/final.sha: $(RLA_DIR)/eco/rla.odb FORCE
+$(RLA_DIR)/recheck.sha: $(RLA_DIR)/eco/rla.odb FORCE
+	$(call input_hash,$(RECHECK_INPUTS),openroad -version)
+
+$(RLA_DIR)/final.sha: $(RLA_DIR)/recheck/rla.odb FORCE
 	$(call input_hash,$(FINISH_INPUTS),openroad -version; klayout -v)
 
 $(RLA_DIR)/views.sha: $(RLA_DIR)/final/rla.odb FORCE
@@ -64,8 +70,14 @@ $(RLA_DIR)/route/rla.odb: $(RLA_DIR)/route.sha
 $(RLA_DIR)/eco/rla.odb: $(RLA_DIR)/eco.sha
 	$(call run_stage,eco,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb openroad -no_splash -exit flow/eco.tcl)
 
+# The recheck runs two check sessions side by side, each with half the threads
+$(RLA_DIR)/recheck/rla.odb: THREADS = $(ROUTE_THREADS)
+$(RLA_DIR)/recheck/rla.odb: $(RLA_DIR)/recheck.sha
+	$(call run_stage,recheck,RLA_INPUT_DB=$(RLA_DIR)/eco/rla.odb RLA_ROUTED_DB=$(RLA_DIR)/route/rla.odb \
+	  openroad -no_splash -exit flow/eco_recheck.tcl)
+
 $(RLA_DIR)/final/rla.odb: $(RLA_DIR)/final.sha
-	$(call run_stage,final,RLA_INPUT_DB=$(RLA_DIR)/eco/rla.odb RLA_CHAINS=$(RLA_DIR)/scan/chains.json \
+	$(call run_stage,final,RLA_INPUT_DB=$(RLA_DIR)/recheck/rla.odb RLA_CHAINS=$(RLA_DIR)/scan/chains.json \
 	  openroad -no_splash -exit flow/finish.tcl)
 
 $(RLA_DIR)/views/rla.lef: $(RLA_DIR)/views.sha
