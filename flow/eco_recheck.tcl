@@ -221,7 +221,14 @@ foreach name $changed {
 set check_nets $changed
 set summary {}
 set counted {}
+# One-net markers stand until a later round checks their net again, keyed by the marker's text
+set single_left [dict create]
 for {set round 1} {1} {incr round} {
+  dict for {text marker} $single_left {
+    if {[lindex $marker 1 0] in $check_nets} {
+      dict unset single_left $text
+    }
+  }
   set tiles [recheck_tiles $check_nets]
   set start [clock seconds]
   set counted {}
@@ -238,6 +245,7 @@ for {set round 1} {1} {incr round} {
       lappend counted $marker
     } else {
       lappend single $marker
+      dict set single_left [lindex $marker 4] $marker
     }
   }
   lappend summary [format "check %d: %d tiles of %.0f um, %d s; markers on nets routed since the routed\
@@ -311,8 +319,8 @@ set file [open $reports/recheck.rpt w]
 puts $file [join $summary \n]
 puts $file [format "%-28s %d" nets_checked [llength $changed]]
 puts $file [format "%-28s %d" drc_markers [llength $counted]]
-puts $file [format "%-28s %d" single_net_markers_left [llength $single]]
-foreach marker [concat $counted $single] {
+puts $file [format "%-28s %d" single_net_markers_left [dict size $single_left]]
+foreach marker [concat $counted [dict values $single_left]] {
   puts -nonewline $file [lindex $marker 4]
 }
 close $file
