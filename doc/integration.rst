@@ -9,8 +9,11 @@ reset and scan pins on the south. The pin positions and the macro placement
 inside are given in the specification, section Floorplan. The behaviour at the
 ports is in the interface specification. This note covers what the chip team
 has to provide around the block. Unless a figure names another run, it comes
-from run C9 (``runs/c9_leaf_drivers_moved.rst``), the best routed database so
-far: its own checks and its whole ``signoff run``.
+from run C11 (``runs/c11_eco_recheck.rst``), whose whole ``signoff run``
+ended in SIGNOFF PASS, and from its own checks. C11's layout is run C9's with
+three nets routed again after the ECO; every figure below that C9 also
+measured is the same to the tenth of a picosecond, but hold at SS in
+sign-off (+12.4 ps against +11.5).
 
 Placing two copies
 ------------------
@@ -67,7 +70,7 @@ The insertion delays from the pins to the registers, on the extracted
 parasitics of the final layout (own clock check, ``scripts/check_clocks.py``;
 the SRAMs are left out of the register figures):
 
-.. list-table:: Insertion delay at the registers (ps), run C9
+.. list-table:: Insertion delay at the registers (ps), run C11
    :header-rows: 1
 
    * - Clock
@@ -207,8 +210,8 @@ mode func ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in
 mode shift at 1.
 
 The budgets are met at every corner. The worst slack of each interface in
-mode func, from the sign-off timing of run C9 (``scripts/port_slacks.py
-build/signoff/whole_c9``, which reads each endpoint's worst path; an input
+mode func, from the sign-off timing of run C11 (``scripts/port_slacks.py
+build/signoff/whole_c11``, which reads each endpoint's worst path; an input
 port counts where it starts an endpoint's worst path, so an input figure can
 only be the same as or better than the true worst):
 
@@ -251,17 +254,17 @@ netlist (16,591 on ``clk_core``, 670 on ``clk_line``, 153 on ``clk_pkt`` and
 19 to 31, so one load takes 5.47 us at 100 MHz. Chain 0 holds ``clk_line``
 flops alone; chain 1 passes from ``clk_line`` to ``clk_core`` and chain 2
 from ``clk_pkt`` to ``clk_core``, and chain 31 from ``clk_core`` to
-``clk_reg``, each through a lockup latch (stage scan of run C7, which C8 and
-C9 share).
+``clk_reg``, each through a lockup latch (stage scan of run C7, which C8, C9
+and C11 share).
 The chains are built by location after placement and exist only in the
 layout netlist (``scan_out`` is tied to 0 in the RTL). The own shift
 simulation of the final netlist shifts a pattern through all 32 chains with
-no wrong bit (run C9).
+no wrong bit (run C11).
 
 The shift constraints are mode shift of ``constraints/rla.sdc``: all four
 clocks at 10 ns, 300 ps of setup and 10 ps of hold uncertainty, and 30% of
 the period (3,000 ps) outside the block at every port. Hold in shift passes
-at every corner in sign-off (run C9).
+at every corner in sign-off (run C11).
 
 In shift ``scan_en`` and ``test_mode`` are both 1. ``scan_en`` selects the scan
 inputs of every flop and opens every clock gate, and ``test_mode`` bypasses the
@@ -281,7 +284,7 @@ Power and IR drop
 -----------------
 
 The block takes 120.9 mW at TT on the workload run (``+test=workload``, every
-lane at full rate, mode func; sign-off check power of run C9): 96.5 mW in the
+lane at full rate, mode func; sign-off check power of run C11): 96.5 mW in the
 23 SRAM macros as their Liberty views give it, 10.9 mW in the clock trees,
 3.4 mW of leakage and the rest in the logic. The fake SRAMs' views are only
 estimates, so the figure is one too.
@@ -300,7 +303,7 @@ that the chip grid takes to the straps, and so the block's own share, has not
 been agreed yet and is an open item. With the supplies fed over the 43 M6 pin
 shapes of each rail, the static drop at the workload's power is 1.40% on VDD
 (9.8 mV) and 1.50% on VSS (10.5 mV), worst at the lane FIFO macros on the
-west edge (run C9). The block thus uses half of the 3%, and leaves 1.5% to
+west edge (run C11). The block thus uses half of the 3%, and leaves 1.5% to
 the chip grid down to its straps.
 
 Hand-off views
@@ -347,13 +350,13 @@ check are therefore counted from the clock pins and are not the sign-off
 slacks. The registers take only bits 15:0 of ``reg_wdata``, so bits 31:16
 must have no path on either side.
 
-On the views of run C9 the check fails, as on C8's to the tenth of a
-picosecond: the models are optimistic against the extracted netlist at every
+On the views of run C11 the check fails, as on C8's and C9's to the tenth
+of a picosecond: the models are optimistic against the extracted netlist at every
 corner, by up to 24.9 ps of setup (register port inputs at SS) and 23.2 ps of
 hold (``np_ready`` and the register port inputs at SS), and 392 of the
 checked port sides stand more than 5 ps apart.
 
-.. list-table:: Largest difference, netlist less model, run C9 (ps)
+.. list-table:: Largest difference, netlist less model, run C11 (ps)
    :header-rows: 1
 
    * - Ports
@@ -376,7 +379,9 @@ checked port sides stand more than 5 ps apart.
      - -13.9 / -9.9 / -7.1
 
 The input differences follow the 5% on-chip-variation derate of the
-constraints, which the models do not carry, and the output hold differences
+constraints, which the models do not carry, since ``write_timing_model``
+leaves ``set_timing_derate`` out on purpose (OpenROAD issue 4359 asks for an
+option to keep it), and the output hold differences
 the models' single clock-to-output, which is the late one. Until the models
 carry both, the chip should time the block's ports on the final netlist with
 its SPEF (``build/rla/views/rla.v`` and ``rla_*.spef``), or take these
@@ -388,9 +393,9 @@ the same way.
 Open items for integration
 --------------------------
 
-- The block is not signed off. Its best layout (run C9) passes every check
-  of the sign-off command but routing, which finds 8 markers at 3 places where
-  the ECO routed a net beside one that it held fixed (see the README).
+- Run C11's layout passed every check of the sign-off command (SIGNOFF
+  PASS), but it was not built from a clean checkout, and no release has been
+  made yet (see the README). The views in ``build/rla/views`` are C11's.
 - The Liberty models are optimistic at the ports by up to 24.9 ps (section
   Hand-off views): time the ports on the netlist and SPEF, or take the
   differences off.

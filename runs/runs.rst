@@ -229,3 +229,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - check: 1 marker, moved along net439 by each reroute
      - not reached
      - `c10_eco_route_check.rst`
+   * - C11
+     - C7's routed database (bcd4ba7), c216b21 for the ECO, 66ac941 from the recheck on; sign-off at b7f0cb3
+     - C9 with the recheck stage: its check found the sign-off routing check's 8 markers, and one route of the three ECO nets beside their neighbours, kept regular, cleared them; final, views; whole sign-off run: SIGNOFF PASS, 28 passed (a first run failed only on the stale pending row rla:routing); every own check but port timing passes
+     - +19.3 in sign-off (func, SS)
+     - 0
+     - +11.5, +10.7 and +3.1 ps at SS, TT and FF in func and shift (sign-off), as C9
+     - not rerun
+     - recheck 0 markers between nets; sign-off routing check 0
+     - 15,914 final
+     - `c11_eco_recheck.rst`

@@ -7,63 +7,65 @@ checked, channel-tagged bursts of 64-byte pages on a 128-bit link to the network
 processor, with MLPPP and MLFR fragments put back in sequence. It is built in
 ASAP7 for 850 MHz with four engine slices, 23 SRAM macros and four clocks.
 
-![Routed layout, run C9](runs/route.png)
+![Routed layout, run C11](runs/route.png)
 
-The final GDS in the platform's layer colours: the 23 SRAM macros stand in two
+The final GDS in the platform's layer colours (`scripts/gds_picture.py`): the 23 SRAM macros stand in two
 rows along the north and south edges with the cell area between them, and the
 hatched square west of centre is the monitor keep-out. The lane FIFO
 macros stand back to back at mid-height on the west edge. `runs/place.png` shows
 the placed cells coloured by unit, with a legend (run C6).
 
-**Status: not signed off.** The best routed database is run C9's (commit
-c216b21 from the ECO on, on run C7's routed database of bcd4ba7). Its whole
-`signoff run` in both modes at every corner (`build/signoff/whole_c9`) ended
-`SIGNOFF OPEN rla (not signed off): 27 passed; open: routing`. Setup and hold
-pass in func and shift at SS, TT and FF, and so do clocks, electrical, lvs,
-drc, gatesim, the RTL comparison, power and IR drop. The routing check is
-open with 8 markers at 3 places, each between a net that the ECO routed again
-and a net that its route session held fixed. Every own check passes but the
-port-timing check, whose Liberty models are up to 24.9 ps optimistic against
-the extracted netlist. Run C8, the same flow with a clock buffer where C9
-moves a leaf driver, gave the same result check by check, and missed
-clk_core's skew (88.0 ps). No run has yet gone from a clean checkout through
-`make signoff`.
+**Status: SIGNOFF PASS on run C11's database; one own check open; not yet
+from a clean checkout.** Run C11 took run C7's routed database (commit
+bcd4ba7 up to detailed route), the ECO of commit c216b21 and the recheck
+stage of commit 66ac941, which found the sign-off routing check's 8 markers
+between ECO-routed and held nets and routed the three ECO nets again beside
+their neighbours. Its whole `signoff run` in both modes at every corner, with
+the configuration and pending list of commit b7f0cb3
+(`build/signoff/whole_c11`), ended `SIGNOFF PASS rla: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`. Every own
+check passes on the same database but the port-timing check, whose Liberty
+models are up to 24.9 ps optimistic against the extracted netlist because
+`write_timing_model` leaves the on-chip-variation derate out (listed in
+`signoff/pending`). No run has yet gone from a clean checkout through `make
+signoff`, which takes about seven and a half hours, and no release has been
+made.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | whole sign-off run of C9, c216b21 |
+| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | whole sign-off run of C11, b7f0cb3 |
 | clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +24.7 ps | C6, 3f73444 (C7 repeated it) |
 | Setup and hold at global route, SS and FF (estimated wires) | 0 | setup +14.2 ps; hold +23.2 and +8.6 ps | C7, bcd4ba7 |
 | Global-route overflow | 0 | 0 after 2 extra iterations | C7, bcd4ba7 |
-| Setup after routing, func at SS, TT, FF | 0 | +19.3, +331.0 and +483.0 ps | whole sign-off run of C9, c216b21 |
-| Setup after routing, shift at SS | 0 | +4,311.6 ps | whole sign-off run of C9, c216b21 |
-| Hold after routing, func and shift at SS, TT, FF | 0 | +11.5, +10.7 and +3.1 ps in both modes (C7: shift -92.8, -93.8 and -99.2 ps) | whole sign-off run of C9, c216b21 |
-| Hold at TT, own check, func and shift | 0 | +11.4 and +16.1 ps | own check on C9, c216b21 |
-| Slew and capacitance after routing | Liberty and SDC limits | pass: worst 297.1 ps against 320 ps, 17.8 fF against 23.04 fF at SS | whole sign-off run of C9, c216b21 |
-| Clock-pin slew at TT | at most 60 ps | 45.9 ps (C7: 168.9 ps on 37 pins) | whole sign-off run of C9, c216b21 |
-| Router and routing-check markers | 0 | router 0 after routing and in each ECO session; routing check 8 markers at 3 places between ECO-routed and held nets (open, as on C8) | C7, bcd4ba7; whole sign-off run of C9, c216b21 |
-| DRC (150 of 750 windows), LVS | pass | pass | whole sign-off run of C9, c216b21 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | whole sign-off run of C9, c216b21 |
-| Equivalence, crossings, RTL comparison of the final netlist | pass | pass; the RTL comparison proves 17,504 of 17,514 registers and checks the other 10 in 64 random runs | whole sign-off run of C9, c216b21 |
-| Power at the workload, TT | estimate | 120.9 mW, of which 96.5 mW in the SRAM macros as their views state | whole sign-off run of C9, c216b21 |
-| Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.40%, VSS 1.50% | whole sign-off run of C9, c216b21 |
-| Size | about 50,000 cells | 105,263 placed cells; 112,247 cells in the final netlist | C6, 3f73444; C9 |
+| Setup after routing, func at SS, TT, FF | 0 | +19.3, +331.0 and +483.0 ps | whole sign-off run of C11, b7f0cb3 |
+| Setup after routing, shift at SS | 0 | +4,311.6 ps | whole sign-off run of C11, b7f0cb3 |
+| Hold after routing, func and shift at SS, TT, FF | 0 | +12.4, +10.7 and +3.1 ps in both modes (C9: +11.5 ps at SS; C7: shift -92.8, -93.8 and -99.2 ps) | whole sign-off run of C11, b7f0cb3 |
+| Hold at TT, own check, func and shift | 0 | +11.4 and +16.1 ps | own check on C11, 66ac941 |
+| Slew and capacitance after routing | Liberty and SDC limits | pass: worst 297.1 ps against 320 ps, 17.8 fF against 23.04 fF at SS | whole sign-off run of C11, b7f0cb3 |
+| Clock-pin slew at TT | at most 60 ps | 45.9 ps (C7: 168.9 ps on 37 pins) | whole sign-off run of C11, b7f0cb3 |
+| Router and routing-check markers | 0 | router 0 after routing and in each ECO and recheck route session; recheck 0 markers between nets; routing check 0 (C8 and C9: 8 markers at 3 places between ECO-routed and held nets) | C7, bcd4ba7; C11, 66ac941; whole sign-off run of C11, b7f0cb3 |
+| DRC (150 of 750 windows), LVS | pass | pass | whole sign-off run of C11, b7f0cb3 |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | whole sign-off run of C11, b7f0cb3 |
+| Equivalence, crossings, RTL comparison of the final netlist | pass | pass; the RTL comparison proves 17,504 of 17,514 registers and checks the other 10 in 64 random runs | whole sign-off run of C11, b7f0cb3 |
+| Power at the workload, TT | estimate | 120.9 mW, of which 96.5 mW in the SRAM macros as their views state | whole sign-off run of C11, b7f0cb3 |
+| Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.40%, VSS 1.50% | whole sign-off run of C11, b7f0cb3 |
+| Size | about 50,000 cells | 105,263 placed cells; 112,247 cells in the final netlist | C6, 3f73444; C11 |
 | Utilization | 53% | 55.87% placed (over, listed) | C6, 3f73444 |
 | Outline | 1.2:1, die at most 70,571 um2 | 290.412 x 243.000 um, 70,570 um2, core 1.204:1 | C5, ed8893d |
 | Slices round the monitor | at least 75% of cell area within 10 um of the keep-out | 97.0% | C6, 3f73444 |
-| SLVT share of cells, final | at most 28% | 22.7% | own check on C9, c216b21 |
-| Scan shift through all 32 chains, final netlist | no error | pass, 546 to 547 flops a chain | own check on C9, c216b21 |
-| Four-state run, control outputs after reset | no X | pass | own check on C9, c216b21 |
-| Insertion delay at SS, clk_core, and clk_pkt against clk_core, extracted | at most 350 ps, within 40 ps | latest clk_core register 321.9 ps; clk_pkt 0.5, 3.1 and 4.9 ps after clk_core at SS, TT and FF (C7: 42.3 ps ahead) | own clock check on C9, c216b21 |
-| Skew per domain, extracted | at most 80 ps | clk_core 69.0, 55.5 and 51.6 ps at SS, TT and FF (C8: 88.0 at SS); clk_pkt 50.7, clk_line 10.4, clk_reg 8.3 ps at SS | own clock check on C9, c216b21 |
-| SRAM clock ahead of its driving registers | lead of at least 0 | least lead 56.4, 39.9 and 30.8 ps at SS, TT and FF | own clock check on C9, c216b21 |
-| Hold-buffer area, final | at most 10% of cell area | 1.94% (3,079 buffers) | own check on C9, c216b21 |
-| Liberty models against the extracted netlist at the ports | within 5 ps | up to 24.9 ps of setup and 23.2 ps of hold apart (fail, listed) | own port-timing check on C9's views, c216b21 |
+| SLVT share of cells, final | at most 28% | 22.7% | own check on C11, 66ac941 |
+| Scan shift through all 32 chains, final netlist | no error | pass, 546 to 547 flops a chain | own check on C11, 66ac941 |
+| Four-state run, control outputs after reset | no X | pass | own check on C11, 66ac941 |
+| Insertion delay at SS, clk_core, and clk_pkt against clk_core, extracted | at most 350 ps, within 40 ps | latest clk_core register 321.9 ps; clk_pkt 0.5, 3.1 and 4.9 ps after clk_core at SS, TT and FF (C7: 42.3 ps ahead) | own clock check on C11, 66ac941 |
+| Skew per domain, extracted | at most 80 ps | clk_core 69.0, 55.5 and 51.6 ps at SS, TT and FF (C8: 88.0 at SS); clk_pkt 50.7, clk_line 10.4, clk_reg 8.3 ps at SS | own clock check on C11, 66ac941 |
+| SRAM clock ahead of its driving registers | lead of at least 0 | least lead 56.4, 39.9 and 30.8 ps at SS, TT and FF | own clock check on C11, 66ac941 |
+| Hold-buffer area, final | at most 10% of cell area | 1.94% (3,079 buffers) | own check on C11, 66ac941 |
+| Liberty models against the extracted netlist at the ports | within 5 ps | up to 24.9 ps of setup and 23.2 ps of hold apart (fail, listed) | own port-timing check on C11's views, 66ac941 |
 | Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 28.7 s | rtl-checks in CI, caab59f |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | rtl-checks in CI, caab59f; whole sign-off runs of C8 and C9 pass them |
-| Line and branch coverage | 90% | 100% and 100% with four written exclusions | rtl-checks in CI, caab59f; whole sign-off runs of C8 and C9 pass it |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | rtl-checks in CI, caab59f; whole sign-off runs of C8, C9 and C11 pass them |
+| Line and branch coverage | 90% | 100% and 100% with four written exclusions | rtl-checks in CI, caab59f; whole sign-off runs of C8, C9 and C11 pass it |
 
 Figures through the fake SRAMs rest on their typical-only views and are
 estimates. The run records are in `runs/`.
@@ -99,6 +101,7 @@ needs Debian's `rumur`.
 | `make sim TEST=workload` | one testbench run in Verilator (runs: workload hdlc atm boundaries pool overflow resets multilink window quota reprovision registers) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `finish` | the flow stages; each reruns only when the content of its inputs changes, its settings in `flow/settings/` included |
 | `make eco` | on the routed database's extracted parasitics (extracted in a session of its own): a clock round (pads at the clk_pkt and clk_line roots to clk_core's mean, clock pins over the slew limit), routed and extracted again, then slew, capacitance, hold and setup repair with the crossings' shift hold (`constraints/shift_crossings.sdc`); each round routes its touched nets alone in sessions of their own; in the chain to `finish` |
+| `make recheck` | the router's checker over 20 um tiles round every net that the ECO routed again, in sessions where every net is regular, and a new route of each net that a marker between nets names, beside the marker's other nets kept regular with their wiring; up to three rounds; in the chain to `finish` |
 | `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, Liberty for SS, TT and FF (a session each), SPEF for each corner, final netlist, SDC of modes func and shift |
 | `make signoff` | every stage to the views, then `signoff run signoff/rla.toml` and the own checks with their bad inputs |
 | `make early` | `signoff run --early` on the placed database |
@@ -135,29 +138,23 @@ utilization rises to 55.24% at floorplan (run C5).
 
 ## Open items
 
-- The sign-off routing check finds 8 markers at 3 places on runs C8 and C9,
-  each between a net that the ECO routed again and a net that its route
-  session held as fixed wiring (corner spacing on M4 at 244.057 166.932 um,
-  end of line on M3 at 13.257 124.090 um and on M4 at 190.616 134.556 um).
-  The route sessions of the ECO hold every untouched net as special wiring, and their checker does not
-  judge end-of-line and corner spacing against it. A check after each ECO
-  round with every net regular finds these markers, but routing their nets
-  again in the same kind of session moved one along its wire instead of
-  clearing it, and the check over the long clock nets took 26 GB (run C10,
-  taken back out). A route session that keeps the markers' neighbours regular
-  is the next step.
 - The Liberty models of the views are optimistic against the extracted
   netlist by up to 24.9 ps of setup and 23.2 ps of hold (own port-timing
-  check on C8's and C9's views): `write_timing_model` carries neither the 5% derate
-  nor the early clock-to-output. `doc/integration.rst` gives the differences
-  by interface; until the models carry both, the chip times the ports on the
-  final netlist and SPEF.
-- No run has gone from a clean checkout through `make signoff`: C8 and C9
-  took C7's routed database, and detailed routing alone takes 2 h 55 min on
-  14 threads (run C7), so a clean run takes about seven hours. C8's whole
-  sign-off run ended `SIGNOFF FAIL` only because the rows rla:slack, rla:lvs
-  and rla:rtl still stood in `signoff/pending` with nothing failing under
-  them; they were removed before C9's.
+  check on the views of C8, C9 and C11): `write_timing_model` leaves
+  `set_timing_derate` out by design, so the models carry neither the 5%
+  derate nor the early clock-to-output. `doc/integration.rst` gives the
+  differences by interface; until the models carry both, the chip times the
+  ports on the final netlist and SPEF.
+- No run has gone from a clean checkout through `make signoff`: C8, C9 and
+  C11 took C7's routed database, and detailed routing alone takes 2 h 55 min
+  on 14 threads (run C7), so a clean run takes about seven and a half hours
+  with the recheck. Release 1.0 waits for that run.
+- The recheck stage's box check also reports markers on one net alone, which
+  the whole layout does not have: 17 on four ECO nets in C11, at the same
+  places after a trial routed those nets again, and none of them in C9's or
+  C11's sign-off routing check. The stage lists them and leaves them
+  (`runs/c11_eco_recheck.rst`), so a real marker on one ECO net alone would
+  reach sign-off without a new route.
 - The ECO pads clk_line at its root (seven buffers), since the tree stage pads
   only clk_pkt and clk_reg; the pads would belong in the tree stage, which
   would rerun the flow from the tree. The ECO's pad procedure repeats the tree
