@@ -3,9 +3,12 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 # A stage repeats exactly only at a fixed thread count. The stages up to global route run at 4, which
-# leaves room for other work beside them; detailed routing runs at 8.
+# leaves room for other work beside them. Detailed routing runs at 14: the router's memory (42 GB, run C7)
+# leaves room for nothing large beside it at any count, and C7's database was routed at 14. The recheck runs
+# at 8, as in run C11.
 THREADS ?= 4
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 14
+RECHECK_THREADS ?= 8
 BUILD := build
 SIGNOFF := signoff run signoff/rla.toml
 
@@ -94,8 +97,10 @@ include model/model.mk
 # Whole sign-off from a clean checkout: every stage to GDS and the views, the command itself, then the
 # project's own checks and their bad inputs. The command's verdict is kept, and the own checks run even when
 # it fails, so that one run gives every figure.
+WHOLE_SIGNOFF_JOBS ?= 8
+
 signoff: views
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
+	$(SIGNOFF) -j $(WHOLE_SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
 	$(MAKE) own-checks own-checks-selftest || status=1; exit $$status
 
 clean:

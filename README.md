@@ -167,9 +167,10 @@ utilization rises to 55.24% at floorplan (run C5).
 - Detailed routing took 2 h 55 min on 14 threads and peaked at 42 GB (run C7).
   The memory follows the share of the die that the router has swept, not the
   thread count or the allocator (run M2), so nothing over about 6 GB can run
-  beside it at any thread count. The stages up to global route run at 4
-  threads (`THREADS`) and detailed routing at 8 (`ROUTE_THREADS`); C7 routed
-  at 14 from the command line. A stage repeats exactly only at its own count.
+  beside it at any thread count. The stages up to global route and the ECO
+  run at 4 threads (`THREADS`), detailed routing at 14 (`ROUTE_THREADS`, the
+  count of C7's route) and the recheck at 8 (`RECHECK_THREADS`, C11's). A
+  stage repeats exactly only at its own count.
 - The design is about twice the planned 50,000 cells (105,263 placed, run
   C6); the page store alone is about 23,600. The 384 page-record flops of one
   slice were placed at the north-east corner, far from their slice (run C5).
