@@ -63,7 +63,7 @@ $(RLA_DIR)/cts/rla.odb: $(RLA_DIR)/cts.sha
 $(RLA_DIR)/groute/rla.odb: $(RLA_DIR)/groute.sha
 	$(call run_stage,groute,RLA_INPUT_DB=$(RLA_DIR)/cts/rla.odb openroad -no_splash -exit flow/global_route.tcl)
 
-$(RLA_DIR)/route/rla.odb: THREADS = $(ROUTE_THREADS)
+$(RLA_DIR)/route/rla.odb: private THREADS = $(ROUTE_THREADS)
 $(RLA_DIR)/route/rla.odb: $(RLA_DIR)/route.sha
 	$(call run_stage,route,RLA_INPUT_DB=$(RLA_DIR)/groute/rla.odb openroad -no_splash -exit flow/detail_route.tcl)
 
@@ -71,7 +71,7 @@ $(RLA_DIR)/eco/rla.odb: $(RLA_DIR)/eco.sha
 	$(call run_stage,eco,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb openroad -no_splash -exit flow/eco.tcl)
 
 # The recheck runs two check sessions side by side, each with half the threads
-$(RLA_DIR)/recheck/rla.odb: THREADS = $(RECHECK_THREADS)
+$(RLA_DIR)/recheck/rla.odb: private THREADS = $(RECHECK_THREADS)
 $(RLA_DIR)/recheck/rla.odb: $(RLA_DIR)/recheck.sha
 	$(call run_stage,recheck,RLA_INPUT_DB=$(RLA_DIR)/eco/rla.odb RLA_ROUTED_DB=$(RLA_DIR)/route/rla.odb \
 	  openroad -no_splash -exit flow/eco_recheck.tcl)
