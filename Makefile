@@ -94,13 +94,16 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 
-# Whole sign-off from a clean checkout: every stage to GDS and the views, the command itself, then the
-# project's own checks and their bad inputs. The command's verdict is kept, and the own checks run even when
-# it fails, so that one run gives every figure.
+# Whole sign-off from a clean checkout: every stage to the final database, then the command itself with the
+# views built beside it (the command reads the final database, the GDS and the synthesized netlist, not the
+# views), then the project's own checks and their bad inputs. The command's verdict is kept, and the own
+# checks run even when it fails, so that one run gives every figure.
 WHOLE_SIGNOFF_JOBS ?= 8
 
-signoff: views
+signoff: $(RLA_DIR)/final/rla.odb
+	$(MAKE) views > $(BUILD)/views_beside_signoff.log 2>&1 & views=$$!; \
 	$(SIGNOFF) -j $(WHOLE_SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
+	wait $$views || { tail -20 $(BUILD)/views_beside_signoff.log; status=1; }; \
 	$(MAKE) own-checks own-checks-selftest || status=1; exit $$status
 
 clean:
@@ -156,3 +159,8 @@ own-checks-selftest:
 	! RLA_VIEWS=$(OWN_SELFTEST)/port_timing_views RLA_WORK=$(OWN_SELFTEST)/port_timing RLA_CORNERS=slow \
 	  openroad -no_splash -exit scripts/check_port_timing.tcl > $(OWN_SELFTEST)/port_timing.log
 	grep -Eq "^FAIL slow np_ready setup: netlist .* ps, model .* ps, -[3-9][0-9]\.[0-9] ps apart" $(OWN_SELFTEST)/port_timing.log
+	python3 tests/cases/port_timing_late_as_early.py $(BUILD)/rla/views $(OWN_SELFTEST)/port_timing_late_views
+	! RLA_VIEWS=$(OWN_SELFTEST)/port_timing_late_views RLA_WORK=$(OWN_SELFTEST)/port_timing_late RLA_CORNERS=slow \
+	  openroad -no_splash -exit scripts/check_port_timing.tcl > $(OWN_SELFTEST)/port_timing_late.log
+	grep -Eq "^FAIL slow np_[a-z_]+(\[[0-9]+\])? hold: netlist .* ps, model .* ps, -[1-9][0-9]\.[0-9] ps apart" \
+	  $(OWN_SELFTEST)/port_timing_late.log

@@ -322,7 +322,7 @@ Hand-off views
    * - LEF
      - abstract of the block, pins on M4 and M5, supply straps on M6
    * - Liberty
-     - timing model for each corner (SS, TT and FF)
+     - a late and an early timing model for each corner (SS, TT and FF)
    * - Netlist
      - final Verilog netlist with the scan chains, without physical-only cells
    * - SPEF
@@ -337,58 +337,96 @@ from the constraints without ``set_driving_cell`` and ``set_load``. The driving
 cell of the clock port would be counted into every arc, and the output load
 would be kept in the base delay and then added again from the load tables.
 
+``write_timing_model`` leaves ``set_timing_derate`` out on purpose (OpenROAD
+issue 4359), so the views stage puts the constraints' on-chip-variation derate
+into the libraries instead (``flow/derate_liberty.py``). It writes run-time
+copies of the kit's Liberty files, under ``build/rla/views_work``, whose
+``cell_rise`` and ``cell_fall`` tables are scaled by the early factor (0.95;
+0.90 for the SRAM macros) and by the late factor (1.05; 1.10), and it times the
+block for its models with the early copies for min analysis and the late ones
+for max. Transitions and timing checks keep the kit's values, as
+``set_timing_derate -cell_delay`` leaves them. The factors are read from the
+constraints. Net delays carry no derate in the models.
+
+Each corner has two models of the cell ``rla``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rla_<corner>.lib``, the late model
+     - setup and hold checks of the inputs, and the late clock-to-output of
+       each output
+   * - ``rla_<corner>_early.lib``, the early model
+     - the same checks, and the early clock-to-output of each output
+       (``flow/early_model.py``)
+
+``write_timing_model`` takes every delay arc from max analysis, which picks
+the worst arc and slew at each pin. The early model's clock-to-output therefore
+comes from a second session that reads the early copies for both analyses, and
+each output's tables are lowered by that session's max less min arrival at the
+output: 11.4 to 23.5 ps at SS, 7.7 to 17.4 ps at TT and 5.6 to 13.9 ps at FF
+(C11's final database).
+
+The chip reads the late model for max analysis and the early one for min, and
+leaves the block out of its own derate, since the models already carry it::
+
+    read_liberty -max rla_slow.lib
+    read_liberty -min rla_slow_early.lib
+
+The port-timing check does exactly this on a top whose only instance is the
+block, and drops the constraints' derate there (``unset_timing_derate``). On a
+chip whose own cells keep their derate, the block's library cell needs a factor
+of 1.0, for example by ``set_timing_derate -cell_delay`` on that library cell;
+that was not tried.
+
 ``make port-timing`` checks the models against the block they stand for. At
 each corner it times the ports that have a budget of their own (the lanes, the
 NP link outputs, ``np_ready`` and the register port) twice, once on the final
-netlist with that corner's SPEF and once on a top whose only instance is the
-``rla`` cell of that corner's model. Both read the same model constraints, and
-a port fails where the worst setup or hold slack of the two differs by more
-than 5 ps, under half of the tree stage's 12 ps hold margin. The model holds
-none of the registers that the budgets count from, so both sides read the
-constraints with ideal clocks and propagate them afterwards. The slacks of the
-check are therefore counted from the clock pins and are not the sign-off
-slacks. The registers take only bits 15:0 of ``reg_wdata``, so bits 31:16
-must have no path on either side.
+netlist with that corner's SPEF and the constraints' derate, and once on a top
+whose only instance is the ``rla`` cell of that corner's two models. Both read
+the same model constraints, and a port fails where the worst setup or hold
+slack of the two differs by more than 5 ps, under half of the tree stage's
+12 ps hold margin. The model holds none of the registers that the budgets count
+from, so both sides read the constraints with ideal clocks and propagate them
+afterwards. The slacks of the check are therefore counted from the clock pins
+and are not the sign-off slacks. The registers take only bits 15:0 of
+``reg_wdata``, so bits 31:16 must have no path on either side. Two bad inputs
+must fail it: a slow model that asks 30 ps less setup of ``np_ready``, and a
+slow early model that is the late one.
 
-On the views of run C11 the check fails, as on C8's and C9's to the tenth
-of a picosecond: the models are optimistic against the extracted netlist at every
-corner, by up to 24.9 ps of setup (register port inputs at SS) and 23.2 ps of
-hold (``np_ready`` and the register port inputs at SS), and 392 of the
-checked port sides stand more than 5 ps apart.
+On the views of C11's final database written by this flow the check passes at
+every corner: 392 ports within 5 ps, the models at most 3.5 ps optimistic.
+Before the libraries carried the derate (views of C8, C9 and C11 of the earlier
+flow), the models were up to 24.9 ps of setup and 23.2 ps of hold optimistic.
 
-.. list-table:: Largest difference, netlist less model, run C11 (ps)
+.. list-table:: Largest difference, netlist less model, C11's final database (ps)
    :header-rows: 1
 
    * - Ports
      - Setup SS / TT / FF
      - Hold SS / TT / FF
    * - lanes
-     - -20.3 / -14.7 / -11.8
-     - -19.1 / -14.2 / -12.0
+     - -1.0 / -1.0 / -1.1
+     - -1.2 / -1.1 / -1.2
    * - NP link outputs
-     - 0.0 / 0.0 / 0.0
-     - -17.6 / -12.9 / -10.1
+     - -3.4 / -3.4 / -3.5
+     - -3.3 / -3.2 / -3.3
    * - ``np_ready``
-     - -17.2 / -13.0 / -10.7
-     - -23.2 / -17.3 / -14.1
+     - -2.8 / -2.8 / -2.9
+     - -1.4 / -1.4 / -1.5
    * - register port inputs
-     - -24.9 / -18.1 / -14.4
-     - -23.2 / -17.1 / -13.8
+     - -0.6 / -0.6 / -0.7
+     - -0.8 / -0.8 / -0.8
    * - register port outputs
-     - 0.0 / 0.0 / 0.0
-     - -13.9 / -9.9 / -7.1
+     - -0.3 / -0.4 / -0.5
+     - -0.3 / -0.3 / -0.4
 
-The input differences follow the 5% on-chip-variation derate of the
-constraints, which the models do not carry, since ``write_timing_model``
-leaves ``set_timing_derate`` out on purpose (OpenROAD issue 4359 asks for an
-option to keep it), and the output hold differences
-the models' single clock-to-output, which is the late one. Until the models
-carry both, the chip should time the block's ports on the final netlist with
-its SPEF (``build/rla/views/rla.v`` and ``rla_*.spef``), or take these
-differences off the slacks that the models give. The item is listed in
-``signoff/pending`` as ``port_timing``. Every timing figure through the fake
-SRAMs rests on their typical-only view, so the timing models are estimates in
-the same way.
+Every difference is in the models' favour. The net delays that the models
+carry without derate may be part of it; that was not measured. Every timing
+figure through the fake SRAMs rests on their typical-only view, so the timing
+models are estimates in the same way.
 
 Open items for integration
 --------------------------
@@ -396,9 +434,9 @@ Open items for integration
 - Run C11's layout passed every check of the sign-off command (SIGNOFF
   PASS), but it was not built from a clean checkout, and no release has been
   made yet (see the README). The views in ``build/rla/views`` are C11's.
-- The Liberty models are optimistic at the ports by up to 24.9 ps (section
-  Hand-off views): time the ports on the netlist and SPEF, or take the
-  differences off.
+- The Liberty models carry the block's derate: read the early model for min
+  analysis and keep the block out of the chip's own derate (section Hand-off
+  views). They are at most 3.5 ps optimistic at the ports.
 - The share of the 3% static IR-drop budget between the chip grid and the
   block has not been agreed; the block uses 1.50% of it on its own.
 - Every figure through the fake SRAMs (their timing, power and the IR drop

@@ -42,7 +42,9 @@ if {[info exists ::env(RLA_PORT_SESSION)]} {
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     read_lef $views/$top.lef
     read_kit_liberty $kit_corner
-    read_liberty $views/${top}_$corner.lib
+    # The late model serves max analysis and the early one min, as the integration notes tell the chip
+    read_liberty -max $views/${top}_$corner.lib
+    read_liberty -min $views/${top}_${corner}_early.lib
 
     # Wrapper top with the model as its only instance, ports named as the block's
     set cell [lindex [get_lib_cells -quiet ${top}_$corner/$top] 0]
@@ -86,6 +88,9 @@ if {[info exists ::env(RLA_PORT_SESSION)]} {
   set_propagated_clock [all_clocks]
   if {$side eq "netlist"} {
     read_spef $views/${top}_$corner.spef
+  } else {
+    # The models carry the block's on-chip-variation derate, so the chip leaves them out of its own
+    unset_timing_derate
   }
 
   # Ports that the constraints leave without a delay
@@ -146,7 +151,8 @@ proc fail {message} {
 # Views of each corner
 set files [list $views/$top.v $views/$top.lef]
 foreach corner $corners {
-  lappend files $views/${top}_$corner.spef $views/${top}_$corner.lib $views/${top}_model_$corner.sdc
+  lappend files $views/${top}_$corner.spef $views/${top}_$corner.lib $views/${top}_${corner}_early.lib \
+    $views/${top}_model_$corner.sdc
 }
 foreach file $files {
   if {![file exists $file]} {

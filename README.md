@@ -102,14 +102,14 @@ needs Debian's `rumur`.
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `finish` | the flow stages; each reruns only when the content of its inputs changes, its settings in `flow/settings/` included |
 | `make eco` | on the routed database's extracted parasitics (extracted in a session of its own): a clock round (pads at the clk_pkt and clk_line roots to clk_core's mean, clock pins over the slew limit), routed and extracted again, then slew, capacitance, hold and setup repair with the crossings' shift hold (`constraints/shift_crossings.sdc`); each round routes its touched nets alone in sessions of their own; in the chain to `finish` |
 | `make recheck` | the router's checker over 20 um tiles round every net that the ECO routed again, in sessions where every net is regular, and a new route of each net that a marker between nets names, beside the marker's other nets kept regular with their wiring; up to three rounds; in the chain to `finish` |
-| `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, Liberty for SS, TT and FF (a session each), SPEF for each corner, final netlist, SDC of modes func and shift |
-| `make signoff` | every stage to the views, then `signoff run signoff/rla.toml` and the own checks with their bad inputs |
+| `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, a late and an early Liberty model for each of SS, TT and FF (two sessions a corner), SPEF for each corner, final netlist, SDC of modes func and shift |
+| `make signoff` | every stage to the final database, then `signoff run signoff/rla.toml` with the views built beside it, then the own checks with their bad inputs |
 | `make early` | `signoff run --early` on the placed database |
 | `make rtl-checks` | the sign-off groups lock, design, bench, mutants and coverage (`make mutants` and `make coverage` run parts of it) |
 | `make floorplan-check`, `make scan-check` | the floorplan check on the placed database with its bad copy, and the scan-chain check on the stitched one with its two bad copies |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database and views (scan shift, four-state run, clocks, hold buffers, SLVT share, hold at TT, port timing of the Liberty models), and each on its bad input |
 | `python3 scripts/port_slacks.py build/signoff/NAME` | the worst setup and hold slack of each interface at SS, TT and FF from a sign-off run, as a table for `doc/integration.rst` |
-| `make port-timing` | the port paths timed on the Liberty model and on the extracted netlist at SS, TT and FF, a session each, failing where the two differ by more than 5 ps |
+| `make port-timing` | the port paths timed on the Liberty models and on the extracted netlist at SS, TT and FF, a session each, failing where the two differ by more than 5 ps |
 | `make model` | model checking of the multilink rules (about 2 minutes) |
 
 `build/` holds every result and can be a link to a cache folder; a clean checkout
@@ -138,13 +138,13 @@ utilization rises to 55.24% at floorplan (run C5).
 
 ## Open items
 
-- The Liberty models of the views are optimistic against the extracted
-  netlist by up to 24.9 ps of setup and 23.2 ps of hold (own port-timing
-  check on the views of C8, C9 and C11): `write_timing_model` leaves
-  `set_timing_derate` out by design, so the models carry neither the 5%
-  derate nor the early clock-to-output. `doc/integration.rst` gives the
-  differences by interface; until the models carry both, the chip times the
-  ports on the final netlist and SPEF.
+- The Liberty models carry the constraints' derate through run-time copies
+  of the kit's libraries with scaled cell delays, since `write_timing_model`
+  leaves `set_timing_derate` out (OpenROAD issue 4359); net delays carry none.
+  On C11's final database they are at most 3.5 ps optimistic at any port. The
+  chip reads each corner's early model for min analysis and keeps the block
+  out of its own derate (`doc/integration.rst`); a chip that derates its own
+  cells was not tried.
 - No run has gone from a clean checkout through `make signoff`: C8, C9 and
   C11 took C7's routed database, and detailed routing alone takes 2 h 55 min
   on 14 threads (run C7), so a clean run takes about seven and a half hours
