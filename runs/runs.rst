@@ -239,3 +239,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - recheck 0 markers between nets; sign-off routing check 0
      - 15,914 final
      - `c11_eco_recheck.rst`
+   * - V1
+     - C11's final database, 166cede from the views on
+     - views again with timing models that carry the derate (late and early model a corner); own checks and their bad inputs: every check passes, port timing at most 3.5 ps apart (C11: 24.9 ps, fail)
+     - as C11
+     - as C11
+     - as C11
+     - as C11
+     - as C11
+     - 15,914 final
+     - `v1_derated_models.rst`

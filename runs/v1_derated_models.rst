@@ -3,7 +3,7 @@ Timing models that carry the derate (run V1)
 
 Run V1 builds the hand-off views again from C11's final database (the same
 ``build/rla/final/rla.odb`` as C11's whole sign-off run) with the views stage of
-commit VIEWS_COMMIT, and runs the own checks and their bad inputs on them.
+commit 166cede (its bad inputs as of the commit after it), and runs the own checks and their bad inputs on them.
 
 The problem
 -----------

@@ -3,16 +3,12 @@ import re
 import sys
 from pathlib import Path
 
+from view_copy import link_views
+
 SHIFT_PS = -30.0
 
 source, target = (Path(name) for name in sys.argv[1:3])
-target.mkdir(parents=True, exist_ok=True)
-for view in sorted(source.iterdir()):
-    copy = target / view.name
-    if copy.is_symlink() or copy.exists():
-        copy.unlink()
-    if view.name != "rla_slow.lib":
-        copy.symlink_to(view.resolve())
+link_views(source, target, "rla_slow.lib")
 
 text = (source / "rla_slow.lib").read_text()
 pin = re.search(r'\n([ \t]*)pin\("np_ready"\) \{\n.*?\n\1\}\n', text, re.S)

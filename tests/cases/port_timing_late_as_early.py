@@ -4,14 +4,10 @@ import re
 import sys
 from pathlib import Path
 
+from view_copy import link_views
+
 source, target = (Path(name) for name in sys.argv[1:3])
-target.mkdir(parents=True, exist_ok=True)
-for view in sorted(source.iterdir()):
-    copy = target / view.name
-    if copy.is_symlink() or copy.exists():
-        copy.unlink()
-    if view.name != "rla_slow_early.lib":
-        copy.symlink_to(view.resolve())
+link_views(source, target, "rla_slow_early.lib")
 
 text, count = re.subn(r"^library \(rla_slow\) \{", "library (rla_slow_early) {",
                       (source / "rla_slow.lib").read_text(), count=1, flags=re.M)

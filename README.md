@@ -15,21 +15,20 @@ hatched square west of centre is the monitor keep-out. The lane FIFO
 macros stand back to back at mid-height on the west edge. `runs/place.png` shows
 the placed cells coloured by unit, with a legend (run C6).
 
-**Status: SIGNOFF PASS on run C11's database; one own check open; not yet
-from a clean checkout.** Run C11 took run C7's routed database (commit
-bcd4ba7 up to detailed route), the ECO of commit c216b21 and the recheck
-stage of commit 66ac941, which found the sign-off routing check's 8 markers
-between ECO-routed and held nets and routed the three ECO nets again beside
-their neighbours. Its whole `signoff run` in both modes at every corner, with
-the configuration and pending list of commit b7f0cb3
+**Status: SIGNOFF PASS on run C11's database, and every own check passes on
+it; not yet from a clean checkout.** Run C11 took run C7's routed database
+(commit bcd4ba7 up to detailed route), the ECO of commit c216b21 and the
+recheck stage of commit 66ac941, which found the sign-off routing check's 8
+markers between ECO-routed and held nets and routed the three ECO nets again
+beside their neighbours. Its whole `signoff run` in both modes at every
+corner, with the configuration and pending list of commit b7f0cb3
 (`build/signoff/whole_c11`), ended `SIGNOFF PASS rla: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`. Every own
-check passes on the same database but the port-timing check, whose Liberty
-models are up to 24.9 ps optimistic against the extracted netlist because
-`write_timing_model` leaves the on-chip-variation derate out (listed in
-`signoff/pending`). No run has yet gone from a clean checkout through `make
-signoff`, which takes about seven and a half hours, and no release has been
-made.
+check passes on the same database, the port-timing check too since the views
+stage puts the constraints' derate into the timing models (run V1, commit
+166cede; `signoff/pending` is empty). Run C12, `make signoff` from a clean
+checkout with an empty build folder, has not finished (see the open items),
+and no release has been made.
 
 ## Targets and results
 
@@ -62,7 +61,7 @@ made.
 | Skew per domain, extracted | at most 80 ps | clk_core 69.0, 55.5 and 51.6 ps at SS, TT and FF (C8: 88.0 at SS); clk_pkt 50.7, clk_line 10.4, clk_reg 8.3 ps at SS | own clock check on C11, 66ac941 |
 | SRAM clock ahead of its driving registers | lead of at least 0 | least lead 56.4, 39.9 and 30.8 ps at SS, TT and FF | own clock check on C11, 66ac941 |
 | Hold-buffer area, final | at most 10% of cell area | 1.94% (3,079 buffers) | own check on C11, 66ac941 |
-| Liberty models against the extracted netlist at the ports | within 5 ps | up to 24.9 ps of setup and 23.2 ps of hold apart (fail, listed) | own port-timing check on C11's views, 66ac941 |
+| Liberty models against the extracted netlist at the ports | within 5 ps | at most 3.5 ps apart, in the models' favour (C11's views of the earlier flow: 24.9 ps) | own port-timing check on V1's views of C11's final database, 166cede |
 | Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 28.7 s | rtl-checks in CI, caab59f |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | rtl-checks in CI, caab59f; whole sign-off runs of C8, C9 and C11 pass them |
 | Line and branch coverage | 90% | 100% and 100% with four written exclusions | rtl-checks in CI, caab59f; whole sign-off runs of C8, C9 and C11 pass it |
