@@ -10,7 +10,8 @@ inside are given in the specification, section Floorplan. The behaviour at the
 ports is in the interface specification. This note covers what the chip team
 has to provide around the block. Unless a figure names another run, it comes
 from run C11 (``runs/c11_eco_recheck.rst``), whose whole ``signoff run``
-ended in SIGNOFF PASS, and from its own checks. C11's layout is run C9's with
+ended in SIGNOFF PASS, and from its own checks; the timing models and their
+check are run V1's (``runs/v1_derated_models.rst``), on C11's final database. C11's layout is run C9's with
 three nets routed again after the ECO; every figure below that C9 also
 measured is the same to the tenth of a picosecond, but hold at SS in
 sign-off (+12.4 ps against +11.5).
@@ -433,7 +434,14 @@ Open items for integration
 
 - Run C11's layout passed every check of the sign-off command (SIGNOFF
   PASS), but it was not built from a clean checkout, and no release has been
-  made yet (see the README). The views in ``build/rla/views`` are C11's.
+  made yet (see the README). The views in ``build/rla/views`` are run V1's,
+  written from C11's final database with the timing models that carry the
+  derate (``runs/v1_derated_models.rst``).
+- Hold inside the block is +3.1 ps at FF in both modes (C11). Timed flat at
+  the top, with the chip's own clock and input slews at the block's pins,
+  internal hold can read a few picoseconds worse than the block alone (not
+  measured here); the chip should time the block flat at FF before it relies
+  on this margin.
 - The Liberty models carry the block's derate: read the early model for min
   analysis and keep the block out of the chip's own derate (section Hand-off
   views). They are at most 3.5 ps optimistic at the ports.
