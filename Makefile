@@ -94,17 +94,18 @@ include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
 
-# Whole sign-off from a clean checkout: every stage to the final database, then the command itself with the
-# views built beside it (the command reads the final database, the GDS and the synthesized netlist, not the
-# views), then the project's own checks beside their bad inputs, which write to folders of their own. The
-# command's verdict is kept, and the own checks run even when it fails, so that one run gives every figure.
+# Whole sign-off from a clean checkout: every stage to the final database, then the command itself in the
+# background while the views are built and the project's own checks run beside their bad inputs, which write
+# to folders of their own. The command reads the final database, the GDS and the synthesized netlist; the own
+# checks read the final database and the views, never the command's folder. The command's verdict is kept,
+# and the own checks run even when it fails, so that one run gives every figure.
 WHOLE_SIGNOFF_JOBS ?= 8
 
 signoff: $(RLA_DIR)/final/rla.odb
-	$(MAKE) views > $(BUILD)/views_beside_signoff.log 2>&1 & views=$$!; \
-	$(SIGNOFF) -j $(WHOLE_SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
-	wait $$views || { tail -20 $(BUILD)/views_beside_signoff.log; status=1; }; \
-	$(MAKE) -j 2 --output-sync=target own-checks own-checks-selftest || status=1; exit $$status
+	$(SIGNOFF) -j $(WHOLE_SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 & command=$$!; status=0; \
+	$(MAKE) views > $(BUILD)/views_beside_signoff.log 2>&1 || { tail -20 $(BUILD)/views_beside_signoff.log; status=1; }; \
+	$(MAKE) -j 2 --output-sync=target own-checks own-checks-selftest || status=1; \
+	wait $$command || status=1; tail -5 $(BUILD)/signoff.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/rla $(BUILD)/signoff
