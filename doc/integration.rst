@@ -8,13 +8,15 @@ the NP link on the east, the register port on the north and the clocks, core
 reset and scan pins on the south. The pin positions and the macro placement
 inside are given in the specification, section Floorplan. The behaviour at the
 ports is in the interface specification. This note covers what the chip team
-has to provide around the block. Unless a figure names another run, it comes
-from run C11 (``runs/c11_eco_recheck.rst``), whose whole ``signoff run``
-ended in SIGNOFF PASS, and from its own checks; the timing models and their
-check are run V1's (``runs/v1_derated_models.rst``), on C11's final database. C11's layout is run C9's with
-three nets routed again after the ECO; every figure below that C9 also
-measured is the same to the tenth of a picosecond, but hold at SS in
-sign-off (+12.4 ps against +11.5).
+has to provide around the block. The block is release 1.0, commit 242439f.
+Unless a figure names another run, it comes from run C13
+(``runs/c13_clean_checkout.rst``), the ``make signoff`` of that commit from a
+clean checkout, whose sign-off command ended in SIGNOFF PASS, and from its
+own checks and views; the release run R1 on the same build
+(``runs/r1_release_1_0.rst``) applied the release bars. Every figure of C13
+equals that of run C11, which reached the same database from run C7's routed
+one in separate stage runs, so the records of C7 to C11 and V1 explain how
+the figures came about.
 
 Placing two copies
 ------------------
@@ -71,7 +73,7 @@ The insertion delays from the pins to the registers, on the extracted
 parasitics of the final layout (own clock check, ``scripts/check_clocks.py``;
 the SRAMs are left out of the register figures):
 
-.. list-table:: Insertion delay at the registers (ps), run C11
+.. list-table:: Insertion delay at the registers (ps), run C13
    :header-rows: 1
 
    * - Clock
@@ -211,8 +213,8 @@ mode func ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and in
 mode shift at 1.
 
 The budgets are met at every corner. The worst slack of each interface in
-mode func, from the sign-off timing of run C11 (``scripts/port_slacks.py
-build/signoff/whole_c11``, which reads each endpoint's worst path; an input
+mode func, from the sign-off timing of run C13 (``scripts/port_slacks.py
+build/signoff/rla``, which reads each endpoint's worst path; an input
 port counts where it starts an endpoint's worst path, so an input figure can
 only be the same as or better than the true worst):
 
@@ -255,17 +257,17 @@ netlist (16,591 on ``clk_core``, 670 on ``clk_line``, 153 on ``clk_pkt`` and
 19 to 31, so one load takes 5.47 us at 100 MHz. Chain 0 holds ``clk_line``
 flops alone; chain 1 passes from ``clk_line`` to ``clk_core`` and chain 2
 from ``clk_pkt`` to ``clk_core``, and chain 31 from ``clk_core`` to
-``clk_reg``, each through a lockup latch (stage scan of run C7, which C8, C9
-and C11 share).
+``clk_reg``, each through a lockup latch (stage scan of run C7, which C8, C9,
+C11 and C13 share).
 The chains are built by location after placement and exist only in the
 layout netlist (``scan_out`` is tied to 0 in the RTL). The own shift
 simulation of the final netlist shifts a pattern through all 32 chains with
-no wrong bit (run C11).
+no wrong bit (run C13).
 
 The shift constraints are mode shift of ``constraints/rla.sdc``: all four
 clocks at 10 ns, 300 ps of setup and 10 ps of hold uncertainty, and 30% of
 the period (3,000 ps) outside the block at every port. Hold in shift passes
-at every corner in sign-off (run C11).
+at every corner in sign-off (run C13).
 
 In shift ``scan_en`` and ``test_mode`` are both 1. ``scan_en`` selects the scan
 inputs of every flop and opens every clock gate, and ``test_mode`` bypasses the
@@ -285,7 +287,7 @@ Power and IR drop
 -----------------
 
 The block takes 120.9 mW at TT on the workload run (``+test=workload``, every
-lane at full rate, mode func; sign-off check power of run C11): 96.5 mW in the
+lane at full rate, mode func; sign-off check power of run C13): 96.5 mW in the
 23 SRAM macros as their Liberty views give it, 10.9 mW in the clock trees,
 3.4 mW of leakage and the rest in the logic. The fake SRAMs' views are only
 estimates, so the figure is one too.
@@ -304,7 +306,7 @@ that the chip grid takes to the straps, and so the block's own share, has not
 been agreed yet and is an open item. With the supplies fed over the 43 M6 pin
 shapes of each rail, the static drop at the workload's power is 1.40% on VDD
 (9.8 mV) and 1.50% on VSS (10.5 mV), worst at the lane FIFO macros on the
-west edge (run C11). The block thus uses half of the 3%, and leaves 1.5% to
+west edge (run C13). The block thus uses half of the 3%, and leaves 1.5% to
 the chip grid down to its straps.
 
 Hand-off views
@@ -368,7 +370,7 @@ the worst arc and slew at each pin. The early model's clock-to-output therefore
 comes from a second session that reads the early copies for both analyses, and
 each output's tables are lowered by that session's max less min arrival at the
 output: 11.4 to 23.5 ps at SS, 7.7 to 17.4 ps at TT and 5.6 to 13.9 ps at FF
-(C11's final database).
+(C13's final database).
 
 The chip reads the late model for max analysis and the early one for min, and
 leaves the block out of its own derate, since the models already carry it::
@@ -397,12 +399,12 @@ and are not the sign-off slacks. The registers take only bits 15:0 of
 must fail it: a slow model that asks 30 ps less setup of ``np_ready``, and a
 slow early model that is the late one.
 
-On the views of C11's final database written by this flow the check passes at
+On the views of C13's final database written by this flow the check passes at
 every corner: 392 ports within 5 ps, the models at most 3.5 ps optimistic.
 Before the libraries carried the derate (views of C8, C9 and C11 of the earlier
 flow), the models were up to 24.9 ps of setup and 23.2 ps of hold optimistic.
 
-.. list-table:: Largest difference, netlist less model, C11's final database (ps)
+.. list-table:: Largest difference, netlist less model, C13's final database (ps)
    :header-rows: 1
 
    * - Ports
@@ -432,12 +434,11 @@ models are estimates in the same way.
 Open items for integration
 --------------------------
 
-- Run C11's layout passed every check of the sign-off command (SIGNOFF
-  PASS), but it was not built from a clean checkout, and no release has been
-  made yet (see the README). The views in ``build/rla/views`` are run V1's,
-  written from C11's final database with the timing models that carry the
-  derate (``runs/v1_derated_models.rst``).
-- Hold inside the block is +3.1 ps at FF in both modes (C11). Timed flat at
+- Release 1.0 is signed off: run C13's ``make signoff`` from a clean
+  checkout ended in SIGNOFF PASS with every own check passing. The views in
+  ``build/rla/views`` are C13's, written from its final database with the
+  timing models that carry the derate (run V1, ``runs/v1_derated_models.rst``).
+- Hold inside the block is +3.1 ps at FF in both modes (C13). Timed flat at
   the top, with the chip's own clock and input slews at the block's pins,
   internal hold can read a few picoseconds worse than the block alone (not
   measured here); the chip should time the block flat at FF before it relies

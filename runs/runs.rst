@@ -249,3 +249,33 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - as C11
      - 15,914 final
      - `v1_derated_models.rst`
+   * - C12
+     - 7996851 (first start at fa47b8b, stopped in scan)
+     - `make signoff` from a clean checkout with an empty build folder; synthesis to detailed route equal to C7's chain byte for byte (placement's database aside); ended in the ECO stage by a stop; its build folder was lost with the machine
+     - as C7 up to the route
+     - not reached
+     - not reached
+     - as C7 (0 after 2 extra iterations)
+     - router 0 after 6 passes, as C7
+     - as C7
+     - `c12_clean_checkout.rst`
+   * - C13
+     - 242439f (first start at 3d3448e, stopped in synthesis)
+     - `make signoff` from a clean checkout with an empty build folder, on a new machine, in 2 h 44 min: every stage, the sign-off command (SIGNOFF PASS, 28 passed), the views and every own check with its bad input; every figure equal to C11's, the route's database equal to C7's byte for byte
+     - +19.3 (sign-off, func at SS)
+     - 0
+     - +12.4, +10.7 and +3.1 ps at SS, TT and FF in func and shift (sign-off)
+     - 0 after 2 extra iterations
+     - router 0; recheck 0 markers between nets; sign-off routing check 0; DRC on 150 of 750 windows pass
+     - 15,914 final
+     - `c13_clean_checkout.rst`
+   * - R1
+     - 242439f, on C13's build
+     - `signoff run signoff/rla.toml --release`: release 1.0, SIGNOFF PASS with 29 passed (the lock check among them), in 35 min
+     - +19.3 (func at SS)
+     - 0
+     - +12.4, +10.7 and +3.1 ps at SS, TT and FF in func and shift
+     - as C13
+     - routing check 0; DRC on 150 of 750 windows pass
+     - 15,914 final
+     - `r1_release_1_0.rst`

@@ -7,64 +7,73 @@ checked, channel-tagged bursts of 64-byte pages on a 128-bit link to the network
 processor, with MLPPP and MLFR fragments put back in sequence. It is built in
 ASAP7 for 850 MHz with four engine slices, 23 SRAM macros and four clocks.
 
-![Routed layout, run C11](runs/route.png)
+![Routed layout, run C13, release 1.0](runs/route.png)
 
-The final GDS in the platform's layer colours (`scripts/gds_picture.py`): the 23 SRAM macros stand in two
+The final GDS of release 1.0 in the platform's layer colours (`scripts/gds_picture.py`): the 23 SRAM macros stand in two
 rows along the north and south edges with the cell area between them, and the
 hatched square west of centre is the monitor keep-out. The lane FIFO
 macros stand back to back at mid-height on the west edge. `runs/place.png` shows
 the placed cells coloured by unit, with a legend (run C6).
 
-**Status: SIGNOFF PASS on run C11's database, and every own check passes on
-it; not yet from a clean checkout.** Run C11 took run C7's routed database
-(commit bcd4ba7 up to detailed route), the ECO of commit c216b21 and the
-recheck stage of commit 66ac941, which found the sign-off routing check's 8
-markers between ECO-routed and held nets and routed the three ECO nets again
-beside their neighbours. Its whole `signoff run` in both modes at every
-corner, with the configuration and pending list of commit b7f0cb3
-(`build/signoff/whole_c11`), ended `SIGNOFF PASS rla: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`. Every own
-check passes on the same database, the port-timing check too since the views
-stage puts the constraints' derate into the timing models (run V1, commit
-166cede; `signoff/pending` is empty). Run C12, `make signoff` from a clean
-checkout with an empty build folder, has not finished (see the open items),
-and no release has been made.
+**Status: signed off. Release 1.0 is commit 242439f.** One `make signoff`
+from a clean checkout of 242439f with an empty build folder (run C13,
+`runs/c13_clean_checkout.rst`) built every stage, ran the sign-off command in
+both modes at every corner and every own check with its bad input, in 2 h
+44 min, and ended `SIGNOFF PASS rla: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults` with `make signoff` exiting 0 (the lock
+check had no copy of the specification's lock beside that checkout). The release
+run on the same build, `signoff run signoff/rla.toml --release` (run R1,
+`runs/r1_release_1_0.rst`), ended `SIGNOFF PASS rla: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, the lock check among the passed. `signoff/pending` is
+empty. Every figure of C13 equals that of run C11, which reached the same
+database from run C7's routed one in separate stage runs.
+
+## Release 1.0
+
+Release 1.0 is commit 242439f, built and signed off by run C13 and the
+release run R1 on its build. To rebuild it, check out 242439f, make `build`
+an empty folder (or a link to one) and run `make signoff`, then
+`signoff run signoff/rla.toml --release`; on the machine of C13 the first
+takes about 2 h 45 min and the second about 35 min. The hand-off views are
+in `build/rla/views` (GDS, LEF, a late and an early Liberty model for each
+of SS, TT and FF, SPEF for each corner, the final netlist, the SDC of func
+and shift), and `doc/integration.rst` gives integration their figures.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | whole sign-off run of C11, b7f0cb3 |
-| clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +24.7 ps | C6, 3f73444 (C7 repeated it) |
-| Setup and hold at global route, SS and FF (estimated wires) | 0 | setup +14.2 ps; hold +23.2 and +8.6 ps | C7, bcd4ba7 |
-| Global-route overflow | 0 | 0 after 2 extra iterations | C7, bcd4ba7 |
-| Setup after routing, func at SS, TT, FF | 0 | +19.3, +331.0 and +483.0 ps | whole sign-off run of C11, b7f0cb3 |
-| Setup after routing, shift at SS | 0 | +4,311.6 ps | whole sign-off run of C11, b7f0cb3 |
-| Hold after routing, func and shift at SS, TT, FF | 0 | +12.4, +10.7 and +3.1 ps in both modes (C9: +11.5 ps at SS; C7: shift -92.8, -93.8 and -99.2 ps) | whole sign-off run of C11, b7f0cb3 |
-| Hold at TT, own check, func and shift | 0 | +11.4 and +16.1 ps | own check on C11, 66ac941 |
-| Slew and capacitance after routing | Liberty and SDC limits | pass: worst 297.1 ps against 320 ps, 17.8 fF against 23.04 fF at SS | whole sign-off run of C11, b7f0cb3 |
-| Clock-pin slew at TT | at most 60 ps | 45.9 ps (C7: 168.9 ps on 37 pins) | whole sign-off run of C11, b7f0cb3 |
-| Router and routing-check markers | 0 | router 0 after routing and in each ECO and recheck route session; recheck 0 markers between nets; routing check 0 (C8 and C9: 8 markers at 3 places between ECO-routed and held nets) | C7, bcd4ba7; C11, 66ac941; whole sign-off run of C11, b7f0cb3 |
-| DRC (150 of 750 windows), LVS | pass | pass | whole sign-off run of C11, b7f0cb3 |
-| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | whole sign-off run of C11, b7f0cb3 |
-| Equivalence, crossings, RTL comparison of the final netlist | pass | pass; the RTL comparison proves 17,504 of 17,514 registers and checks the other 10 in 64 random runs | whole sign-off run of C11, b7f0cb3 |
-| Power at the workload, TT | estimate | 120.9 mW, of which 96.5 mW in the SRAM macros as their views state | whole sign-off run of C11, b7f0cb3 |
-| Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.40%, VSS 1.50% | whole sign-off run of C11, b7f0cb3 |
-| Size | about 50,000 cells | 105,263 placed cells; 112,247 cells in the final netlist | C6, 3f73444; C11 |
-| Utilization | 53% | 55.87% placed (over, listed) | C6, 3f73444 |
-| Outline | 1.2:1, die at most 70,571 um2 | 290.412 x 243.000 um, 70,570 um2, core 1.204:1 | C5, ed8893d |
-| Slices round the monitor | at least 75% of cell area within 10 um of the keep-out | 97.0% | C6, 3f73444 |
-| SLVT share of cells, final | at most 28% | 22.7% | own check on C11, 66ac941 |
-| Scan shift through all 32 chains, final netlist | no error | pass, 546 to 547 flops a chain | own check on C11, 66ac941 |
-| Four-state run, control outputs after reset | no X | pass | own check on C11, 66ac941 |
-| Insertion delay at SS, clk_core, and clk_pkt against clk_core, extracted | at most 350 ps, within 40 ps | latest clk_core register 321.9 ps; clk_pkt 0.5, 3.1 and 4.9 ps after clk_core at SS, TT and FF (C7: 42.3 ps ahead) | own clock check on C11, 66ac941 |
-| Skew per domain, extracted | at most 80 ps | clk_core 69.0, 55.5 and 51.6 ps at SS, TT and FF (C8: 88.0 at SS); clk_pkt 50.7, clk_line 10.4, clk_reg 8.3 ps at SS | own clock check on C11, 66ac941 |
-| SRAM clock ahead of its driving registers | lead of at least 0 | least lead 56.4, 39.9 and 30.8 ps at SS, TT and FF | own clock check on C11, 66ac941 |
-| Hold-buffer area, final | at most 10% of cell area | 1.94% (3,079 buffers) | own check on C11, 66ac941 |
-| Liberty models against the extracted netlist at the ports | within 5 ps | at most 3.5 ps apart, in the models' favour (C11's views of the earlier flow: 24.9 ps) | own port-timing check on V1's views of C11's final database, 166cede |
-| Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 28.7 s | rtl-checks in CI, caab59f |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | rtl-checks in CI, caab59f; whole sign-off runs of C8, C9 and C11 pass them |
-| Line and branch coverage | 90% | 100% and 100% with four written exclusions | rtl-checks in CI, caab59f; whole sign-off runs of C8, C9 and C11 pass it |
+| Line rate, workload run, no word lost | 39.8 Gb/s | 39.81 Gb/s | C13, 242439f |
+| clk_core setup at SS after placement (estimated wires, ideal clocks) | within -59 ps | +24.7 ps | C13, 242439f (C6 and C7 gave the same) |
+| Setup and hold at global route, SS and FF (estimated wires) | 0 | setup +14.2 ps; hold +23.2 and +8.6 ps | C13, 242439f (as C7) |
+| Global-route overflow | 0 | 0 after 2 extra iterations | C13, 242439f (as C7) |
+| Setup after routing, func at SS, TT, FF | 0 | +19.3, +331.0 and +483.0 ps | C13, 242439f |
+| Setup after routing, shift at SS | 0 | +4,311.6 ps | C13, 242439f |
+| Hold after routing, func and shift at SS, TT, FF | 0 | +12.4, +10.7 and +3.1 ps in both modes (C9: +11.5 ps at SS; C7: shift -92.8, -93.8 and -99.2 ps) | C13, 242439f |
+| Hold at TT, own check, func and shift | 0 | +11.4 and +16.1 ps | own check in C13, 242439f |
+| Slew and capacitance after routing | Liberty and SDC limits | pass: worst 297.1 ps against 320 ps, 17.8 fF against 23.04 fF at SS | C13, 242439f |
+| Clock-pin slew at TT | at most 60 ps | 45.9 ps (C7: 168.9 ps on 37 pins) | C13, 242439f |
+| Router and routing-check markers | 0 | router 0 after routing and in each ECO and recheck route session; recheck 0 markers between nets; routing check 0 (C8 and C9: 8 markers at 3 places between ECO-routed and held nets) | C13, 242439f: route, recheck and sign-off run |
+| DRC (150 of 750 windows), LVS | pass | pass | C13, 242439f |
+| Gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | C13, 242439f |
+| Equivalence, crossings, RTL comparison of the final netlist | pass | pass; the RTL comparison proves 17,504 of 17,514 registers and checks the other 10 in 64 random runs | C13, 242439f |
+| Power at the workload, TT | estimate | 120.9 mW, of which 96.5 mW in the SRAM macros as their views state | C13, 242439f |
+| Static IR drop per rail, fed over the M6 pins | at most 3% | VDD 1.40%, VSS 1.50% | C13, 242439f |
+| Size | about 50,000 cells | 105,263 placed cells; 112,247 cells in the final netlist | C13, 242439f (as C6 and C11) |
+| Utilization | 53% | 55.87% placed (over, listed) | C13, 242439f (as C6) |
+| Outline | 1.2:1, die at most 70,571 um2 | 290.412 x 243.000 um, 70,570 um2, core 1.204:1 | C13, 242439f (as C5) |
+| Slices round the monitor | at least 75% of cell area within 10 um of the keep-out | 97.0% | floorplan check in CI, 242439f (C6 gave the same) |
+| SLVT share of cells, final | at most 28% | 22.7% | own check in C13, 242439f |
+| Scan shift through all 32 chains, final netlist | no error | pass, 546 to 547 flops a chain | own check in C13, 242439f |
+| Four-state run, control outputs after reset | no X | pass | own check in C13, 242439f |
+| Insertion delay at SS, clk_core, and clk_pkt against clk_core, extracted | at most 350 ps, within 40 ps | latest clk_core register 321.9 ps; clk_pkt 0.5, 3.1 and 4.9 ps after clk_core at SS, TT and FF (C7: 42.3 ps ahead) | own clock check in C13, 242439f |
+| Skew per domain, extracted | at most 80 ps | clk_core 69.0, 55.5 and 51.6 ps at SS, TT and FF (C8: 88.0 at SS); clk_pkt 50.7, clk_line 10.4, clk_reg 8.3 ps at SS | own clock check in C13, 242439f |
+| SRAM clock ahead of its driving registers | lead of at least 0 | least lead 56.4, 39.9 and 30.8 ps at SS, TT and FF | own clock check in C13, 242439f |
+| Hold-buffer area, final | at most 10% of cell area | 1.94% (3,079 buffers) | own check in C13, 242439f |
+| Liberty models against the extracted netlist at the ports | within 5 ps | at most 3.5 ps apart, in the models' favour (C11's views of the earlier flow: 24.9 ps) | own port-timing check in C13, 242439f (as V1) |
+| Testbench runs on RTL | 12 of 12, under 40 s | 12 of 12, 11.3 s of simulation | C13, 242439f (CI at caab59f on the earlier machine: 28.7 s) |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | C13, 242439f, and rtl-checks in CI at 242439f |
+| Line and branch coverage | 90% | 100% and 100% with four written exclusions | C13, 242439f, and rtl-checks in CI at 242439f |
 
 Figures through the fake SRAMs rest on their typical-only views and are
 estimates. The run records are in `runs/`.
@@ -102,7 +111,7 @@ needs Debian's `rumur`.
 | `make eco` | on the routed database's extracted parasitics (extracted in a session of its own): a clock round (pads at the clk_pkt and clk_line roots to clk_core's mean, clock pins over the slew limit), routed and extracted again, then slew, capacitance, hold and setup repair with the crossings' shift hold (`constraints/shift_crossings.sdc`); each round routes its touched nets alone in sessions of their own; in the chain to `finish` |
 | `make recheck` | the router's checker over 20 um tiles round every net that the ECO routed again, in sessions where every net is regular, and a new route of each net that a marker between nets names, beside the marker's other nets kept regular with their wiring; up to three rounds; in the chain to `finish` |
 | `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, a late and an early Liberty model for each of SS, TT and FF (two sessions a corner), SPEF for each corner, final netlist, SDC of modes func and shift |
-| `make signoff` | every stage to the final database, then `signoff run signoff/rla.toml` with the views built beside it, then the own checks with their bad inputs |
+| `make signoff` | every stage to the final database, then `signoff run signoff/rla.toml` in the background while the views are built and the own checks run beside their bad inputs; fails if any of them fails |
 | `make early` | `signoff run --early` on the placed database |
 | `make rtl-checks` | the sign-off groups lock, design, bench, mutants and coverage (`make mutants` and `make coverage` run parts of it) |
 | `make floorplan-check`, `make scan-check` | the floorplan check on the placed database with its bad copy, and the scan-chain check on the stitched one with its two bad copies |
@@ -140,18 +149,14 @@ utilization rises to 55.24% at floorplan (run C5).
 - The Liberty models carry the constraints' derate through run-time copies
   of the kit's libraries with scaled cell delays, since `write_timing_model`
   leaves `set_timing_derate` out (OpenROAD issue 4359); net delays carry none.
-  On C11's final database they are at most 3.5 ps optimistic at any port. The
-  chip reads each corner's early model for min analysis and keeps the block
+  On the final database of release 1.0 (run C13) they are at most 3.5 ps
+  optimistic at any port. The chip reads each corner's early model for min analysis and keeps the block
   out of its own derate (`doc/integration.rst`); a chip that derates its own
   cells was not tried.
-- No run has gone from a clean checkout through `make signoff`: C8, C9 and
-  C11 took C7's routed database, and detailed routing alone takes 2 h 55 min
-  on 14 threads (run C7), so a clean run takes about seven and a half hours
-  with the recheck. Release 1.0 waits for that run.
 - The recheck stage's box check also reports markers on one net alone, which
-  the whole layout does not have: 17 on four ECO nets in C11, at the same
-  places after a trial routed those nets again, and none of them in C9's or
-  C11's sign-off routing check. The stage lists them and leaves them
+  the whole layout does not have: 17 on four ECO nets in C11 and C13, at the same
+  places after a trial routed those nets again, and none of them in the sign-off
+  routing checks of C9, C11 and C13. The stage lists them and leaves them
   (`runs/c11_eco_recheck.rst`), so a real marker on one ECO net alone would
   reach sign-off without a new route.
 - The ECO pads clk_line at its root (seven buffers), since the tree stage pads
@@ -163,13 +168,14 @@ utilization rises to 55.24% at floorplan (run C5).
   cell area (run C5). `make floorplan-check` runs the check with
   `--listed utilization`, so that this one item prints as a listed miss and
   does not fail the target.
-- Detailed routing took 2 h 55 min on 14 threads and peaked at 42 GB (run C7).
-  The memory follows the share of the die that the router has swept, not the
-  thread count or the allocator (run M2), so nothing over about 6 GB can run
-  beside it at any thread count. The stages up to global route and the ECO
-  run at 4 threads (`THREADS`), detailed routing at 14 (`ROUTE_THREADS`, the
-  count of C7's route) and the recheck at 8 (`RECHECK_THREADS`, C11's). A
-  stage repeats exactly only at its own count.
+- Detailed routing took 49 min on 14 threads and peaked at 41.8 GB (run C13;
+  2 h 55 min on the earlier machine, run C7). The memory follows the share of
+  the die that the router has swept, not the thread count or the allocator
+  (run M2), so nothing over about 6 GB can run beside it at any thread count.
+  The stages up to global route and the ECO run at 4 threads (`THREADS`),
+  detailed routing at 14 (`ROUTE_THREADS`, the count of C7's route) and the
+  recheck at 8 (`RECHECK_THREADS`, C11's). A stage repeats exactly only at its
+  own count.
 - The design is about twice the planned 50,000 cells (105,263 placed, run
   C6); the page store alone is about 23,600. The 384 page-record flops of one
   slice were placed at the north-east corner, far from their slice (run C5).
