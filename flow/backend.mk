@@ -12,7 +12,7 @@ RECHECK_INPUTS := $(RLA_DIR)/eco/rla.odb $(RLA_DIR)/route/rla.odb flow/eco_reche
   flow/eco_route.tcl $(FLOW_COMMON)
 FINISH_INPUTS := $(RLA_DIR)/recheck/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) constraints/shift_crossings.sdc flow/finish.tcl flow/gds_wires.py flow/report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl
-VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl flow/derate_liberty.py flow/early_model.py $(FLOW_COMMON)
+VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl flow/derate_liberty.py flow/early_model.py flow/liberty_values.py $(FLOW_COMMON)
 
 # One session for each mode's constraints, and for each corner one for the late timing model (with the
 # parasitics) and then one for the early model

@@ -15,16 +15,15 @@ import gzip
 import re
 import sys
 
+from liberty_values import map_quoted_numbers
+
 DELAY_GROUP = re.compile(r'^\s*(cell_rise|cell_fall)\s*\(')
 LIBRARY = re.compile(r'^(\s*library\s*\(\s*"?)([^")\s]+)("?\s*\))')
-NUMBER = re.compile(r'[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?')
-QUOTED = re.compile(r'"([^"]*)"')
 
 
 def scale_quoted(line, factor):
-    def scale_numbers(match):
-        return '"' + NUMBER.sub(lambda number: '%.6g' % (float(number.group(0)) * factor), match.group(1)) + '"'
-    return QUOTED.sub(scale_numbers, line)
+    """Scale every number of a values line by factor."""
+    return map_quoted_numbers(line, lambda value: '%.6g' % (value * factor))
 
 
 def derate(lines, factor, suffix):

@@ -18,6 +18,8 @@ usage: early_model.py LATE_MODEL EARLY_DELAYS_MODEL SHIFTS LIBRARY_NAME OUTPUT
 import re
 import sys
 
+from liberty_values import map_quoted_numbers
+
 # Timing types of delay arcs; every other timing type is a check
 DELAY_TYPES = {'combinational', 'combinational_rise', 'combinational_fall', 'rising_edge', 'falling_edge',
                'three_state_enable', 'three_state_disable', 'preset', 'clear'}
@@ -25,16 +27,11 @@ LIBRARY = re.compile(r'^(\s*library\s*\(\s*"?)([^")\s]+)("?\s*\)\s*\{\s*)$')
 TIMING_TYPE = re.compile(r'^\s*timing_type\s*:\s*"?(\w+)"?\s*;')
 PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{')
 TABLE = re.compile(r'^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(')
-NUMBER = re.compile(r'[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?')
-QUOTED = re.compile(r'"([^"]*)"')
 
 
 def shift_values(line, shift):
     """Lower every number of a values line by shift."""
-    def lower(match):
-        numbers = NUMBER.sub(lambda number: '%.5f' % (float(number.group(0)) - shift), match.group(1))
-        return '"' + numbers + '"'
-    return QUOTED.sub(lower, line)
+    return map_quoted_numbers(line, lambda value: '%.5f' % (value - shift))
 
 
 def merge(late_lines, early_lines, name, shifts):
