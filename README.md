@@ -39,6 +39,12 @@ in `build/rla/views` (GDS, LEF, a late and an early Liberty model for each
 of SS, TT and FF, SPEF for each corner, the final netlist, the SDC of func
 and shift), and `doc/integration.rst` gives integration their figures.
 
+Commits after 242439f change no result of the chain: the records of C13 and
+R1, and a shared helper of the views stage's Liberty scripts
+(`flow/liberty_values.py`), with which the views stage, run again on C13's
+final database, wrote the same GDS, LEF, netlist and timing models byte for
+byte (its SPEF and SDC carry their writing date and were not compared).
+
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
