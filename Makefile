@@ -87,6 +87,13 @@ scan-check:
 	grep -q "^PASS chain lengths: " $(SCAN_CHECK_DIR)/sync_end.log
 	grep -q "^FAIL chain ends: 1 of 32 chains end at a synchronizer first stage" $(SCAN_CHECK_DIR)/sync_end.log
 
+# Cell area by unit and class from the synthesized, placed and final databases (scripts/area_table.py)
+.PHONY: area-table
+area-table:
+	python3 scripts/area_table.py synth=$(BUILD)/rla/floorplan/rla.odb place=$(BUILD)/rla/place/rla.odb \
+	  final=$(BUILD)/rla/final/rla.odb --banks synth > $(BUILD)/area_table.txt
+	cat $(BUILD)/area_table.txt
+
 model-test:
 	python3 -m model.selftest
 
