@@ -54,10 +54,21 @@ foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
 setundef -zero
-set abc_script "+&get -n;&st;&dch;&nf;&st;"
-append abc_script [string repeat "&syn2;&if -g -K 6;&synch2;&nf;&st;" 4]
-append abc_script "&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
-abc -D $synth_delay_ps -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args -script $abc_script
+# Units on the S3 loop map for least delay, by repeated balancing and delay mapping. The others map for least
+# area within a delay target that leaves room for the wires, since their paths have slack (settings/synth.tcl).
+set sizing "buffer -c;topo;stime -c;upsize -c;dnsize -c"
+set delay_script "+&get -n;&st;&dch;&nf;&st;"
+append delay_script [string repeat "&syn2;&if -g -K 6;&synch2;&nf;&st;" 4]
+append delay_script "&syn2;&if -g -K 6;&synch2;&nf;&put;$sizing"
+set area_script "+&get -n;&st;&dch -f;&nf -D $abc_area_target_ps;&put;$sizing"
+set abc_args [list -D $synth_delay_ps -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args]
+if {[llength $abc_area_units]} {
+  select -set area_modules {*}[lmap unit $abc_area_units {string cat $unit "\$*"}]
+  abc {*}$abc_args -script $delay_script * @area_modules %d
+  abc {*}$abc_args -script $area_script @area_modules
+} else {
+  abc {*}$abc_args -script $delay_script
+}
 splitnets
 opt_clean -purge
 

@@ -66,6 +66,7 @@ module np_tx
   ) u_fetch (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .plain_valid     (plain_valid),
     .plain_page      (plain_page),
     .plain_pop       (plain_pop),

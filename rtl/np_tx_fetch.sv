@@ -8,6 +8,7 @@ module np_tx_fetch
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Sources
   input  logic [NUM_SLICES-1:0]       plain_valid,
@@ -164,9 +165,25 @@ module np_tx_fetch
     if (queue_push && issued_fragment[1]) begin
       chain_page <= slot.next;
     end
-    if (queue_push) begin
-      queue[queue_write] <= queue_entry;
+  end
+
+  // Each queue entry loads through a clock gate of its own
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic             gated_clk;
+    logic [WIDTH-1:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= queue_entry;
     end
+
+    assign queue[i] = stored;
   end
 
   // Queue head

@@ -212,6 +212,7 @@ module page_store
       page_store_plain_queue u_plain_queue (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .offer      (plain_offer[s]),
         .push       (plain_push[s]),
         .push_page  (head_page[s]),

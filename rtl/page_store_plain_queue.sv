@@ -2,6 +2,7 @@
 module page_store_plain_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       offer,
   input  logic       push,
   input  logic [6:0] push_page,
@@ -17,11 +18,23 @@ module page_store_plain_queue (
   logic [5:0] count;
 
   // The entry at the write pointer is free, so it is written whenever a page is on offer, before
-  // the grant is known. Only the push moves the pointer.
-  always_ff @(posedge clk) begin
-    if (offer) begin
-      entry[write_pointer] <= push_page;
+  // the grant is known. Only the push moves the pointer. Each entry loads through a clock gate.
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    logic       gated_clk;
+    logic [6:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (offer && write_pointer == 5'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= push_page;
     end
+
+    assign entry[i] = stored;
   end
 
   always_ff @(posedge clk) begin

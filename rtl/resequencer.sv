@@ -8,6 +8,7 @@ module resequencer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // Bundle configuration and operations
   input  logic [127:0]         bundle_enable,
@@ -246,10 +247,23 @@ module resequencer
   always_ff @(posedge clk) begin
     if (c_valid) begin
       bundle_addr <= c_bundle;
-      bundle_wdata <= next_word;
     end else begin
       bundle_addr <= issue_bundle;
     end
+  end
+
+  // The write word loads through a clock gate rather than a feedback multiplexer per flop
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (c_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    bundle_wdata <= next_word;
   end
 
   // Stage R: bundle configuration
@@ -430,6 +444,7 @@ module resequencer
   ) u_release_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .write      (c_valid && (c_kind[K_REG] || c_kind[K_END] || c_kind[K_SWEEP])),
     .push_mask  (release_mask & {4{c_valid}}),
     .push_page  (release_page),
@@ -445,6 +460,7 @@ module resequencer
   resequencer_walk u_walk (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (walk_mask & {4{c_valid}}),
     .push_head   (walk_head),
     .push_last   (walk_last),

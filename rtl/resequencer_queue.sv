@@ -5,6 +5,7 @@ module resequencer_queue #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                write,
   input  logic [3:0]          push_mask,
   input  logic [3:0][8:0]     push_page,
@@ -58,12 +59,24 @@ module resequencer_queue #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write && write_pointer == 2'(e)) begin
-        page[e] <= push_page;
-        tag[e] <= push_tag;
-      end
+    logic                gated_clk;
+    logic [3:0][8:0]     stored_page;
+    logic [TAG_BITS-1:0] stored_tag;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored_page <= push_page;
+      stored_tag <= push_tag;
     end
+
+    assign page[e] = stored_page;
+    assign tag[e] = stored_tag;
   end
 
   always_ff @(posedge clk) begin

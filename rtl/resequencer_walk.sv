@@ -4,6 +4,7 @@ module resequencer_walk
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [3:0]      push,
   input  logic [3:0][8:0] push_head,
   input  logic [8:0]      push_last,
@@ -35,6 +36,7 @@ module resequencer_walk
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .write      (|push),
     .push_mask  (push),
     .push_page  (push_head),

@@ -302,6 +302,7 @@ module rla
   resequencer u_resequencer (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .bundle_enable      (bundle_enable),
     .bundle_format      (bundle_format),
     .bundle_op_valid    (bundle_op_valid),

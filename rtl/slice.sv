@@ -1229,12 +1229,29 @@ module slice
                         && (s3_state.mode == MODE_BIT || s3_state.mode == MODE_OCTET)
                         && next_lines != LINES_NONE && next_lines <= LINES_FULL;
 
-  always_ff @(posedge clk) begin
-    if (record_write) begin
-      page_registered[next_page] <= next_registered;
-      page_first[next_page] <= !next_continued;
-      page_mark[next_page] <= next_mark;
+  // Each record loads through a clock gate of its own rather than a feedback multiplexer per flop
+  for (genvar p = 0; p < 128; p++) begin : g_record
+    logic record_clk;
+    logic registered;
+    logic first;
+    logic mark;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_write && next_page == 7'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      registered <= next_registered;
+      first <= !next_continued;
+      mark <= next_mark;
     end
+
+    assign page_registered[p] = registered;
+    assign page_first[p] = first;
+    assign page_mark[p] = mark;
   end
 
   // ---------------------------------------------------------------------------------------------
