@@ -53,7 +53,8 @@ early: $(BUILD)/rla/place/rla.odb
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(BUILD)/rla/place/rla.odb --out $(BUILD)/signoff/early
 
 # The placed database, then a copy with register cells swapped into the slices' places around the keep-out.
-# Utilization is a listed miss: the member page records took the fixed outline from 53% to 55.24% (run C5).
+# Utilization is a listed miss while the placed cells need more than 53% of the fixed outline's core (55.87% in
+# release 1.0, run A1). The second bad copy has cells added until utilization stands two points higher.
 FLOORPLAN_LISTED := --listed utilization
 
 floorplan-check: $(BUILD)/rla/place/rla.odb
@@ -65,6 +66,12 @@ floorplan-check: $(BUILD)/rla/place/rla.odb
 	  > $(BUILD)/floorplan_check/regs_at_monitor.log
 	grep -q "^FAIL slices hold [0-9.]*% of the cell area within 10 um of the keep-out" $(BUILD)/floorplan_check/regs_at_monitor.log
 	grep -q "^1 failed" $(BUILD)/floorplan_check/regs_at_monitor.log
+	openroad -python -no_init -no_splash -exit tests/cases/floorplan_over_utilization.py $(BUILD)/rla/place/rla.odb \
+	  $(BUILD)/floorplan_check/over_utilization.odb
+	! python3 scripts/check_floorplan.py $(BUILD)/floorplan_check/over_utilization.odb \
+	  > $(BUILD)/floorplan_check/over_utilization.log
+	grep -Eq "^FAIL utilization [5-9][0-9]\.[0-9]+% at most 53\.0%" $(BUILD)/floorplan_check/over_utilization.log
+	grep -q "^1 failed" $(BUILD)/floorplan_check/over_utilization.log
 
 # Scan chains of the stitched database, then two broken copies that must each fail for the planted reason.
 # The database is not a prerequisite, so that the check never starts the flow. A missing database fails it.

@@ -16,7 +16,6 @@ except ImportError:
 
 ROOT = Path(__file__).resolve().parent.parent
 UTILIZATION_PCT = 53.0
-UTILIZATION_TOLERANCE_PCT = 2.0
 MONITOR_RING_UM = 10.0
 MONITOR_SLICE_SHARE_PCT = 75.0
 EDGE_TOLERANCE_UM = 0.1
@@ -107,8 +106,7 @@ def main():
             cells += area
     core_area = um(core.dx()) * um(core.dy())
     utilization = 100.0 * (cells + macros) / core_area
-    check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-          f"utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE_PCT} points of {UTILIZATION_PCT:.0f}%",
+    check(utilization <= UTILIZATION_PCT, f"utilization {utilization:.2f}% at most {UTILIZATION_PCT:.1f}%",
           "utilization")
     aspect = core.dx() / core.dy()
     check(abs(aspect - 1.2) <= 0.02, f"core aspect {aspect:.3f} is 1.2:1")
