@@ -2,11 +2,11 @@
 # inputs changes
 
 SCAN_INPUTS := $(RLA_DIR)/place/rla.odb $(RLA_SDC) flow/scan_stitch.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl
-CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/report.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl
+CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/clock_pads.tcl flow/report.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
 GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) \
   $(SETTINGS)/place.tcl $(SETTINGS)/groute.tcl
 ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) constraints/shift_crossings.sdc flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/report.tcl \
+ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) constraints/shift_crossings.sdc flow/eco.tcl flow/clock_pads.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/place.tcl
 RECHECK_INPUTS := $(RLA_DIR)/eco/rla.odb $(RLA_DIR)/route/rla.odb flow/eco_recheck.tcl flow/eco_common.tcl \
   flow/eco_route.tcl $(FLOW_COMMON)

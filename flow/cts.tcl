@@ -3,8 +3,10 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings/design.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/cts.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/report.tcl
+source $flow_dir/clock_pads.tcl
 set out $::env(RLA_STAGE_DIR)
 set reports $::env(RLA_REPORT_DIR)
 
@@ -46,11 +48,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock gates from synthesis are ICGx1 in RVT; they become ICGx2 in SLVT, which shortens every gated branch
+# Clock gates from synthesis are ICGx1 in RVT; they become ICGx2 in SLVT, which shortens every gated branch.
+# A gate of a few registers (a page record or a plain-queue entry) has no branch to build, so it stays on
+# its register tree as one more sink. Tapped like the large gates, 650 of them left clk_core's registers
+# 178 ps apart before repair (run U1).
 set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   $inst swapMaster $gate_master
+  if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] <= $small_gate_sinks + 1} continue
   set clock [$inst findITerm CLK]
   set port [lindex [[$clock getNet] getBTerms] 0]
   if {$port eq ""} {
@@ -277,25 +283,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
     [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 }
 
-# A pad buffer between a port and its loads; loads whose instance name matches keep stay on the port
-proc pad_port {port name {keep ""}} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm $port] getNet]
-  set pad_net [odb::dbNet_create $block ${name}_net]
-  $pad_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    if {$keep ne "" && [string match $keep [[$iterm getInst] getName]]} continue
-    $iterm connect $pad_net
-  }
-  set pad [odb::dbInst_create $block $::pad_buffer $name]
-  [$pad findITerm A] connect $port_net
-  [$pad findITerm Y] connect $pad_net
-  set box [[$block findBTerm $port] getBBox]
-  $pad setLocation [$box xMin] [$box yMin]
-  $pad setPlacementStatus PLACED
-  estimate_parasitics -placement
-}
-
 # clk_pkt's gate holds nearly all its registers, and even its port net is too late a tap for it, so a gate
 # that stays late hangs on its port and the free registers behind a pad until they match. The buffers are chained by odb because
 # insert_buffer crashes on the port net once the tree is built.
@@ -326,7 +313,8 @@ foreach port [lsort -unique [lmap tap $placed {lindex $tap 3}]] {
     set gap [expr {[mean_arrival $arrivals $gate_pins] - [mean_arrival $arrivals [dict get $free $port]]}]
     puts [format "%s gated registers trail the free ones by %.1f ps after %d pad buffers" $port $gap $pads]
     if {$gap < 10.0} break
-    pad_port $port ${port}_free_pad_$pads clock_tap_*
+    pad_port $port ${port}_free_pad_$pads $pad_buffer clock_tap_*
+    estimate_parasitics -placement
   }
 }
 
@@ -334,7 +322,8 @@ foreach port [lsort -unique [lmap tap $placed {lindex $tap 3}]] {
 # C2 it took 47 ps off clk_core's mean on placement estimates, with BUFx12f the best of BUFx4, BUFx8, BUFx12f
 # and BUFx16f (run E1).
 set pad_buffer [$db findMaster BUFx12f_ASAP7_75t_$clock_flavour]
-pad_port clk_core clk_core_root
+pad_port clk_core clk_core_root $pad_buffer
+estimate_parasitics -placement
 set pad_buffer [$db findMaster BUFx4_ASAP7_75t_$clock_flavour]
 
 # SRAM branches
@@ -532,7 +521,8 @@ for {set pads 0} {1} {incr pads} {
   puts [format "least SRAM lead %.1f ps at SS and %.1f ps at FF, latest clk_core register %.1f ps at SS, after %d register pads" \
     [least [dict get $leads slow]] [least [dict get $leads fast]] $latest $pads]
   if {[least [dict get $leads fast]] >= 20.0 || $latest + $pad_delay_ps > $latest_limit_ps} break
-  pad_port clk_core clk_core_register_pad_$pads clk_core_sram_head_*
+  pad_port clk_core clk_core_register_pad_$pads $pad_buffer clk_core_sram_head_*
+  estimate_parasitics -placement
 }
 
 # Pads in front of each SRAM's own buffer until its lead at SS is within a pad of 90 ps. A chain of buffers
@@ -577,26 +567,15 @@ for {set pads 0} {1} {incr pads} {
   if {$pads == 30} {
     error "clk_pkt still trails clk_core by $gap ps after $pads pad buffers"
   }
-  pad_port clk_pkt clk_pkt_pad_$pads
+  pad_port clk_pkt clk_pkt_pad_$pads $pad_buffer
+  estimate_parasitics -placement
 }
 
-# clk_reg padding at its root to clk_core's mean. In shift all four clocks run in phase, and clk_reg's short
-# tree left the register port's crossings into clk_core 210 ps short of hold there (run S1). Each timing
-# update takes minutes, so the pads go in by their estimated delay (20.5 ps at SS, run E1) and are checked.
-set pad_delay_ps 20.5
-set reg_pads 0
-for {set round 0} {1} {incr round} {
-  set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_reg slow]}]
-  puts [format "clk_core leads clk_reg by %.1f ps after %d pad buffers" $gap $reg_pads]
-  if {$gap < 10.0} break
-  if {$round == 6} {
-    error "clk_reg still trails clk_core by $gap ps after $reg_pads pad buffers"
-  }
-  set add [expr {max(1, int(round(($gap - 5.0) / $pad_delay_ps)))}]
-  for {set i 0} {$i < $add} {incr i} {
-    pad_port clk_reg clk_reg_pad_$reg_pads
-    incr reg_pads
-  }
+# clk_reg and clk_line padding at their roots to clk_core's mean. In shift all four clocks run in phase, and
+# clk_reg's short tree left the register port's crossings into clk_core 210 ps short of hold there (run S1);
+# clk_line's left its registers 115 ps ahead of the clk_core synchronizers that they feed (run C7).
+foreach clock {clk_reg clk_line} {
+  pad_to_clk_core $clock ${clock}_pad $pad_buffer 6 {estimate_parasitics -placement}
 }
 
 set_placement_padding -global -left $place_pad_sites -right $place_pad_sites

@@ -7,6 +7,7 @@ source $flow_dir/settings/place.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/report.tcl
 source $flow_dir/eco_common.tcl
+source $flow_dir/clock_pads.tcl
 set out $::env(RLA_STAGE_DIR)
 set reports $::env(RLA_REPORT_DIR)
 
@@ -39,47 +40,16 @@ eco_extract $out/start.spef
 set summary [list [timing_summary extracted]]
 puts [lindex $summary end]
 
-# Clock roots. The tree stage pads clk_pkt and clk_reg to clk_core's mean arrival on placement estimates,
-# which put clk_pkt 58 ps later than extraction did in run C7, and leaves clk_line short, which in shift,
-# where all four clocks run in phase, left clk_line registers 115 ps ahead of the clk_core synchronizers
-# that they feed. A clock whose registers see the clock more than 10 ps ahead of clk_core's on the mean at
-# SS gets pad buffers at its port, by their estimated delay (20.5 ps at SS, run E1), and is measured again.
-# Each new pad sits between the port and the earlier first cell, so the long root net keeps its extracted
-# values, and only the short net between pads has none until the final stage extracts it.
-proc eco_pad_port {port name} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm $port] getNet]
-  set pad_net [odb::dbNet_create $block ${name}_net]
-  $pad_net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    $iterm connect $pad_net
-  }
-  set pad [odb::dbInst_create $block $::eco_pad_buffer $name]
-  [$pad findITerm A] connect $port_net
-  [$pad findITerm Y] connect $pad_net
-  set box [[$block findBTerm $port] getBBox]
-  $pad setLocation [$box xMin] [$box yMin]
-  $pad setPlacementStatus PLACED
-}
+# Clock roots. The tree stage pads clk_pkt, clk_reg and clk_line to clk_core's mean arrival on placement
+# estimates, which put clk_pkt 58 ps later than extraction did in run C7. In shift all four clocks run in
+# phase, so a clock whose registers see the clock more than 10 ps ahead of clk_core's on the mean at SS gets
+# further pad buffers at its port by the tree stage's procedure (flow/clock_pads.tcl). Each new pad sits
+# between the port and the earlier first cell, so the long root net keeps its extracted values, and only
+# the short net between pads has none until the final stage extracts it.
 set eco_pad_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
-set eco_pad_delay_ps 20.5
 set eco_pads {}
 foreach clock {clk_pkt clk_line clk_reg} {
-  set pads 0
-  for {set round 0} {1} {incr round} {
-    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival $clock slow]}]
-    puts [format "clk_core leads %s by %.1f ps at SS after %d ECO pads" $clock $gap $pads]
-    if {$gap < 10.0} break
-    if {$round == 4} {
-      error "$clock still trails clk_core by $gap ps after $pads ECO pads"
-    }
-    set add [expr {max(1, int(round(($gap - 5.0) / $eco_pad_delay_ps)))}]
-    for {set i 0} {$i < $add} {incr i} {
-      eco_pad_port $clock ${clock}_eco_pad_$pads
-      incr pads
-    }
-  }
-  lappend eco_pads $clock $pads
+  lappend eco_pads $clock [pad_to_clk_core $clock ${clock}_eco_pad $eco_pad_buffer 4 {}]
 }
 
 # Clock pins over the slew limit. The tree builder's last level drove some gated registers of the slices

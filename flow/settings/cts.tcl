@@ -1,0 +1,2 @@
+# Clock tree
+set small_gate_sinks 8
