@@ -1,7 +1,7 @@
 # Bad input for scripts/check_scan.py: the first stage of a synchronizer into clk_core changes places
 # with the last flop of another chain, so that chain ends at the synchronizer. The stage is picked by its
 # shape, with the clocks taken from chains.json: its D gate samples a clk_line flop, and its output goes
-# through one gate to exactly one clk_core flop. Run as:
+# to exactly one clk_core flop, directly or through up to two gates. Run as:
 # openroad -python scan_sync_end.py IN.odb chains.json OUT.odb
 import json
 import re
@@ -50,13 +50,18 @@ def is_first_stage(inst):
         if iterm.isInputSignal() and iterm.getNet() is not None:
             origin = through_repeaters(iterm.getNet())
             samples_line |= origin is not None and clock_of(origin.getInst()) == "clk_line"
-    following = loads(inst.findITerm("QN").getNet())
-    if not samples_line or len(following) != 1:
+    if not samples_line:
         return False
-    captures = [net for iterm in following[0].getInst().getITerms() if iterm.isOutputSignal()
-                for net in [iterm.getNet()] if net is not None]
-    ends = [iterm for net in captures for iterm in loads(net)]
-    return len(ends) == 1 and ends[0].getMTerm().getName() == "D" and clock_of(ends[0].getInst()) == "clk_core"
+    following = loads(inst.findITerm("QN").getNet())
+    for gates in range(3):
+        if len(following) != 1:
+            return False
+        if following[0].getMTerm().getName() == "D":
+            return clock_of(following[0].getInst()) == "clk_core"
+        captures = [iterm.getNet() for iterm in following[0].getInst().getITerms()
+                    if iterm.isOutputSignal() and iterm.getNet() is not None]
+        following = [iterm for net in captures for iterm in loads(net)]
+    return False
 
 
 def chain_input(cells, position, index):
