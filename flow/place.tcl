@@ -71,15 +71,6 @@ estimate_parasitics -placement
 # Setup repair at the slow corner
 repair_timing -setup -setup_margin $repair_setup_margin_ps
 detailed_placement
-estimate_parasitics -placement
-
-# Power recovery downsizes cells and moves them to slower flavours where paths have slack. It takes some
-# paths below the setup margin, which a second setup repair restores with a few dozen changes.
-repair_timing -recover_power $recover_power_pct -setup_margin $repair_setup_margin_ps
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $repair_setup_margin_ps
-detailed_placement
 optimize_mirroring
 check_placement
 global_connect

@@ -5,4 +5,3 @@ set place_timing_driven 0
 set repair_setup_margin_ps 25
 set repair_slew_margin_pct 10
 set repair_cap_margin_pct 10
-set recover_power_pct 100
