@@ -279,3 +279,33 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - routing check 0; DRC on 150 of 750 windows pass
      - 15,914 final
      - `r1_release_1_0.rst`
+   * - A1
+     - 1202432 (the chain of 242439f)
+     - release 1.0 rebuilt from an empty build folder to the final database, and its cell area sorted by unit and class (`make area-table`)
+     - +24.7 at placement (as C13)
+     - 0
+     - as C13
+     - as C13
+     - as C13
+     - 14,835.8 placed (55.87%), 15,914.1 final
+     - `a1_area_of_release_1_0.rst`
+   * - U1
+     - dd730ae
+     - clock gates for the enable banks, logic mapped for area; stopped in the tree stage's repair, since 650 tapped small gates left clk_core 178 ps apart
+     - +27.9 at placement
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 12,223.4 synthesized, 13,967.5 placed (54.53%)
+     - `u1_clock_gates_and_area_mapping.rst`
+   * - U2
+     - 5755934 (tree and global route from U1's placement)
+     - small gates on their register trees; clock tree and global route; trials of power recovery and page-record regions at placement, not kept
+     - +17.5 after the tree, +10.3 at global route
+     - 0
+     - +29.8 and +9.0 ps at SS and FF at global route; 3,244 hold buffers after the tree
+     - 0
+     - not reached
+     - 13,967.5 placed (54.53%), 14,970.4 after the tree
+     - `u2_small_gates_and_power_recovery.rst`

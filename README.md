@@ -39,11 +39,22 @@ in `build/rla/views` (GDS, LEF, a late and an early Liberty model for each
 of SS, TT and FF, SPEF for each corner, the final netlist, the SDC of func
 and shift), and `doc/integration.rst` gives integration their figures.
 
-Commits after 242439f change no result of the chain: the records of C13 and
-R1, and a shared helper of the views stage's Liberty scripts
-(`flow/liberty_values.py`), with which the views stage, run again on C13's
-final database, wrote the same GDS, LEF, netlist and timing models byte for
-byte (its SPEF and SDC carry their writing date and were not compared).
+The tag `rla-1.0` marks 242439f in the repository where it was made.
+
+## Toward release 1.1
+
+Release 1.1 is to take the cell area back to 53% utilization of the fixed
+outline, and the power with it, with every target of 1.0 kept and no change
+of function. The commits after 242439f that change the design are this
+work, and have not yet been signed off as a whole: run A1 rebuilt release
+1.0 and sorted its area by unit and class (`runs/a1_area_of_release_1_0.rst`),
+run U1 gave the register banks that load under an enable clock gates of
+their own and mapped the logic for area, and run U2 kept the small gates on
+their register trees, which holds the clock targets. The placed cells went
+from 14,835.8 um2 (55.87%) to 13,967.5 um2 (54.53%), against the 12,975 um2
+that 53% allows. The chain after placement has been run through global route
+only (run U2); no detailed route or sign-off run of it exists yet. Until one
+passes, release 1.0 above is the signed-off design.
 
 ## Targets and results
 
@@ -114,13 +125,14 @@ needs Debian's `rumur`.
 | `bash .ci/run` | the test command: sign-off groups lock, design, bench, mutants and coverage beside the flow through placement and scan stitching, then the early sign-off run, the floorplan and scan-chain checks, the model self-test and the four-state run |
 | `make sim TEST=workload` | one testbench run in Verilator (runs: workload hdlc atm boundaries pool overflow resets multilink window quota reprovision registers) |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `finish` | the flow stages; each reruns only when the content of its inputs changes, its settings in `flow/settings/` included |
-| `make eco` | on the routed database's extracted parasitics (extracted in a session of its own): a clock round (pads at the clk_pkt and clk_line roots to clk_core's mean, clock pins over the slew limit), routed and extracted again, then slew, capacitance, hold and setup repair with the crossings' shift hold (`constraints/shift_crossings.sdc`); each round routes its touched nets alone in sessions of their own; in the chain to `finish` |
+| `make eco` | on the routed database's extracted parasitics (extracted in a session of its own): a clock round (further pads at the clk_pkt, clk_line and clk_reg roots where extraction leaves them over 10 ps ahead of clk_core's mean, clock pins over the slew limit), routed and extracted again, then slew, capacitance, hold and setup repair with the crossings' shift hold (`constraints/shift_crossings.sdc`); each round routes its touched nets alone in sessions of their own; in the chain to `finish` |
 | `make recheck` | the router's checker over 20 um tiles round every net that the ECO routed again, in sessions where every net is regular, and a new route of each net that a marker between nets names, beside the marker's other nets kept regular with their wiring; up to three rounds; in the chain to `finish` |
 | `make` or `make views` | the hand-off views in `build/rla/views`: GDS, LEF, a late and an early Liberty model for each of SS, TT and FF (two sessions a corner), SPEF for each corner, final netlist, SDC of modes func and shift |
 | `make signoff` | every stage to the final database, then `signoff run signoff/rla.toml` in the background while the views are built and the own checks run beside their bad inputs; fails if any of them fails |
 | `make early` | `signoff run --early` on the placed database |
 | `make rtl-checks` | the sign-off groups lock, design, bench, mutants and coverage (`make mutants` and `make coverage` run parts of it) |
-| `make floorplan-check`, `make scan-check` | the floorplan check on the placed database with its bad copy, and the scan-chain check on the stitched one with its two bad copies |
+| `make floorplan-check`, `make scan-check` | the floorplan check on the placed database with its two bad copies, and the scan-chain check on the stitched one with its two bad copies |
+| `make area-table` | cell area by unit and class from the synthesized, placed and final databases, with the register banks that load under an enable (`build/area_table.txt`) |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database and views (scan shift, four-state run, clocks, hold buffers, SLVT share, hold at TT, port timing of the Liberty models), and each on its bad input |
 | `python3 scripts/port_slacks.py build/signoff/NAME` | the worst setup and hold slack of each interface at SS, TT and FF from a sign-off run, as a table for `doc/integration.rst` |
 | `make port-timing` | the port paths timed on the Liberty models and on the extracted netlist at SS, TT and FF, a session each, failing where the two differ by more than 5 ps |
@@ -150,6 +162,14 @@ against 12,046, 9.2% more. The outline stays fixed at 290.412 x 243.000 um
 (70,570 um2), the size the flow gave the frozen RTL at 53% (run C3), so
 utilization rises to 55.24% at floorplan (run C5).
 
+For area, with no change of function, the register banks that load under an
+enable now load through clock gates of their own, because their feedback
+multiplexers came to 866 um2 of release 1.0's cells (run A1): each member
+page record and plain-queue entry, each group of the resequencer's queues,
+each entry of the output reader's fetch queue, and the bundle state macro's
+write word. The new freeze is commit dd730ae; synthesis gives
+12,223 um2 of cells (run U1).
+
 ## Open items
 
 - The Liberty models carry the constraints' derate through run-time copies
@@ -165,15 +185,11 @@ utilization rises to 55.24% at floorplan (run C5).
   routing checks of C9, C11 and C13. The stage lists them and leaves them
   (`runs/c11_eco_recheck.rst`), so a real marker on one ECO net alone would
   reach sign-off without a new route.
-- The ECO pads clk_line at its root (seven buffers), since the tree stage pads
-  only clk_pkt and clk_reg; the pads would belong in the tree stage, which
-  would rerun the flow from the tree. The ECO's pad procedure repeats the tree
-  stage's for the same reason.
-- Utilization is 55.87% placed (run C6), over the 53% that
-  the fixed outline was sized for, because the member page records add 9.2% of
-  cell area (run C5). `make floorplan-check` runs the check with
-  `--listed utilization`, so that this one item prints as a listed miss and
-  does not fail the target.
+- Utilization is 55.87% placed in release 1.0 (run C6) and 54.53% on main
+  (run U1), over the 53% that the fixed outline was sized for, because the
+  member page records added 9.2% of cell area (run C5). `make floorplan-check`
+  runs the check with `--listed utilization`, so that this one item prints as
+  a listed miss and does not fail the target.
 - Detailed routing took 49 min on 14 threads and peaked at 41.8 GB (run C13;
   2 h 55 min on the earlier machine, run C7). The memory follows the share of
   the die that the router has swept, not the thread count or the allocator
@@ -183,8 +199,7 @@ utilization rises to 55.24% at floorplan (run C5).
   recheck at 8 (`RECHECK_THREADS`, C11's). A stage repeats exactly only at its
   own count.
 - The design is about twice the planned 50,000 cells (105,263 placed, run
-  C6); the page store alone is about 23,600. The 384 page-record flops of one
-  slice were placed at the north-east corner, far from their slice (run C5).
+  C6); the page store alone is about 23,600.
 - A bundle whose members mix CRC-16 and CRC-32 is checked correctly, but the
   network processor cannot tell the FCS length of a fragment, so the interface
   asks for one CRC select per bundle (third review, case 5).
@@ -202,4 +217,12 @@ utilization rises to 55.24% at floorplan (run C5).
   control (rtl-checks in CI at caab59f). Mutant 105 turns the page store's
   head-page read of a slot into a read and a write of the same word, which the
   SRAM model hides, so no port shows it. The others are listed in
-  `runs/s1_signoff_of_c2.rst`.
+  `runs/s1_signoff_of_c2.rst`. On the RTL of run U1 the sample changes with
+  the new clock gates, and 27 of 30 and 16 of 20 in control are caught (bars
+  85% and 70%). Besides 6, 13 and 91 as before, 105 (the register port's
+  access load) and 106 (the page store's slot write), two new ones survive: 19 inverts the enable of one page
+  record's gate (slice 2, page 41) and 96 ties the page match of another's
+  (slice 1, page 72) to 1. The bench's multilink runs open member frames on
+  few of each slice's 128 pages, so a wrong record of an unused page never
+  reaches a port. The testbench is part of the specification's lock, so the
+  better test these need cannot be added here.
