@@ -7,13 +7,18 @@ checked, channel-tagged bursts of 64-byte pages on a 128-bit link to the network
 processor, with MLPPP and MLFR fragments put back in sequence. It is built in
 ASAP7 for 850 MHz with four engine slices, 23 SRAM macros and four clocks.
 
-![Routed layout, run C13, release 1.0](runs/route.png)
+![Routed layout of release 1.0, run A1](runs/route.png)
 
-The final GDS of release 1.0 in the platform's layer colours (`scripts/gds_picture.py`): the 23 SRAM macros stand in two
-rows along the north and south edges with the cell area between them, and the
-hatched square west of centre is the monitor keep-out. The lane FIFO
-macros stand back to back at mid-height on the west edge. `runs/place.png` shows
-the placed cells coloured by unit, with a legend (run C6).
+The final GDS of release 1.0 (`scripts/gds_picture.py`, run A1, whose chain
+equals C13's): the 23 SRAM macros stand in two rows along the north and
+south edges with the cell area between them, the black square west of
+centre is the monitor keep-out, the amber grid is the VDD and VSS straps on
+M5 and M6, and the signal routing is shaded by layer. The lane FIFO macros
+stand back to back at mid-height on the west edge. `runs/place.png` shows
+the placed cells coloured by unit, each slice and its part of the page
+store in a colour of its own, and `runs/clock_tree.png` the four clock trees
+as routed (`scripts/layout_picture.py` and `scripts/clock_tree_picture.py`,
+both run A1).
 
 **Status: signed off. Release 1.0 is commit 242439f.** One `make signoff`
 from a clean checkout of 242439f with an empty build folder (run C13,
@@ -132,6 +137,7 @@ needs Debian's `rumur`.
 | `make early` | `signoff run --early` on the placed database |
 | `make rtl-checks` | the sign-off groups lock, design, bench, mutants and coverage (`make mutants` and `make coverage` run parts of it) |
 | `make floorplan-check`, `make scan-check` | the floorplan check on the placed database with its two bad copies, and the scan-chain check on the stitched one with its two bad copies |
+| `klayout -zz -rd gds=GDS -rd lyp=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp -rd png=PNG -r scripts/gds_picture.py`; `openroad -python -no_init -no_splash -exit scripts/layout_picture.py DB PNG` (or `clock_tree_picture.py`) | the pictures in `runs/`: the routed GDS with macros, keep-out, straps and signal layers; the cells by unit and slice; the four clock trees |
 | `make area-table` | cell area by unit and class from the synthesized, placed and final databases, with the register banks that load under an enable (`build/area_table.txt`) |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database and views (scan shift, four-state run, clocks, hold buffers, SLVT share, hold at TT, port timing of the Liberty models), and each on its bad input |
 | `python3 scripts/port_slacks.py build/signoff/NAME` | the worst setup and hold slack of each interface at SS, TT and FF from a sign-off run, as a table for `doc/integration.rst` |
