@@ -45,7 +45,7 @@ rounds of balancing and delay mapping, then buffering and upsizing. The
 units are now mapped with ``&dch -f; &nf -D 900``, which recovers area on
 every path that meets 900 ps, and keep the same buffering and sizing
 (``flow/synth.tcl``, ``abc_area_units`` in ``flow/settings/synth.tcl``). The
-900 ps target leaves about 160 ps of the 1,176 ps period for clock-to-output,
+900 ps target leaves 276 ps of the 1,176 ps period for clock-to-output,
 setup, uncertainty and the wires.
 
 Trial syntheses chose the script (all from the same RTL of release 1.0):
