@@ -54,7 +54,8 @@ early: $(BUILD)/rla/place/rla.odb
 
 # The placed database, then a copy with register cells swapped into the slices' places around the keep-out.
 # Utilization is a listed miss while the placed cells need more than 53% of the fixed outline's core (55.87% in
-# release 1.0, run A1). The second bad copy has cells added until utilization stands two points higher.
+# release 1.0, run A1; 54.53% since the RTL freeze dd730ae, runs U1 to U4; signoff/pending gives what limits it).
+# The second bad copy has cells added until utilization stands two points higher.
 FLOORPLAN_LISTED := --listed utilization
 
 floorplan-check: $(BUILD)/rla/place/rla.odb

@@ -309,3 +309,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not reached
      - 13,967.5 placed (54.53%), 14,970.4 after the tree
      - `u2_small_gates_and_power_recovery.rst`
+   * - U4
+     - 23d7982 (trial syntheses in scratch copies)
+     - mapping targets by unit from the placed slack: two trial syntheses, stopped in placement since their netlists equal 23d7982's
+     - +29.2 at placement (23d7982's placed database, by unit)
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 12,223.4 synthesized in both trials, as 23d7982
+     - `u4_mapping_targets_by_unit.rst`
