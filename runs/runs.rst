@@ -319,3 +319,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not reached
      - 12,223.4 synthesized in both trials, as 23d7982
      - `u4_mapping_targets_by_unit.rst`
+   * - U3
+     - 23d7982 (clean checkout, empty build folder)
+     - every stage to the final database and the views; ``make signoff`` failed: sign-off's slack check on one hold endpoint at FF, and the own clock check on clk_core's skew
+     - +21.2 after the ECO (ECO's own timing)
+     - 0
+     - -4.5 ps at FF in sign-off (one endpoint, scan_in[20]); +8.8 ps at TT (own check); 3,428 hold buffers (2.28%)
+     - 0
+     - 0 router markers after routing, the ECO and the recheck
+     - 13,967.5 placed (54.53%), 15,117.9 final
+     - `u3_full_run_of_the_new_design.rst`

@@ -51,15 +51,26 @@ The tag `rla-1.0` marks 242439f in the repository where it was made.
 Release 1.1 is to take the cell area back to 53% utilization of the fixed
 outline, and the power with it, with every target of 1.0 kept and no change
 of function. The commits after 242439f that change the design are this
-work, and have not yet been signed off as a whole: run A1 rebuilt release
-1.0 and sorted its area by unit and class (`runs/a1_area_of_release_1_0.rst`),
-run U1 gave the register banks that load under an enable clock gates of
-their own and mapped the logic for area, and run U2 kept the small gates on
-their register trees, which holds the clock targets. The placed cells went
-from 14,835.8 um2 (55.87%) to 13,967.5 um2 (54.53%), against the 12,975 um2
-that 53% allows. The chain after placement has been run through global route
-only (run U2); no detailed route or sign-off run of it exists yet. Until one
-passes, release 1.0 above is the signed-off design.
+work: run A1 rebuilt release 1.0 and sorted its area by unit and class
+(`runs/a1_area_of_release_1_0.rst`), run U1 gave the register banks that
+load under an enable clock gates of their own and mapped the logic for area,
+run U2 kept the small gates on their register trees, which holds the clock
+targets, and run U4 found that mapping targets by unit give no more area.
+The placed cells went from 14,835.8 um2 (55.87%) to 13,967.5 um2 (54.53%),
+against the 12,975 um2 that 53% allows. Three attempts have missed 53%, and
+`signoff/pending` lists utilization at 54.53% with what holds it there
+(`runs/u4_mapping_targets_by_unit.rst`): 17,491 scan flops, most of them in
+stores the architecture sizes, and logic already at its least area.
+
+Run U3 (`runs/u3_full_run_of_the_new_design.rst`) took commit 23d7982
+through every stage from a clean checkout. Sign-off failed on one
+endpoint, a hold miss of 4.5 ps at FF from the chain input `scan_in[20]`,
+and the own clock check on clk_core's skew, 81.7 ps at SS against 80;
+every other check that ran passed (hold at TT +8.8 ps, hold buffers 2.28%,
+SLVT 22.3%, latest clk_core register 334.8 ps, clk_pkt within 3.4 ps, port
+models within 3.1 ps). Both misses are for the ECO stage to mend on U3's
+routed database. Until a run passes, release 1.0 above is the signed-off
+design.
 
 ## Targets and results
 
@@ -138,6 +149,7 @@ needs Debian's `rumur`.
 | `make rtl-checks` | the sign-off groups lock, design, bench, mutants and coverage (`make mutants` and `make coverage` run parts of it) |
 | `make floorplan-check`, `make scan-check` | the floorplan check on the placed database with its two bad copies, and the scan-chain check on the stitched one with its two bad copies |
 | `klayout -zz -rd gds=GDS -rd lyp=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp -rd png=PNG -r scripts/gds_picture.py`; `openroad -python -no_init -no_splash -exit scripts/layout_picture.py DB PNG` (or `clock_tree_picture.py`) | the pictures in `runs/`: the routed GDS with macros, keep-out, straps and signal layers; the cells by unit and slice; the four clock trees |
+| `RLA_DB=build/rla/place/rla.odb openroad -exit scripts/unit_slack.tcl` | the worst setup slack of each unit's endpoints at SS on a placed database (run U4) |
 | `make area-table` | cell area by unit and class from the synthesized, placed and final databases, with the register banks that load under an enable (`build/area_table.txt`) |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database and views (scan shift, four-state run, clocks, hold buffers, SLVT share, hold at TT, port timing of the Liberty models), and each on its bad input |
 | `python3 scripts/port_slacks.py build/signoff/NAME` | the worst setup and hold slack of each interface at SS, TT and FF from a sign-off run, as a table for `doc/integration.rst` |
@@ -193,9 +205,19 @@ write word. The new freeze is commit dd730ae; synthesis gives
   reach sign-off without a new route.
 - Utilization is 55.87% placed in release 1.0 (run C6) and 54.53% on main
   (run U1), over the 53% that the fixed outline was sized for, because the
-  member page records added 9.2% of cell area (run C5). `make floorplan-check`
-  runs the check with `--listed utilization`, so that this one item prints as
-  a listed miss and does not fail the target.
+  member page records added 9.2% of cell area (run C5). Three attempts
+  (runs U1, U2 and U4) leave it at 54.53%, listed in `signoff/pending`: the
+  flops are 6,375.5 um2 with their scan share of 1,275.1 um2, and latch
+  arrays or shallower queues, the remaining levers, would leave full scan or
+  change the cycle behaviour. `make floorplan-check` runs the check with
+  `--listed utilization`, so that this one item prints as a listed miss and
+  does not fail the target.
+- Run U3, the first full run of the RTL freeze dd730ae, misses hold at FF
+  by 4.5 ps on one scan-chain input path (`scan_in[20]`, in both modes) and
+  clk_core's skew limit by 1.7 ps at SS; its ECO timed that port 7.8 ps
+  more kindly than sign-off, and moved no late leaf drivers. Power at the
+  workload for the new design is in U3's record only as far as the sign-off
+  run had reached.
 - Detailed routing took 49 min on 14 threads and peaked at 41.8 GB (run C13;
   2 h 55 min on the earlier machine, run C7). The memory follows the share of
   the die that the router has swept, not the thread count or the allocator
