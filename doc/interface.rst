@@ -194,14 +194,15 @@ Accesses are four-phase on ``clk_reg``, one at a time:
    reg_req       _/--------------------------\_______________
    reg_we/addr/  =X   stable                  X===============
    wdata
-   reg_ack       ___________________/------------\___________
-   reg_rdata     ===================X  valid     X===========
+   reg_ack       ___________________/-----------------\______
+   reg_rdata     ===================X  valid          X======
 
-``reg_ack`` usually rises three to five ``clk_reg`` cycles after the edge that
-samples ``reg_req``. It is later while the core is in reset or sweeping and
-while a slice has no issue slot free, so the host must wait for it and assume
-no fixed latency. Every access is acknowledged, including those to undefined
-addresses.
+With the core ready, ``reg_ack`` rises three to five ``clk_reg`` cycles after
+the edge that samples ``reg_req``. It is later only while the core is in reset
+or its reset sweep, while a slice has no issue slot free and while an access
+cut by ``rst_reg_n`` still completes in clk_core, so the host must wait for it
+and assume no fixed latency. Every access is acknowledged, including those to
+undefined addresses.
 
 Register map
 ~~~~~~~~~~~~
