@@ -317,7 +317,8 @@ A ``STATUS`` slice bit is 1 when the slice has finished its reset sweep.
 ``STATUS`` reads 0x3F once the block is ready with four slices (0x37 with
 three, where the bit of the missing slice reads 0). ``PAGES[s]`` reads 128
 free pages at rest, 127 for slice 3 because page 511 is never used, and 0
-member pages once every burst has been taken.
+member pages once every burst has been taken. ``PAGES`` of a slice that is not
+built reads 0.
 
 Counters
 ~~~~~~~~
