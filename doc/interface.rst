@@ -408,7 +408,8 @@ frame and again by the resequencer.
      - ``RUNTS`` only, nothing is delivered
    * - Flag-closed HDLC frame with a bad FCS
      - ``FRAMES_ERR``, ``CRC_ERR``
-   * - Bit-stuffed frame whose bit count is not a multiple of 8
+   * - Bit-stuffed frame of 4 bytes or more whose bit count is not a multiple
+       of 8
      - ``FRAMES_ERR``
    * - Abort after at least one byte
      - ``FRAMES_ERR``, ``ABORTS``
@@ -497,9 +498,11 @@ HDLC (modes 1 and 2)
   all of it is delivered. Back-to-back flags are idle.
 - A frame of 1 to 3 bytes closed by a flag is a runt. It is dropped, counted in
   ``RUNTS`` and nothing is delivered. The runt rule applies only to frames
-  closed by a flag.
-- In bit mode, a frame whose bit count is not a multiple of 8 ends in error
-  and its whole bytes are delivered. The bit count is checked exactly.
+  closed by a flag. In bit mode this also holds when bits follow its last
+  whole byte.
+- In bit mode, a frame of 4 bytes or more whose bit count is not a multiple of
+  8 ends in error and its whole bytes are delivered. The bit count is checked
+  exactly.
 - The FCS is CRC-16 (reflected 0x8408, initial 0xFFFF, good residue 0xF0B8)
   or, with crc32, CRC-32 (reflected 0xEDB88320, initial 0xFFFFFFFF, good
   residue 0xDEBB20E3). A bad FCS ends the frame with ``np_err``.
