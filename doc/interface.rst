@@ -555,9 +555,10 @@ A frame of at least one byte that is ended by ``lane_start``, a loss marker, a
 parity error, a ``CHAN_CFG`` change, an abort or a loss of cell delineation is
 delivered as a prefix of what was received, with ``np_eop`` and ``np_err``.
 The prefix holds every whole byte received, except that in bit mode the byte
-before an abort can be lost. The
-channel then restarts, so the rest of that frame on the line is discarded up
-to the next flag (HDLC) or the next frame in SYNC (ATM).
+before an abort can be lost, and a frame left without a byte is neither
+delivered nor counted. The channel then restarts, so the rest of that frame on
+the line is discarded up to the next flag (HDLC) or the next frame in SYNC
+(ATM).
 
 Pages and bursts
 ~~~~~~~~~~~~~~~~
