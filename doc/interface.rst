@@ -540,7 +540,9 @@ ATM (mode 3)
   0 < L <= total - 8 and total - 8 - L < 48. The CRC-32 is MSB first with
   initial value all ones and complemented. This is the same as the HDLC CRC-32
   over bit-reversed bytes, with good residue 0xDEBB20E3.
-- Leaving SYNC ends a frame in progress with an error.
+- Leaving SYNC ends a frame in progress with an error. A cell is counted
+  (``HEC_ERR``, ``CELLS_IDLE``) when its header is complete, and an AAL5 frame
+  is in progress from the first payload byte of its first user cell.
 
 Mode off
 ~~~~~~~~
