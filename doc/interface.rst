@@ -759,10 +759,11 @@ while the logic behind it is in reset or sweeping.
      - Effect
    * - ``rst_line_n``
      - Every lane FIFO is flushed, and the words it held are counted in
-       ``LANE_LOST`` of its lane. Lane words sampled while the line side is in
-       reset and in the first two ``clk_line`` cycles after the pin rises are
-       ignored and not counted. The framer then restarts its channels with
-       ``lane_start``, which ends each frame in progress with an error.
+       ``LANE_LOST`` of its lane. Lane words sampled on the edge on which the
+       line side enters reset, while it is in reset and in the first two
+       ``clk_line`` cycles after the pin rises are ignored and not counted.
+       The framer then restarts its channels with ``lane_start``, which ends
+       each frame in progress with an error.
    * - ``rst_core_n``
      - Everything in clk_core is reset: every counter and register, every
        page (all free), every bundle (no E) and every channel (off). The lane
