@@ -773,9 +773,12 @@ while the logic behind it is in reset or sweeping.
        its 256 contexts (256 cycles) and the resequencer its 128 bundle words
        (256 cycles). Until ``STATUS`` shows all ready, lane words wait in the
        FIFOs and those that find a FIFO full are dropped and counted,
-       ``np_valid`` stays low, and ``reg_ack`` is not given. An access in
-       progress when the core reset starts is not acknowledged. It is carried
-       out afresh once the core is ready if the host still holds ``reg_req``.
+       ``np_valid`` stays low, and ``reg_ack`` is not given. An access that
+       the core has not carried out when its reset starts is not
+       acknowledged. One that it has carried out may still be acknowledged,
+       and the reset clears what it wrote. An access that is not acknowledged
+       is carried out afresh once the core is ready if the host still holds
+       ``reg_req``.
    * - ``rst_pkt_n``
      - The NP link side restarts and ``np_valid`` is low while it is in reset.
        Each beat is delivered exactly once. After the reset the link resumes
