@@ -628,8 +628,8 @@ described under NP link.
 A fragment registers when its first 16 bytes are received, or at its end when
 it is shorter. A fragment refused its first page never registers. The bundle
 keeps an expected number E and a window of four slots for E to E+3. Sequence
-arithmetic is modulo the sequence space. A registration of number n is handled
-as follows.
+arithmetic is modulo the sequence space S. A registration of number n is
+handled as follows.
 
 .. list-table:: Registration of fragment n
    :header-rows: 1
@@ -643,7 +643,7 @@ as follows.
    * - No E yet (after a core reset or a ``BUNDLE_CFG`` write)
      - n becomes E and takes slot 0
      -
-   * - n before E, within half the space
+   * - E - S/2 <= n < E
      - late, dropped
      - ``ML_LATE``
    * - E <= n <= E+3, its slot free
@@ -652,13 +652,13 @@ as follows.
    * - E <= n <= E+3, its slot already used
      - duplicate, dropped
      - ``ML_LATE``
-   * - n >= E+4
+   * - E+4 <= n < E + S/2
      - The window moves up until n fits or slot 0 holds an open fragment.
        Each step releases a complete slot 0 or declares its number lost. If n
        then fits, it takes its slot, otherwise it is dropped and the numbers
        already declared lost stay lost
      - ``ML_LOST`` per number, ``ML_WINDOW`` if dropped
-   * - n >= E+4, window emptied on the way
+   * - E+4 <= n < E + S/2, window emptied on the way
      - E becomes n-3 and n takes slot 3, every number passed is lost
      - ``ML_LOST`` per number
 

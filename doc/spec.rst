@@ -540,14 +540,14 @@ word in that state.
 Events
 ~~~~~~
 
-- A registration of number n compares n with E modulo 2^24 or 2^12. Before E
-  within half the space it is late. In [E, E+3] it takes slot n - E, unless
-  that slot is in use (duplicate). Beyond the window the window advances as
-  far as needed: complete slots are released, failed and empty slots are
-  declared lost, and an open slot stops it. If n still does not fit, the
-  newcomer is dropped, and the losses already declared stand. When the window
-  empties on the way, E jumps to n - 3, so n takes slot 3, and the numbers
-  passed count as lost in one step.
+- A registration of number n compares n with E modulo the sequence space S,
+  2^24 or 2^12. From E - S/2 to E - 1 it is late. In [E, E+3] it takes slot
+  n - E, unless that slot is in use (duplicate). Beyond the window the window
+  advances as far as needed: complete slots are released, failed and empty
+  slots are declared lost, and an open slot stops it. If n still does not fit,
+  the newcomer is dropped, and the losses already declared stand. When the
+  window empties on the way, E jumps to n - 3, so n takes slot 3, and the
+  numbers passed count as lost in one step.
 - An end event is matched to the window by its head page, among the open
   slots only. Without an error the slot becomes complete, and a complete
   slot 0 is released with any complete slots behind it. With an error the slot
@@ -614,7 +614,7 @@ the space after numbers that registered before it is taken as new and can be
 released out of order. The skew limit of the window (Supported multilink load)
 keeps ordinary traffic far inside this. The case that remains is an expected
 fragment that stays open. Later fragments are then dropped (``ML_WINDOW``,
-and ``ML_LATE`` once they are more than half the space ahead). After a whole
+and ``ML_LATE`` once they are at least half the space ahead). After a whole
 space less four numbers they would fall into the window again and be accepted
 in the wrong place. The context sweep ends a stalled fragment within two
 ``CTX_SWEEP`` intervals, 2.47 ms at the reset value. A bundle with 12-bit
