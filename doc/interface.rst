@@ -596,8 +596,9 @@ is 0 to 2 and:
 - (MLFR) its first byte has C (bit 5) = 0 and it is at least 2 bytes long.
 
 Any other frame of a member is a plain frame of the channel. The length counts
-the whole frame with its FCS, so a frame of a multilink header and an FCS alone
-is taken as a fragment.
+the whole frame with its FCS as delivered, so a frame of a multilink header and
+an FCS alone is taken as a fragment, and a bit-mode frame that an abort leaves
+shorter than the header is a plain frame.
 
 A fragment burst is tagged with the bundle, not with the member, so the NP
 can strip a fragment's FCS (2 or 4 bytes) only by a setting that holds for the
