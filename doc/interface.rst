@@ -496,10 +496,9 @@ HDLC (modes 1 and 2)
   abort.
 - A frame is every byte between two flags after destuffing, FCS included, and
   all of it is delivered. Back-to-back flags are idle.
-- A frame of 1 to 3 bytes closed by a flag is a runt. It is dropped, counted in
-  ``RUNTS`` and nothing is delivered. The runt rule applies only to frames
-  closed by a flag. In bit mode this also holds when bits follow its last
-  whole byte.
+- A frame of 1 to 3 bytes closed by a flag is a runt, in bit mode also when
+  bits follow its last whole byte. It is dropped, counted in ``RUNTS`` and
+  nothing is delivered. The runt rule applies only to frames closed by a flag.
 - In bit mode, a frame of 4 bytes or more whose bit count is not a multiple of
   8 ends in error and its whole bytes are delivered. The bit count is checked
   exactly.
