@@ -866,5 +866,5 @@ The lanes are never back-pressured, so every limit on words shows as a
 ``LANE_LOST`` count. Frames shorter than 40 bytes may exceed the NP link at
 full rate. A 33-byte frame needs 103% of it.
 
-Frames of many channels must not end together, as frames of one length started
-together do. Their lengths or start times must be staggered.
+Frames of many channels must not start or end together. Stagger frame lengths
+or start times.
