@@ -9,25 +9,24 @@
 module hdlc_octet_decode (
   input  logic [31:0] data,
   input  logic [1:0]  start_pos,
-  input  logic [1:0]  state_in,
+  input  logic [2:0]  state_in,
   output logic [31:0] payload,
   output logic [2:0]  count,
   output logic        close,
   output logic        abort,
   output logic        again,
   output logic [1:0]  again_pos,
-  output logic [1:0]  state_out
+  output logic [2:0]  state_out
 );
 
   // Protocol state
-  //   00  hunting, no flag since the last abort or restart
-  //   01  open, no byte since the flag
-  //   10  open
-  //   11  open, the last byte was a 0x7D that applies to the next byte
-  // Restart value is 2'b00. A second pass starts just after a flag with state 2'b10. After an
-  // abort (0x7D 0x7E) the channel hunts, so the 0x7E of the abort does not open a frame. An escape
-  // left at the end of a word does not record whether the frame holds a byte, so an abort that
-  // the next word completes always ends the pass.
+  //   000  hunting, no flag since the last abort or restart
+  //   001  open, no byte since the flag
+  //   010  open
+  //   011  open, the last byte was a 0x7D that applies to the next byte
+  //   101  as 011, with no byte since the flag
+  // Restart value is 3'b000. A second pass starts just after a flag with state 3'b010. After an
+  // abort (0x7D 0x7E) the channel hunts, so the 0x7E of the abort does not open a frame.
   localparam logic [7:0] FLAG = 8'h7e;
   localparam logic [7:0] ESCAPE = 8'h7d;
 
@@ -38,7 +37,7 @@ module hdlc_octet_decode (
     logic       abort;
     logic       again;
     logic [1:0] again_pos;
-    logic [1:0] state_out;
+    logic [2:0] state_out;
   } pass_t;
 
   logic [7:0] bytes [4];
@@ -56,7 +55,7 @@ module hdlc_octet_decode (
   end
 
   // One pass under a given incoming state
-  function automatic pass_t walk(input logic [1:0] state_start);
+  function automatic pass_t walk(input logic [2:0] state_start);
     pass_t      result;
     logic       open_now;
     logic       empty_now;
@@ -65,9 +64,9 @@ module hdlc_octet_decode (
     logic       found;
     logic [1:0] last_flag;
     result = '0;
-    open_now = state_start != 2'b00;
-    empty_now = state_start == 2'b01;
-    escape_now = state_start == 2'b11;
+    open_now = state_start != 3'b000;
+    empty_now = state_start == 3'b001 || state_start == 3'b101;
+    escape_now = state_start == 3'b011 || state_start == 3'b101;
     closed = 1'b0;
     found = 1'b0;
     last_flag = 2'd0;
@@ -131,13 +130,13 @@ module hdlc_octet_decode (
     result.again = found;
     result.again_pos = last_flag + 2'd1;
     if (found) begin
-      result.state_out = 2'b10;
+      result.state_out = 3'b010;
     end else if (escape_now) begin
-      result.state_out = 2'b11;
+      result.state_out = empty_now ? 3'b101 : 3'b011;
     end else if (open_now) begin
-      result.state_out = empty_now ? 2'b01 : 2'b10;
+      result.state_out = empty_now ? 3'b001 : 3'b010;
     end else begin
-      result.state_out = 2'b00;
+      result.state_out = 3'b000;
     end
     return result;
   endfunction
@@ -146,17 +145,20 @@ module hdlc_octet_decode (
   pass_t open_empty;
   pass_t open_plain;
   pass_t open_escaped;
+  pass_t empty_escaped;
   pass_t chosen;
 
   always_comb begin
-    hunting = walk(2'b00);
-    open_empty = walk(2'b01);
-    open_plain = walk(2'b10);
-    open_escaped = walk(2'b11);
+    hunting = walk(3'b000);
+    open_empty = walk(3'b001);
+    open_plain = walk(3'b010);
+    open_escaped = walk(3'b011);
+    empty_escaped = walk(3'b101);
     case (state_in)
-      2'b01: chosen = open_empty;
-      2'b10: chosen = open_plain;
-      2'b11: chosen = open_escaped;
+      3'b001: chosen = open_empty;
+      3'b010: chosen = open_plain;
+      3'b011: chosen = open_escaped;
+      3'b101: chosen = empty_escaped;
       default: chosen = hunting;
     endcase
   end

@@ -167,9 +167,11 @@ module slice
   logic        s1_tail_zero;
   logic        s1_bit_again;
   logic [7:0]  s1_bit_head_again;
-  logic        s1_bit_skip;
-  logic [4:0]  s1_bit_start_pos;
-  logic [3:0]  s1_octet_again;
+  logic        s1_hunt_skip;
+  logic [4:0]  s1_hunt_pos;
+  logic        s1_hunt_again;
+  logic        s1_flag_first;
+  logic [7:0]  s1_octet_again;
   logic        s1_octet_opens;
 
   // S2: loaded into even cycles
@@ -317,7 +319,7 @@ module slice
   logic [4:0] probe_bit_again_pos;
   logic       probe_bit_again_later;
   logic [6:0] head_again;
-  logic [3:0] probe_octet_again;
+  logic [7:0] probe_octet_again;
   logic [2:0] probe_octet_count;
 
   hdlc_bit_decode u_bit_probe (
@@ -350,7 +352,7 @@ module slice
   hdlc_octet_decode u_hunt_probe (
     .data      (s0_data),
     .start_pos (s0_start_pos[1:0]),
-    .state_in  (2'b00),
+    .state_in  (3'b000),
     .payload   (),
     .count     (probe_octet_count),
     .close     (),
@@ -363,7 +365,7 @@ module slice
   hdlc_octet_decode u_empty_probe (
     .data      (s0_data),
     .start_pos (s0_start_pos[1:0]),
-    .state_in  (2'b01),
+    .state_in  (3'b001),
     .payload   (),
     .count     (),
     .close     (),
@@ -376,7 +378,7 @@ module slice
   hdlc_octet_decode u_open_probe (
     .data      (s0_data),
     .start_pos (s0_start_pos[1:0]),
-    .state_in  (2'b10),
+    .state_in  (3'b010),
     .payload   (),
     .count     (),
     .close     (),
@@ -389,7 +391,7 @@ module slice
   hdlc_octet_decode u_escape_probe (
     .data      (s0_data),
     .start_pos (s0_start_pos[1:0]),
-    .state_in  (2'b11),
+    .state_in  (3'b011),
     .payload   (),
     .count     (),
     .close     (),
@@ -399,21 +401,33 @@ module slice
     .state_out ()
   );
 
-  // A bit-stuffed word that starts with a flag lined up with its first byte is decoded from the
-  // next frame's data on, which is the whole pass when the channel is hunting or has had nothing
-  // since a flag that ended the last word. Otherwise that flag ends a frame, and S1 turns the pass
-  // back into the close with a second pass to follow. The head result for no carried ones also
-  // serves state {1'b1, 3'd7}, a frame with nothing since that flag.
-  logic bit_skip;
+  hdlc_octet_decode u_empty_escape_probe (
+    .data      (s0_data),
+    .start_pos (s0_start_pos[1:0]),
+    .state_in  (3'b101),
+    .payload   (),
+    .count     (),
+    .close     (),
+    .abort     (),
+    .again     (probe_octet_again[5]),
+    .again_pos (),
+    .state_out ()
+  );
 
-  assign bit_skip = s0_kind == PASS_WORD && !s0_start && !s0_lost && s0_data[31:24] == 8'h7E
-                    && probe_bit_again;
+  assign probe_octet_again[4] = 1'b0;
+  assign probe_octet_again[7:6] = 2'b00;
 
+  // A bit-stuffed word pass with a flag followed by data is also decoded from just after the
+  // first such flag, by a decoder of its own in S1, which takes that result when nothing before
+  // the flag belongs to a frame. The head result for no carried ones also serves state
+  // {1'b1, 3'd7}, a frame with nothing since the flag that ended the last word.
   always_ff @(posedge clk) begin
-    s1_bit_again <= bit_skip ? probe_bit_again_later : probe_bit_again;
+    s1_bit_again <= probe_bit_again;
     s1_bit_head_again <= {head_again[0], head_again};
-    s1_bit_skip <= bit_skip;
-    s1_bit_start_pos <= bit_skip ? probe_bit_again_pos : s0_start_pos;
+    s1_hunt_skip <= s0_kind == PASS_WORD && !s0_lost && probe_bit_again;
+    s1_hunt_pos <= probe_bit_again_pos;
+    s1_hunt_again <= probe_bit_again_later;
+    s1_flag_first <= s0_data[31:24] == 8'h7E;
     s1_octet_again <= probe_octet_again;
     s1_octet_opens <= probe_octet_count != 3'd0;
   end
@@ -508,20 +522,31 @@ module slice
                          || (hdlc && (source_state.member != s0_op_cfg.member
                                       || source_state.crc32 != s0_op_cfg.crc32
                                       || (source_state.member && source_state.bundle != s0_op_cfg.bundle))));
-  assign s1_restart = (word_pass && (s0_start || s0_lost)) || op_change;
   assign decode = (word_pass || again_pass) && !s0_lost && decode_mode != MODE_OFF;
+
+  // A lane_start on an HDLC channel with no byte of a frame only restarts the decoder, and the
+  // word is then decoded like any other
+  logic idle_start;
+  logic hard_start;
+
+  assign idle_start = decode
+                      && ((decode_mode == MODE_BIT && (!decode_proto[3] || decode_proto == 4'b1111))
+                          || (decode_mode == MODE_OCTET && (decode_proto[2:0] == 3'b000 || decode_proto[2:0] == 3'b001
+                                                            || decode_proto[2:0] == 3'b101)));
+  assign hard_start = s0_start && !idle_start;
+  assign s1_restart = (word_pass && (hard_start || s0_lost)) || op_change;
 
   // Decoders
   logic [4:0]  start_pos;
   logic [3:0]  bit_state_in;
-  logic [1:0]  octet_state_in;
+  logic [2:0]  octet_state_in;
   logic [13:0] atm_state_in;
   logic [31:0] hold_in;
 
   assign start_pos = s1_start_pos;
   // Only a word pass decodes, so the restart of the decoders comes straight from the start flag
-  assign bit_state_in = s1_decode_restart ? 4'b0111 : s1_bit_skip ? 4'b1000 : decode_proto;
-  assign octet_state_in = s1_decode_restart ? 2'b00 : decode_proto[1:0];
+  assign bit_state_in = s1_decode_restart ? 4'b0111 : decode_proto;
+  assign octet_state_in = s1_decode_restart ? 3'b000 : decode_proto[2:0];
   assign atm_state_in = s1_decode_restart ? 14'd0 : decode_atm;
   assign hold_in = s1_decode_restart ? 32'd0 : decode_hold;
 
@@ -535,7 +560,7 @@ module slice
 
   hdlc_bit_decode u_bit_decode (
     .data        (s0_data),
-    .start_pos   (s1_bit_start_pos),
+    .start_pos   (start_pos),
     .state_in    (bit_state_in),
     .payload     (bit_payload),
     .count       (bit_count),
@@ -547,13 +572,35 @@ module slice
     .state_out   (bit_state_out)
   );
 
+  logic [31:0] hunt_payload;
+  logic [5:0]  hunt_count;
+  logic        hunt_close;
+  logic        hunt_abort;
+  logic [4:0]  hunt_again_pos;
+  logic [3:0]  hunt_state_out;
+  logic        hunt_again;
+
+  hdlc_bit_decode u_hunt_decode (
+    .data        (s0_data),
+    .start_pos   (s1_hunt_pos),
+    .state_in    (4'b1000),
+    .payload     (hunt_payload),
+    .count       (hunt_count),
+    .close       (hunt_close),
+    .abort       (hunt_abort),
+    .again       (hunt_again),
+    .again_pos   (hunt_again_pos),
+    .again_later (),
+    .state_out   (hunt_state_out)
+  );
+
   logic [31:0] octet_payload;
   logic [2:0]  octet_count;
   logic        octet_close;
   logic        octet_abort;
   logic        octet_again;
   logic [1:0]  octet_again_pos;
-  logic [1:0]  octet_state_out;
+  logic [2:0]  octet_state_out;
 
   hdlc_octet_decode u_octet_decode (
     .data      (s0_data),
@@ -593,22 +640,28 @@ module slice
     .state_out (atm_state_out)
   );
 
-  // Second pass, exactly when the decoder asks for it. A restarted octet-stuffed word that carries
-  // bytes of a new frame is also replayed from its first byte, so that the pass that ends the old
-  // frame carries none of them. A restarted bit-stuffed or ATM word never carries any.
+  // Second pass, exactly when the decoder asks for it. An octet-stuffed word that ends a frame by
+  // lane_start and carries bytes of a new one is also replayed from its first byte, so that the
+  // pass that ends the old frame carries none of them. A bit-stuffed or ATM word that ends a frame
+  // by lane_start never carries any.
+  logic hunt_pass;
   logic replay;
-  logic bit_skip_refused;
   logic bit_again_early;
   logic octet_again_early;
   logic want_again;
   logic again_hold;
 
-  assign bit_skip_refused = s1_bit_skip && decode_proto[3] && decode_proto[2:0] != 3'd7;
-  assign bit_again_early = s1_bit_again || bit_skip_refused
-                           || ((bit_state_in[2:0] != 3'd7 || bit_state_in[3])
-                               && s1_bit_head_again[bit_state_in[2:0]]);
+  // The result from just after the first flag with data behind it is taken when the channel
+  // hunts, unless the ones carried in complete a flag followed by data, and when the last word
+  // ended with a flag and this one starts with a flag
+  assign hunt_pass = s1_hunt_skip && !hard_start
+                     && ((bit_state_in == 4'b1111) ? s1_flag_first
+                         : !bit_state_in[3] && !(bit_state_in[2:0] != 3'd7 && s1_bit_head_again[bit_state_in[2:0]]));
+  assign bit_again_early = hunt_pass ? s1_hunt_again
+                           : s1_bit_again || ((bit_state_in[2:0] != 3'd7 || bit_state_in[3])
+                                              && s1_bit_head_again[bit_state_in[2:0]]);
   assign octet_again_early = s1_octet_again[octet_state_in];
-  assign replay = s1_decode_restart && s1_octet_opens;
+  assign replay = s1_decode_restart && hard_start && s1_octet_opens;
   assign want_again = (s1_live && decode
                        && ((decode_mode == MODE_BIT && bit_again_early)
                            || (decode_mode == MODE_OCTET && (octet_again_early || replay))))
@@ -626,7 +679,7 @@ module slice
   assign head_close = decode && decode_mode == MODE_BIT && s1_start_pos == 5'd0 && carried_ones <= 3'd5
                       && {1'b0, carried_ones} + {1'b0, s1_lead_ones} >= 4'd6;
   assign lead_zero_in = source_state.member ? source_line[7] : source_state.bundle[2];
-  assign prefix = head_close ? carried_ones + {2'd0, lead_zero_in} : 3'd0;
+  assign prefix = (head_close && !hunt_pass) ? carried_ones + {2'd0, lead_zero_in} : 3'd0;
 
   // The lead zero for the next word: this pass ran open to the end of the word
   logic lead_zero_out;
@@ -665,21 +718,22 @@ module slice
     if (decode) begin
       case (decode_mode)
         MODE_BIT: begin
-          s1_payload = bit_payload;
-          s1_bits = bit_count;
-          s1_close = bit_close;
-          s1_abort = bit_abort;
-          s1_again_pos = bit_again_pos;
-          s1_state.proto = bit_state_out;
-          s1_lead_zero = lead_zero_out;
-          // The skipped flag ends a frame
-          if (bit_skip_refused) begin
-            s1_bits = 6'd0;
-            s1_close = 1'b1;
-            s1_abort = 1'b0;
-            s1_again_pos = s1_bit_start_pos;
-            s1_state.proto = 4'b1000;
-            s1_lead_zero = 1'b0;
+          if (hunt_pass) begin
+            s1_payload = hunt_payload;
+            s1_bits = hunt_count;
+            s1_close = hunt_close;
+            s1_abort = hunt_abort;
+            s1_again_pos = hunt_again_pos;
+            s1_state.proto = hunt_state_out;
+            s1_lead_zero = !hunt_close && s1_tail_zero;
+          end else begin
+            s1_payload = bit_payload;
+            s1_bits = bit_count;
+            s1_close = bit_close;
+            s1_abort = bit_abort;
+            s1_again_pos = bit_again_pos;
+            s1_state.proto = bit_state_out;
+            s1_lead_zero = lead_zero_out;
           end
           if (!source_state.member) begin
             s1_state.bundle[2] = s1_lead_zero;
@@ -694,7 +748,7 @@ module slice
             s1_close = octet_close;
             s1_abort = octet_abort;
             s1_again_pos = {3'd0, octet_again_pos};
-            s1_state.proto = {2'd0, octet_state_out};
+            s1_state.proto = {1'b0, octet_state_out};
           end
         end
         default: begin
@@ -1443,12 +1497,12 @@ module slice
                    !(odd && s1_live && again_pass && decode_mode == MODE_BIT) || bit_state_in == 4'b1000);
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(odd && s1_live && again_pass && decode_mode == MODE_OCTET)
-                   || octet_state_in == ((s1_start_pos == 5'd0) ? 2'b00 : 2'b10));
+                   || octet_state_in == ((s1_start_pos == 5'd0) ? 3'b000 : 3'b010));
 
   // The early second-pass decision is the decoders' own
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(odd && s1_live && decode && decode_mode == MODE_BIT)
-                   || bit_again_early == (bit_again || bit_skip_refused));
+                   || bit_again_early == (hunt_pass ? hunt_again : bit_again));
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(odd && s1_live && decode && decode_mode == MODE_OCTET) || octet_again_early == octet_again);
   assert property (@(posedge clk) disable iff (!rst_n)
