@@ -247,10 +247,12 @@ module slice_frame
   assign end_only_alloc = end_only && alloc_valid;
   assign delivered = end_close || end_only || (end_now && b_fail);
 
-  // Sweep
+  // Sweep. A plain page whose last line is at risk stays open for the channel's next word. Below
+  // the page reserve the sweep sends it as it stands, so that a channel that stops there for good
+  // does not keep a page the slice needs.
   logic sweep_close;
 
-  assign sweep_close = sweep && page_open(lines_in) && mark_in;
+  assign sweep_close = sweep && page_open(lines_in) && mark_in && (registered_in || !hold || low_pages);
 
   // A fragment that finds no page for A ends here, with its full page as the last one
   logic quota_close;
