@@ -19,6 +19,7 @@ module page_store
   output logic [NUM_SLICES-1:0][6:0]        alloc_page,
   output logic [NUM_SLICES-1:0][7:0]        free_count,
   output logic [NUM_SLICES-1:0]             quota_ok,
+  output logic [NUM_SLICES-1:0]             budget_full,
   input  logic [NUM_SLICES-1:0]             alloc_take,
   input  logic [NUM_SLICES-1:0]             alloc_member,
   output logic [NUM_SLICES-1:0][7:0]        member_count,
@@ -139,6 +140,11 @@ module page_store
 
   // Free maps
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_free
+    logic [1:0] plain_closed;
+
+    assign plain_closed = {1'b0, ev_valid[s][0] && ev_entry[s][0].kind == EV_SLOT_OUT}
+                          + {1'b0, ev_valid[s][1] && ev_entry[s][1].kind == EV_SLOT_OUT};
+
     page_store_free_map #(
       .RESERVE_LAST (s == 3)
     ) u_free_map (
@@ -150,11 +156,13 @@ module page_store
       .free_valid   (free_valid && free_page[8:7] == 2'(s)),
       .free_page    (free_page[6:0]),
       .free_member  (free_member),
+      .plain_closed (plain_closed),
       .offer_valid  (alloc_valid[s]),
       .offer_page   (alloc_page[s]),
       .free_count   (free_count[s]),
       .member_count (member_count[s]),
-      .quota_ok     (quota_ok[s])
+      .quota_ok     (quota_ok[s]),
+      .budget_full  (budget_full[s])
     );
   end
 

@@ -1,5 +1,7 @@
-// Free pages of one slice, with the prefetched offer and the member-page count
-module page_store_free_map #(
+// Free pages of one slice, with the prefetched offer, the member-page count and the page budget
+module page_store_free_map
+  import rla_pkg::*;
+#(
   parameter bit RESERVE_LAST = 1'b0
 ) (
   input  logic       clk,
@@ -10,11 +12,13 @@ module page_store_free_map #(
   input  logic       free_valid,
   input  logic [6:0] free_page,
   input  logic       free_member,
+  input  logic [1:0] plain_closed,
   output logic       offer_valid,
   output logic [6:0] offer_page,
   output logic [7:0] free_count,
   output logic [7:0] member_count,
-  output logic       quota_ok
+  output logic       quota_ok,
+  output logic       budget_full
 );
 
   // The map holds the free pages that are not on offer. A freed page sets its bit at the end of the
@@ -31,6 +35,8 @@ module page_store_free_map #(
   logic              refill;
   logic              taken;
   logic [7:0]        member_next;
+  logic [7:0]        held;
+  logic [7:0]        held_next;
 
   always_comb begin
     freed = '0;
@@ -66,6 +72,10 @@ module page_store_free_map #(
   assign refill = !offer_valid | taken;
   assign member_next = member_count + {7'd0, taken & take_member} - {7'd0, free_valid & free_member};
 
+  // Pages held outside the queues: member pages, and plain pages taken and not yet closed. A plain
+  // page leaves this count when its closing slot write enters the event queue.
+  assign held_next = held + {7'd0, taken} - {7'd0, free_valid & free_member} - {6'd0, plain_closed};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map <= RESERVE_LAST ? {1'b0, {127{1'b1}}} : {128{1'b1}};
@@ -74,6 +84,8 @@ module page_store_free_map #(
       free_count <= RESERVE_LAST ? 8'd127 : 8'd128;
       member_count <= '0;
       quota_ok <= 1'b1;
+      held <= '0;
+      budget_full <= 1'b0;
     end else begin
       map <= (map & ~(refill ? first : '0)) | freed;
       if (refill) begin
@@ -83,6 +95,8 @@ module page_store_free_map #(
       free_count <= free_count + {7'd0, free_valid} - {7'd0, taken};
       member_count <= member_next;
       quota_ok <= member_next < {1'b0, member_quota};
+      held <= held_next;
+      budget_full <= held_next >= 8'(PAGE_BUDGET);
     end
   end
 
@@ -91,5 +105,6 @@ module page_store_free_map #(
   assert property (@(posedge clk) disable iff (!rst_n) (freed & map) == '0);
   assert property (@(posedge clk) disable iff (!rst_n)
     !(offer_valid && free_valid && free_page == offer_page));
+  assert property (@(posedge clk) disable iff (!rst_n) held >= member_count);
 
 endmodule

@@ -147,6 +147,7 @@ module rla
   logic [NUM_SLICES-1:0][7:0]        free_count;
   logic [NUM_SLICES-1:0][7:0]        member_count;
   logic [NUM_SLICES-1:0]             quota_ok;
+  logic [NUM_SLICES-1:0]             budget_full;
   logic [NUM_SLICES-1:0]             alloc_take;
   logic [NUM_SLICES-1:0]             alloc_member;
   logic [NUM_SLICES-1:0]             bank_we;
@@ -181,6 +182,7 @@ module rla
       .alloc_page    (alloc_page[s]),
       .free_count    (free_count[s]),
       .quota_ok      (quota_ok[s]),
+      .budget_full   (budget_full[s]),
       .alloc_take    (alloc_take[s]),
       .alloc_member  (alloc_member[s]),
       .bank_we       (bank_we[s]),
@@ -241,6 +243,7 @@ module rla
     .alloc_page     (alloc_page),
     .free_count     (free_count),
     .quota_ok       (quota_ok),
+    .budget_full    (budget_full),
     .alloc_take     (alloc_take),
     .alloc_member   (alloc_member),
     .member_count   (member_count),

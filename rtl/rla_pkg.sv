@@ -6,11 +6,12 @@ package rla_pkg;
   // Closed plain pages of one slice that wait for the reader
   localparam int PLAIN_QUEUE_DEPTH = 64;
 
-  // Free pages below which every plain page closes after each line. It covers every page that a
-  // slice can have closed and not yet freed before its queues stop it from issuing: the output
-  // queue, the 16-entry event queue, the reader's fetch queue and beat buffer, and the passes that
-  // decide on the same registered count.
-  localparam int PAGE_RESERVE = 96;
+  // Open plain pages and member pages of a slice at which every plain page closes after each line.
+  // The pages closed and not yet freed are at most 91: the 16-entry event queue, the output queue,
+  // the reader's fetch queue, current page and beat buffer (9) and two on their way back. The flag
+  // reaches S4 one pass late, so a slice holds at most one page more than this, and 35 + 1 + 91
+  // fits slice 3's 127.
+  localparam int PAGE_BUDGET = 35;
   localparam logic [8:0] NULL_PAGE = 9'd511;
 
   typedef enum logic [1:0] {

@@ -44,6 +44,7 @@ module slice
   input  logic [6:0]           alloc_page,
   input  logic [7:0]           free_count,
   input  logic                 quota_ok,
+  input  logic                 budget_full,
   output logic                 alloc_take,
   output logic                 alloc_member,
 
@@ -1154,7 +1155,7 @@ module slice
     s4_length_ok <= length_ok;
     s4_fragment <= fragment;
     s4_fragment_header <= fragment_header;
-    s4_low_pages <= free_count < {1'b0, low_watermark} || free_count < 8'(PAGE_RESERVE);
+    s4_low_pages <= free_count < {1'b0, low_watermark} || budget_full;
   end
 
   // ---------------------------------------------------------------------------------------------
