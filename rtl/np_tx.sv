@@ -1,7 +1,7 @@
 // Output reader and NP link. Bursts are taken from the plain queues and the released fragments,
 // their slots are read ahead, and their lines are read from the banks one every two core cycles
-// into a four-entry beat buffer that clk_pkt reads. A page is freed when the NP has taken its last
-// beat, so a beat stays in the buffer, and its page stays allocated, until it is taken.
+// into a four-entry beat buffer that clk_pkt reads. A beat stays in the buffer until the NP takes
+// it, and a page is freed as soon as its last beat is in the buffer.
 module np_tx
   import rla_pkg::*;
 #(
@@ -122,13 +122,9 @@ module np_tx
   // Beat buffer pointers, three bits for four entries
   logic [2:0] reserve_pointer;
   logic [2:0] write_pointer;
-  logic [2:0] retire_pointer;
   logic [2:0] commit_pointer;
   logic       room;
 
-  // Room is judged against the commit pointer rather than the retire pointer, to save a cycle of
-  // the loop. An entry is written at least three cycles after it is reserved, and the retire
-  // pointer trails the commit pointer by at most one cycle, so its owner is read before it is reused.
   assign room = 3'(reserve_pointer - commit_pointer) < 3'd4;
   assign granted = request_valid && (!request_read || tx_line_grant);
   assign load_request = !request_valid && current_valid && room;
@@ -215,7 +211,6 @@ module np_tx
 
   // Beat buffer, one clock gate per entry
   logic [3:0][146:0] beat;
-  logic [3:0][10:0]  owner;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic gated_clk;
@@ -231,15 +226,12 @@ module np_tx
     );
 
     logic [146:0] stored_beat;
-    logic [10:0]  stored_owner;
 
     always_ff @(posedge gated_clk) begin
       stored_beat <= {tx_line_data, stage_meta[1][29:11]};
-      stored_owner <= stage_meta[1][10:0];
     end
 
     assign beat[e] = stored_beat;
-    assign owner[e] = stored_owner;
   end
 
   // Link reset from the core side, held two core cycles so that a clk_pkt edge always sees it
@@ -253,27 +245,19 @@ module np_tx
     end
   end
 
-  // Page frees once the NP has taken a page's last beat
-  logic [10:0] retired;
-
-  assign retired = owner[retire_pointer[1:0]];
-
+  // Page frees as a page's last beat enters the buffer, which keeps the beat from then on. Entries
+  // are written at most every other cycle, so the frees are too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_pointer <= '0;
       tx_free_valid <= 1'b0;
     end else begin
-      tx_free_valid <= 1'b0;
-      if (link_hold[1] && retire_pointer != commit_pointer) begin
-        retire_pointer <= retire_pointer + 3'd1;
-        tx_free_valid <= retired[1];
-      end
+      tx_free_valid <= stage_valid[1] && stage_meta[1][1];
     end
   end
 
   always_ff @(posedge clk) begin
-    tx_free_page <= retired[10:2];
-    tx_free_member <= retired[0];
+    tx_free_page <= stage_meta[1][10:2];
+    tx_free_member <= stage_meta[1][0];
   end
 
   // Link

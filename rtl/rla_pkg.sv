@@ -7,11 +7,10 @@ package rla_pkg;
   localparam int PLAIN_QUEUE_DEPTH = 64;
 
   // Open plain pages and member pages of a slice at which every plain page closes after each line.
-  // The pages closed and not yet freed are at most 91: the 16-entry event queue, the output queue,
-  // the reader's fetch queue, current page and beat buffer (9) and two on their way back. The flag
-  // reaches S4 one pass late, so a slice holds at most one page more than this, and 35 + 1 + 91
-  // fits slice 3's 127.
-  localparam int PAGE_BUDGET = 35;
+  // The pages closed and not yet freed are at most 87: the 16-entry event queue, the output queue,
+  // the reader's fetch queue and current page (5) and two on their way back. The flag reaches S4 one
+  // pass late, so a slice holds at most one page more than this, and 39 + 1 + 87 fits slice 3's 127.
+  localparam int PAGE_BUDGET = 39;
   localparam logic [8:0] NULL_PAGE = 9'd511;
 
   typedef enum logic [1:0] {
