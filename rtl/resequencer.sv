@@ -3,6 +3,8 @@
 // cycle, macro read, forwarding from the write of the previous event, window update, macro write in
 // the next even cycle. Complete fragments are released in sequence order to the output reader, and
 // the pages of dropped fragments are freed by walking their slot links once their end has arrived.
+// While the release queue is full, a complete fragment stays in its window slot and a release visit
+// moves the window on once there is room, so that slice events never wait for the NP.
 module resequencer
   import rla_pkg::*;
 (
@@ -57,6 +59,7 @@ module resequencer
   localparam int K_SWEEP = 2;
   localparam int K_CLEAR = 3;
   localparam int K_INIT = 4;
+  localparam int K_VISIT = 5;
 
   // Issue slots
   logic       phase;
@@ -71,9 +74,21 @@ module resequencer
   logic       sweep_visit;
   logic       sweep_issue;
   logic [127:0] activity;
+  logic [127:0] held;
+  logic         held_any;
+  logic [6:0]   held_index;
+  logic         visit_want;
+  logic         trial_busy;
+  logic         trial_ok;
+  logic         reg_blocked;
+  logic         issue_trial;
+  logic         retry;
 
   // Room in the release and walk queues. Each event may push one group of up to four pages into
-  // each queue, and the event ahead of it has not pushed yet when this one issues.
+  // each queue, and the event ahead of it has not pushed yet when this one issues. Only sweeps,
+  // release visits and registrations issued normally rely on release room at issue. Every other
+  // event checks the queue again two cycles later and, when it is full, leaves complete fragments
+  // in their slots.
   logic [1:0] release_count;
   logic [1:0] walk_count;
   logic       d_release_need;
@@ -84,21 +99,30 @@ module resequencer
   assign release_room = {1'b0, release_count} + {2'd0, d_release_need} <= 3'd2;
   assign walk_room = {1'b0, walk_count} + {2'd0, d_walk_need} <= 3'd1;
 
-  assign issue_slot = !phase && rst_n;
+  // A registration issued without release room is a trial. It stays in the page store's register
+  // until its outcome is known, and the slot behind it stays empty, so that nothing reads the
+  // bundle word it may leave unwritten. If it needed room, it is issued again once there is room.
+  assign issue_slot = !phase && rst_n && !trial_busy;
   assign op_want = ready && bundle_op_valid && !op_busy;
-  assign ml_ready = issue_slot && ready && !op_want && release_room && (walk_room || !ml_end);
-  assign sweep_visit = issue_slot && ready && !op_want && !ml_valid && sweep_active;
+  assign visit_want = ready && held_any && release_room;
+  assign issue_trial = !ml_end && !release_room;
+  assign ml_ready = (issue_slot && ready && !op_want && !visit_want && !trial_ok
+                     && (ml_end ? walk_room : release_room))
+                    || (issue_slot && trial_ok);
+  assign sweep_visit = issue_slot && ready && !op_want && !visit_want && !ml_valid && sweep_active;
   assign sweep_issue = sweep_visit && bundle_enable[sweep_index] && !activity[sweep_index] && release_room;
 
   // Event chosen in this slot
   logic        issue;
-  logic [4:0]  issue_kind;
+  logic [5:0]  issue_kind;
   logic [6:0]  issue_bundle;
+  logic        issue_try;
 
   always_comb begin
     issue = 1'b0;
     issue_kind = '0;
     issue_bundle = ml_bundle;
+    issue_try = 1'b0;
     if (issue_slot && init_active) begin
       issue = 1'b1;
       issue_kind[K_INIT] = 1'b1;
@@ -107,10 +131,20 @@ module resequencer
       issue = walk_room;
       issue_kind[K_CLEAR] = 1'b1;
       issue_bundle = bundle_op_index;
+    end else if (issue_slot && visit_want) begin
+      issue = 1'b1;
+      issue_kind[K_VISIT] = 1'b1;
+      issue_bundle = held_index;
+    end else if (issue_slot && trial_ok) begin
+      issue = 1'b0;
     end else if (ml_ready && ml_valid) begin
       issue = 1'b1;
       issue_kind[K_REG] = !ml_end;
       issue_kind[K_END] = ml_end;
+    end else if (issue_slot && ready && ml_valid && issue_trial && !reg_blocked) begin
+      issue = 1'b1;
+      issue_kind[K_REG] = 1'b1;
+      issue_try = 1'b1;
     end else if (sweep_issue) begin
       issue = 1'b1;
       issue_kind[K_SWEEP] = 1'b1;
@@ -172,7 +206,8 @@ module resequencer
 
   // Pipeline registers
   logic        r_valid;
-  logic [4:0]  r_kind;
+  logic [5:0]  r_kind;
+  logic        r_trial;
   logic [6:0]  r_bundle;
   logic [8:0]  r_head;
   logic [8:0]  r_last;
@@ -180,7 +215,8 @@ module resequencer
   logic        r_err;
 
   logic        d_valid;
-  logic [4:0]  d_kind;
+  logic [5:0]  d_kind;
+  logic        d_trial;
   logic [6:0]  d_bundle;
   logic [8:0]  d_head;
   logic [8:0]  d_last;
@@ -192,7 +228,10 @@ module resequencer
   logic [20:0] d_seq_high_less1;
 
   logic        c_valid;
-  logic [4:0]  c_kind;
+  logic [5:0]  c_kind;
+  logic        c_trial;
+  logic        c_room;
+  logic        c_late_pass;
   logic [6:0]  c_bundle;
   logic [8:0]  c_head;
   logic [8:0]  c_last;
@@ -240,7 +279,7 @@ module resequencer
       bundle_we <= 1'b0;
     end else begin
       bundle_ce <= (issue && !issue_kind[K_INIT]) || c_valid;
-      bundle_we <= c_valid;
+      bundle_we <= c_valid && !retry;
     end
   end
 
@@ -283,6 +322,7 @@ module resequencer
 
   always_ff @(posedge clk) begin
     r_kind <= issue_kind;
+    r_trial <= issue_try;
     r_bundle <= issue_bundle;
     r_head <= ml_head;
     r_last <= ml_last;
@@ -290,6 +330,7 @@ module resequencer
     r_err <= ml_err;
 
     d_kind <= r_kind;
+    d_trial <= r_trial;
     d_bundle <= r_bundle;
     d_head <= r_head;
     d_last <= r_last;
@@ -306,7 +347,7 @@ module resequencer
       d_release_need <= '0;
       d_walk_need <= '0;
     end else begin
-      d_release_need <= r_valid && (r_kind[K_REG] || r_kind[K_END] || r_kind[K_SWEEP]);
+      d_release_need <= r_valid && (r_kind[K_REG] || r_kind[K_END] || r_kind[K_SWEEP] || r_kind[K_VISIT]);
       d_walk_need <= r_valid && (r_kind[K_END] || r_kind[K_CLEAR]);
     end
   end
@@ -325,6 +366,9 @@ module resequencer
   logic [2:0]  low;
   logic        borrow;
   logic        high_zero;
+  logic        high_half;
+  logic [3:0]  ended;
+  logic        late_pass;
   logic [4:0]  near;
   logic        found;
   logic        sweep_due;
@@ -343,12 +387,21 @@ module resequencer
   assign borrow = d_seq[2:0] < word[42:40];
   assign high_zero = (((borrow ? d_seq_high_less1 : d_seq[23:3]) ^ word[63:43]) & mask[23:3]) == 21'd0;
 
+  // Complete and failed slots at the front of a held window stand for numbers that are already
+  // passed, so a number half the space ahead of E and short of E + 4 is late only when it lies
+  // beyond them. In a window that is not held the front slot is never ended and this never applies.
+  assign high_half = (((borrow ? d_seq_high_less1 : d_seq[23:3]) ^ word[63:43]
+                       ^ (d_short ? 21'h000100 : 21'h100000)) & mask[23:3]) == 21'd0;
+  assign late_pass = high_half && !low[2] && ended[0] && (low[1:0] < 2'd1 || ended[1])
+                     && (low[1:0] < 2'd2 || ended[2]) && (low[1:0] < 2'd3 || ended[3]);
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       match[j] = word[10 * j +: 9] == d_head && !word[10 * j + 9];
       empty[j] = word[10 * j +: 10] == {1'b0, NULL_PAGE};
       open[j] = !word[10 * j + 9] && word[10 * j +: 9] != NULL_PAGE;
       complete[j] = word[10 * j + 9] && word[10 * j +: 9] != NULL_PAGE;
+      ended[j] = word[10 * j + 9];
     end
     for (int j = 0; j < 5; j++) begin
       near[j] = high_zero && {1'b0, low} <= 4'(3 + j);
@@ -378,7 +431,10 @@ module resequencer
     c_synced <= synced;
     c_found <= found;
     c_near <= near;
-    c_advance <= (d_kind[K_REG] && d_enable && synced) || found || sweep_due;
+    c_trial <= d_trial;
+    c_room <= release_count != 2'd3;
+    c_late_pass <= late_pass;
+    c_advance <= (d_kind[K_REG] && d_enable && synced) || found || sweep_due || (d_kind[K_VISIT] && synced);
     if (d_kind[K_REG]) begin
       c_threshold <= near;
     end else if (d_kind[K_SWEEP]) begin
@@ -413,6 +469,8 @@ module resequencer
     .found               (c_found),
     .near                (c_near),
     .advance_unless_late (c_advance),
+    .late_pass           (c_late_pass),
+    .room                (c_room),
     .threshold           (c_threshold),
     .expected_high_next  (c_expected_high_next),
     .enable              (c_enable),
@@ -434,8 +492,51 @@ module resequencer
     .lost_sub            (lost_sub),
     .count_late          (count_late),
     .count_window        (count_window),
-    .count_drop          (count_drop)
+    .count_drop          (count_drop),
+    .retry               (retry)
   );
+
+  // Trial registrations and held windows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+      held_any <= 1'b0;
+      trial_busy <= 1'b0;
+      trial_ok <= 1'b0;
+      reg_blocked <= 1'b0;
+    end else begin
+      if (issue && issue_try) begin
+        trial_busy <= 1'b1;
+      end else if (c_valid && c_trial) begin
+        trial_busy <= 1'b0;
+      end
+      trial_ok <= c_valid && c_trial && !retry;
+      if (c_valid && c_trial && retry) begin
+        reg_blocked <= 1'b1;
+      end else if (ml_ready) begin
+        reg_blocked <= 1'b0;
+      end
+
+      // Held windows, taken from the word as it is written. A visit clears its flag at issue,
+      // and the visit itself writes it again.
+      if (bundle_we) begin
+        held[bundle_addr] <= bundle_wdata[9] && bundle_wdata[8:0] != NULL_PAGE;
+      end
+      if (issue && issue_kind[K_VISIT]) begin
+        held[issue_bundle] <= 1'b0;
+      end
+      held_any <= |held;
+    end
+  end
+
+  // Lowest held bundle, a cycle behind the flags
+  always_ff @(posedge clk) begin
+    for (int b = 127; b >= 0; b--) begin
+      if (held[b]) begin
+        held_index <= 7'(b);
+      end
+    end
+  end
 
   // Released fragments
   resequencer_queue #(
@@ -445,7 +546,7 @@ module resequencer
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .write      (c_valid && (c_kind[K_REG] || c_kind[K_END] || c_kind[K_SWEEP])),
+    .write      (c_valid && c_room && (c_kind[K_REG] || c_kind[K_END] || c_kind[K_SWEEP] || c_kind[K_VISIT])),
     .push_mask  (release_mask & {4{c_valid}}),
     .push_page  (release_page),
     .push_tag   (1'b0),
@@ -505,8 +606,8 @@ module resequencer
       ml_window <= c_valid && count_window;
       ml_drop_err <= c_valid && count_drop;
       ml_lost <= lost_out;
-      lost_base <= c_valid ? lost_add : 24'd0;
-      lost_less <= c_valid ? lost_sub : 3'd0;
+      lost_base <= (c_valid && !retry) ? lost_add : 24'd0;
+      lost_less <= (c_valid && !retry) ? lost_sub : 3'd0;
       lost_delta <= lost_base - {21'd0, lost_less};
       if (lost_delta != 24'd0) begin
         lost_pending <= lost_sum[24] ? 24'hFFFFFF : lost_sum[23:0];

@@ -17,6 +17,8 @@ module resequencer_window
   input  logic            found,
   input  logic [4:0]      near,
   input  logic            advance_unless_late,
+  input  logic            late_pass,
+  input  logic            room,
   input  logic [4:0]      threshold,
   input  logic [20:0]     expected_high_next,
   input  logic            enable,
@@ -38,7 +40,8 @@ module resequencer_window
   output logic [2:0]      lost_sub,
   output logic            count_late,
   output logic            count_window,
-  output logic            count_drop
+  output logic            count_drop,
+  output logic            retry
 );
 
   localparam logic [9:0] EMPTY = {1'b0, NULL_PAGE};
@@ -56,6 +59,7 @@ module resequencer_window
   logic            advance;
   logic [3:0]      stop;
   logic [2:0]      steps;
+  logic            held_stop;
   logic            jump;
   logic [3:0]      passed;
   logic [2:0]      released;
@@ -74,7 +78,7 @@ module resequencer_window
   // A late registration does not advance. The sign of the distance is the last bit of a long
   // subtraction, so it is applied here rather than in the stage before.
   assign offset = distance[2:0];
-  assign late = short_seq ? distance[11] : distance[23];
+  assign late = (short_seq ? distance[11] : distance[23]) && !late_pass;
   assign advance = advance_unless_late && !(is_reg && late);
 
   // End marking. The slot states of the word are decoded in the stage before.
@@ -93,10 +97,11 @@ module resequencer_window
   end
 
   // Advance over the passed slots. Whether the event advances at all, and how far empty slots may be
-  // passed (threshold), are found in the stage before.
+  // passed (threshold), are found in the stage before. Without release room a complete slot stops
+  // the advance and stays in the window.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      stop[j] = open[j] || (empty[j] && threshold[j]);
+      stop[j] = open[j] || (empty[j] && threshold[j]) || (complete[j] && !room);
     end
     jump = 1'b0;
     if (!advance || stop[0]) begin
@@ -111,6 +116,7 @@ module resequencer_window
       steps = 3'd4;
       jump = !threshold[4];
     end
+    held_stop = !room && steps != 3'd4 && complete[steps[1:0]];
   end
 
   // Releases and losses over the passed slots. A jump also loses the numbers beyond the old
@@ -169,6 +175,7 @@ module resequencer_window
     count_late = 1'b0;
     count_window = 1'b0;
     count_drop = 1'b0;
+    retry = 1'b0;
 
     if (is_init) begin
       next_word = UNSYNCED;
@@ -187,7 +194,9 @@ module resequencer_window
       end else if (late || !place_free) begin
         count_late = 1'b1;
       end else if (!jump && !near[steps]) begin
-        count_window = 1'b1;
+        // A registration that must pass a complete fragment to fit waits for release room
+        retry = held_stop;
+        count_window = !held_stop;
       end
     end else if (is_end) begin
       walk_head[0] = head;
