@@ -387,9 +387,9 @@ module resequencer
   assign borrow = d_seq[2:0] < word[42:40];
   assign high_zero = (((borrow ? d_seq_high_less1 : d_seq[23:3]) ^ word[63:43]) & mask[23:3]) == 21'd0;
 
-  // Complete and failed slots at the front of a held window stand for numbers that are already
-  // passed, so a number half the space ahead of E and short of E + 4 is late only when it lies
-  // beyond them. In a window that is not held the front slot is never ended and this never applies.
+  // Ended slots at the front of a held window stand for numbers that the window has in effect
+  // passed. A number up to three past the half-space mark is late against E but not against the
+  // number after those slots, so it is not taken as late. Only a held window has an ended slot 0.
   assign high_half = (((borrow ? d_seq_high_less1 : d_seq[23:3]) ^ word[63:43]
                        ^ (d_short ? 21'h000100 : 21'h100000)) & mask[23:3]) == 21'd0;
   assign late_pass = high_half && !low[2] && ended[0] && (low[1:0] < 2'd1 || ended[1])
@@ -523,7 +523,7 @@ module resequencer
         held[bundle_addr] <= bundle_wdata[9] && bundle_wdata[8:0] != NULL_PAGE;
       end
       if (issue && issue_kind[K_VISIT]) begin
-        held[issue_bundle] <= 1'b0;
+        held[held_index] <= 1'b0;
       end
       held_any <= |held;
     end
