@@ -32,7 +32,13 @@ $(SIM_DIR)/obj/Vrla_tb: $(RTL_FILES) $(TB_FILES) tb/kit/ICGx1_ASAP7_75t_R.sv
 	  || (tail -30 $(SIM_DIR)/build.log; false)
 
 sim: $(SIM_DIR)/obj/Vrla_tb
-	$(SIM_DIR)/obj/Vrla_tb +test=$(TEST) +period_ns=1.17647
+	$(SIM_DIR)/obj/Vrla_tb +test=$(TEST) +period_ns=1.17647 $(PLUSARGS)
+
+# Known misses of the design, outside the sign-off runs and CI; each must end in BENCH PASS once mended
+.PHONY: known-misses
+known-misses: $(SIM_DIR)/obj/Vrla_tb
+	$(SIM_DIR)/obj/Vrla_tb +test=quota +member_pause +period_ns=1.17647 > $(SIM_DIR)/member_pause.log 2>&1; \
+	  tail -3 $(SIM_DIR)/member_pause.log; grep -q "^BENCH PASS" $(SIM_DIR)/member_pause.log
 
 # The register port alone against core resets. The testbench brings its own sync_bit, whose first
 # stage takes each change one clock edge early or late, in place of rtl/sync_bit.sv.
