@@ -307,9 +307,8 @@ when their ends arrive. A bundle of format 3 has no fragments, so every frame
 of its members is a plain frame.
 
 ``LOW_WATERMARK`` and ``MEMBER_QUOTA`` apply to every slice from the cycle
-after the write. A ``LOW_WATERMARK`` of 96 or less has the effect of 96, the
-free pages that every slice keeps for pages on their way to the NP (see Pages
-and bursts). A new sweep interval takes effect within one unit of 1,024
+after the write. A slice with fewer free pages than ``LOW_WATERMARK`` closes
+every plain page after each line (see Pages and bursts). A new sweep interval takes effect within one unit of 1,024
 cycles. With an interval of 0 a pass starts every 256 cycles, so passes run
 back to back.
 
@@ -567,17 +566,18 @@ Pages and bursts
 Lines of 16 bytes fill 64-byte pages. A page is allocated when the channel's
 first line of that page completes, or at the frame end for a partial first
 line. A plain page closes after four lines, at the frame end, or after every
-line while its slice has fewer than 96 free pages or fewer than
-``LOW_WATERMARK``. A full page
-stays open when the frame ends in the same pass, so the end rides on its last
+line while its slice holds 39 or more open plain pages and member pages
+together, or has fewer free pages than ``LOW_WATERMARK``. A full page stays
+open when the frame ends in the same pass, so the end rides on its last
 beat. In bit mode the close is found at the flag's final 0, so a frame whose
 FCS ends one word and whose flag lies in the next gets an end-only burst when
 that line filled the page. A closed page is one burst.
 
-Every slice keeps 96 free pages for pages on their way to the NP, and stops
-taking words while its output queue is full, so a plain line finds no free page
-only while fragments hold pages of that reserve. Such a line is dropped with
-the rest of the frame's lines, and ``NO_PAGE`` counts once. The frame's end is delivered
+Every slice stops taking words while its output queue is full. With at most
+40 member pages a plain line therefore always finds a free page, and with more
+it can find none during a pause of ``np_ready`` (see Supported load). Such a
+line is dropped with the rest of the frame's lines, and ``NO_PAGE`` counts
+once. The frame's end is delivered
 with ``np_err``, as an end-only burst if a page is free by then. If no page is
 free at the end either, the frame ends without ``np_eop``.
 
@@ -690,6 +690,12 @@ plain page is sent as it stands, without ``np_eop``, and its frame goes on. A
 member page, including a full one waiting for its link, ends its fragment with
 an error, so the fragment is dropped and the rest of it on the line is
 discarded.
+
+In bit mode a full plain page whose last line a flag or abort in the channel's
+next word can still shorten stays open for that word, across passes too. Only
+while the slice is short of pages (see Pages and bursts) does a pass send it as
+it stands. If the next word then takes bits back from that line, the frame ends
+with ``np_err`` and one byte more than its whole bytes.
 
 Concurrent requests
 -------------------
@@ -809,12 +815,9 @@ them it counts what it drops.
      - Counted when exceeded
    * - Words per slice
      - The slice burst bound: in every window of T clk_core cycles the lanes
-       bring at most 2T/5 + 10 issue slots for one slice. A word is one slot.
-       It is two when it ends an HDLC frame and carries bytes of the next,
-       when it holds bit-stuffed flags that do not line up with its bytes,
-       when a hunting bit-stuffed channel finds its first flag in the second
-       to fourth byte with data behind it, or when it completes an octet abort
-       begun at the end of the previous word right after a flag. A register
+       bring at most 2T/5 + 10 issue slots for one slice. A word is one slot,
+       two when it ends an HDLC frame and carries bytes of the next or when it
+       holds bit-stuffed flags that do not line up with its bytes. A register
        access to a channel of the slice is one slot. The specification
        derives the bound and lists the framer orders that meet it.
      - ``LANE_LOST``. The channel named by the loss marker ends its frame with
@@ -825,7 +828,8 @@ them it counts what it drops.
        ``np_ready`` must be high for at least the link load of the traffic
        (73% for long frames, up to 96% for 48-byte frames, as the
        specification tabulates). A single pause of ``np_ready`` may last at
-       most 0.4 us at full rate (1.6 us while pages are full), with time
+       most 0.4 us at full rate (1.6 us while each slice has at most 16
+       channels inside frames, each frame of 1,000 bytes or more), with time
        between pauses for the link to catch up.
      - ``LANE_LOST`` when a slice stops taking words because its output
        queue (64 pages) is full.
@@ -834,8 +838,11 @@ them it counts what it drops.
      - as for words per slice
    * - Member pages
      - ``MEMBER_QUOTA`` per slice. A fragment holds one page per started 64
-       bytes from its first line until the NP takes its last beat.
-     - ``ML_QUOTA``, and the fragment is dropped.
+       bytes from its first line until its last beat is in the beat buffer.
+       Beside plain traffic at full rate with pauses of ``np_ready``, at most
+       40 member pages a slice.
+     - ``ML_QUOTA``, and the fragment is dropped. Beyond 40 in a pause,
+       ``NO_PAGE`` for plain lines.
    * - Member links per bundle and their skew
      - At most four member links with fragments in flight. Fragment n must not
        register before every fragment numbered n - 4 or lower has ended. With

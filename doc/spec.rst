@@ -385,16 +385,20 @@ while the pass is in S1, so S0 runs the decoders' ``again`` logic ahead for
 every incoming state and S1 picks the result.
 
 A flag or abort that closes no byte is idle and needs no pass of its own. The
-octet decoder walks on past it, and S0 starts a bit-stuffed word that opens
-with a flag lined up with its first byte after that flag. When the channel
-turns out to hold data, that flag ends the frame, and S1 makes the pass the
-close and asks for a second pass. For example, words 7E a b 7E after a word
-that ended with a flag take one slot each in both modes, and each closes a
-runt. A second slot is still taken for bit-stuffed flags that do not line up
-with the word's bytes, for a hunting bit-stuffed channel whose first flag lies
-in the second to fourth byte, and for an octet abort whose 0x7D ended the
-previous word right after a flag. The throughput and the slice burst bound
-below count slots, not words.
+octet decoder walks on past it, and its state tells an escape right after a
+flag from one inside a frame, so an abort that the next word completes there
+is idle too. In bit mode a second decoder in S1 decodes each word from just
+after its first flag with data behind it, at the position that S0's ``again``
+logic finds. S1 takes that result when nothing before the flag belongs to a
+frame, which is the case when the channel hunts (unless the ones carried in
+complete a flag followed by data) and when the last word ended with a flag and
+this one starts with one. A ``lane_start`` on a channel with no byte of a frame
+only restarts the decoder. For example, words 7E a b 7E after a word that ended
+with a flag take one slot each in both modes and each closes a runt, and so
+does 00 7E 12 34 on a hunting channel. A second slot is taken only for a word
+that ends a frame with bytes and carries bytes of the next, and for words with
+bit-stuffed flags that do not line up with their bytes. The throughput and the
+slice burst bound below count slots, not words.
 
 Pages
 ~~~~~
@@ -402,29 +406,36 @@ Pages
 Lines of 16 bytes fill 64-byte pages. A page is allocated when a channel's
 first line of that page completes, or at the frame end for a partial first
 line. A plain page closes after four lines, at the frame end, or after every
-line while the slice has fewer than 96 free pages or fewer than
-``LOW_WATERMARK``. A frame end that finds its last page already closed sends an
+line while the slice holds 39 or more open plain pages and member pages
+together (``PAGE_BUDGET``) or has fewer free pages than ``LOW_WATERMARK``. A
+frame end that finds its last page already closed sends an
 end-only burst, one beat with no valid bytes, to carry ``np_eop`` and
 ``np_err``.
 
-The 96 pages are a reserve for pages that are closed and not yet freed. Such a
+The budget leaves room for the pages that are closed and not yet freed. Such a
 page waits in the slice's event queue (16 entries) or output queue (64 pages),
-in the reader's fetch queue (4 bursts) or beat buffer (4 beats), or on its way
-back to the free count, 91 pages at most in all. Below the reserve no page
-stays open for more lines, so the pages that are open can only close, and a
-line always finds a free page while the slice's queues have room. When the
-output queue is full the event queue stops draining and the slice stops
-issuing, so the slice stops before its pool runs out, and a long pause of
-``np_ready`` shows as lost lane words, not as lines without a page. A slice
-therefore holds at most 32 plain pages open (31 in slice 3). With all 256
-channels of a slice inside frames, about 32 of them collect up to four lines in
-a page and the others send each line in a page of its own as it completes. That
-costs a slot write and a burst per line, but no extra beat.
+in the reader's fetch queue (4 bursts) or as the page it is reading, or is on
+its way back to the free count, 87 pages at most in all. The page store counts
+a slice's member pages and the plain pages that it has allocated and not yet
+closed, and registers a flag when the count reaches the budget. The flag
+reaches S4 one pass late, so the count goes at most one page past the budget,
+and 40 + 87 fits the 127 pages of slice 3. At the budget no plain page stays
+open for more lines, so the open pages can only close, and a line always finds
+a free page while the queues have room and the slice holds at most 40 member
+pages. When the output queue is full the event queue stops draining and the
+slice stops issuing, so a long pause of ``np_ready`` shows as lost lane words,
+not as lines without a page. With all 256 channels of a slice inside frames,
+about 39 of them collect up to four lines in a page and the others send each
+line in a page of its own. That costs a slot write and a burst per line, but no
+extra beat. A slice with 16 busy channels stays below the budget, so its pages
+keep four lines, and 64 queued pages of four lines outlast a 1.6 us pause.
 
-Member pages come out of the same pool and ignore the reserve, because a
-fragment holds its pages until it is released in order. Fragments up to
-``MEMBER_QUOTA`` can therefore take pages that the reserve counts on, and a
-plain line that then finds no free page is counted in ``NO_PAGE``.
+Member pages count in the budget, but only ``MEMBER_QUOTA`` limits them,
+because a fragment holds its pages until it is released in order. Above 40
+member pages every plain page holds one line, and a 0.4 us pause at the full
+slice rate brings 31 to 37 lines and two or three frame tails, each in a page
+of its own. With 92 member pages that is about all of the 36 free pages, so a
+plain line can find no free page and is counted in ``NO_PAGE``.
 
 A multilink member's pages are held until the fragment can be released in
 order. A member page that fills mid-fragment waits, closed, until the next page
@@ -451,7 +462,12 @@ the configuration is cleared, because a channel in mode off ignores the rest
 of its context and switching it on starts every field over. A timer starts a
 context sweep every ``CTX_SWEEP`` x 1,024 cycles. The sweep visits every
 context in idle issue slots and closes a page that has seen no line since the
-previous pass, so a stalled channel cannot hold pages. A full member page that
+previous pass, so a stalled channel cannot hold pages. In bit mode a full
+plain page whose last line a flag or abort in the next word can still shorten
+stays open for that word, and the sweep passes it over too unless the slice is
+at its page budget or below ``LOW_WATERMARK``. A page that the sweep sends then
+can lose the bits that the next word takes back, and its frame ends with
+``np_err`` and one byte more than its whole bytes. A full member page that
 is waiting for its link is treated the same way: the line that filled it
 counts, and it is closed only when no line has arrived since the previous
 pass.
@@ -549,8 +565,10 @@ Events
   window empties on the way, E jumps to n - 3, so n takes slot 3, and the
   numbers passed count as lost in one step.
 - An end event is matched to the window by its head page, among the open
-  slots only. Without an error the slot becomes complete, and a complete
-  slot 0 is released with any complete slots behind it. With an error the slot
+  slots only. Without an error the slot becomes complete. A complete slot 0
+  is released with any complete slots behind it when the release queue has
+  room, and otherwise stays in the window until a release visit moves the
+  window on. With an error the slot
   becomes failed and the fragment's chain is freed at once. With no match the
   fragment was dropped at registration or by a ``BUNDLE_CFG`` write, and its
   chain is walked and freed without a count.
@@ -565,15 +583,21 @@ Events
 
 One event can release up to four fragments (an end that completes slot 0 with
 slots 1 to 3 complete), so the resequencer keeps its releases in groups of up
-to four and takes an event only while its release queue has room for one more
-group. The frees of dropped chains are queued the same way. A jump can declare many
+to four. An event that finds the release queue full leaves complete fragments
+in their slots and marks the bundle as held. A release visit, which comes
+ahead of slice events, moves each held window on once the queue has room. A
+registration that arrives while the queue is full is applied as usual unless
+it must pass a complete fragment to fit, and only then waits for room. The
+frees of dropped chains are queued the same way. A jump can declare many
 numbers lost at once. The count is held and passed to ``ML_LOST`` one a cycle.
 
 Pipeline
 ~~~~~~~~
 
 The resequencer reads a bundle's word, updates it and writes it back, taking
-one event every two cycles.
+one event every two cycles. A registration issued while the release queue is
+full takes three issue slots, because the slot behind it stays empty and it is
+taken from the page store only once its outcome is known.
 
 .. list-table:: Bundle-state pipeline
    :header-rows: 1
@@ -583,8 +607,8 @@ one event every two cycles.
      - Work
    * - Issue
      - odd
-     - Choose the event (reset sweep, register operation, slice event, sweep
-       visit) and load the macro's input registers
+     - Choose the event (reset sweep, register operation, release visit,
+       slice event, sweep visit) and load the macro's input registers
    * - R0
      - even
      - Read ``u_bundle_ram``
@@ -642,7 +666,7 @@ numbers are then declared lost (``ML_LOST``), and from then on most fragments
 of the bundle are lost.
 
 Member pages count against ``MEMBER_QUOTA`` from the first line of a fragment
-until the NP takes its last beat. A fragment holds one page per started 64
+until its last beat is written into the reader's beat buffer. A fragment holds one page per started 64
 bytes. A slice's member pages are thus the sum over the fragments of its member
 channels that are open, waiting in a window or on their way out. With
 fragments of up to 64 bytes, at most 96 member channels of a slice can be
@@ -673,9 +697,9 @@ loads through a clock gate whenever it is empty or its beat is taken, so
 ``np_ready`` reaches only the gate enable, ``np_valid`` and the three flops of
 the commit pointer. Every ``np_`` output comes from a register.
 
-A page is freed only when the NP has taken its last beat, which is reported
-back into clk_core. The pages that are sent but not yet taken are therefore the
-ones in the beat buffer, at most four. The commit pointer counts the beats
+A page is freed as soon as its last beat is written into the beat buffer,
+because the buffer keeps the beat until the NP takes it. A pause of
+``np_ready`` therefore holds no page in the beat buffer. The commit pointer counts the beats
 taken and is cleared by the core reset only, not by ``rst_pkt_n``, so after a
 pkt reset the link resumes at the first beat that the NP has not taken. The
 core reset reaches it from a clk_core flop directly, because the two clocks
