@@ -1,6 +1,7 @@
 # ECO on the routed database, in two rounds on extracted parasitics, each ending in a route of the nets that
-# it touched: first the clocks (pads at the roots, buffers for clock pins over the slew limit), then slew,
-# capacitance, hold and setup repair on the clocks as they are routed
+# it touched: first the clocks (pads at the roots, buffers for clock pins over the slew limit and for the
+# earliest clk_core registers), then slew, capacitance, hold and setup repair on the clocks as they are
+# routed
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings/design.tcl
 source $flow_dir/settings/place.tcl
@@ -111,10 +112,18 @@ dict for {name iterms} $slow_clock_pins {
   incr eco_leaves
 }
 
+# clk_core skew. Extraction spread clk_core's registers at SS from the tree stage's 66.6 ps to 81.7 ps in
+# run U3, against the own clock check's 80 ps, with the latest registers later and the earliest as
+# before. The earliest are brought to within 72 ps of the latest, which leaves 8 ps for the routes of
+# this round.
+set eco_skew_target_ps 72.0
+set eco_skew_buffers [eco_clock_skew $eco_skew_target_ps {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}]
+
 # The clock changes are routed and extracted before the repair, which then times the clocks as they are
-lappend summary [format "%-10s ECO pads %s, leaf buffers %d, drivers moved %d" clocks $eco_pads $eco_leaves \
-  $eco_moved_drivers]
-if {[llength [lsearch -all -not -exact [dict values $eco_pads] 0]] || $eco_leaves || $eco_moved_drivers} {
+lappend summary [format "%-10s ECO pads %s, leaf buffers %d, drivers moved %d, skew buffers %d" clocks $eco_pads \
+  $eco_leaves $eco_moved_drivers $eco_skew_buffers]
+if {[llength [lsearch -all -not -exact [dict values $eco_pads] 0]] || $eco_leaves || $eco_moved_drivers ||
+    $eco_skew_buffers} {
   eco_legalize
   lassign [eco_route {} $reports/eco_clock_drc.rpt] cells nets markers
   lappend summary [format "%-10s %d cells new, moved or resized; %d nets rerouted; %d markers" clocks $cells \

@@ -285,3 +285,99 @@ proc eco_finish {summary counts file} {
     puts "WARNING: the ECO's detailed routing left $markers markers"
   }
 }
+
+# clk_core arrival at each register clock pin at SS, in ps
+proc clk_core_arrivals {} {
+  set arrivals {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    dict set arrivals [get_full_name $pin] [expr {[dict get $times slow] * 1e12}]
+  }
+  return $arrivals
+}
+
+# Skew of clk_core at SS. The earliest registers sit in small groups close to the root, behind their own
+# clock gates or on branch nets. The registers of a net that has one arriving more than target ahead of
+# the latest register move behind a delay buffer on that net, the first of the ladder that brings them
+# within the target without making any of them the latest. insert_buffer crashed in its legalizer on a
+# routed database, so the buffer is made in the database at the registers' centre, and the ECO's
+# legalization moves it. Returns the number of buffers.
+proc eco_clock_skew {target ladder} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set arrivals [clk_core_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set floor [expr {$latest - $target}]
+  set early {}
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $floor} {
+      set net [get_nets -of_objects [sta::find_pin $pin]]
+      dict set early [get_full_name $net] $net
+    }
+  }
+  set count 0
+  dict for {name sta_net} $early {
+    set net [sta::sta_to_db_net $sta_net]
+    set pins {}
+    foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+      if {[dict exists $arrivals [get_full_name $pin]]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    set times [lmap pin $pins {dict get $arrivals $pin}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+
+    set buffer_name clock_eco_delay_$count
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+    $buffer_net setSigType CLOCK
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+      $iterm connect $buffer_net
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $ladder 0]] $buffer_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
+    $buffer setPlacementStatus PLACED
+
+    # Each master of the ladder in turn, until the group lies between floor and latest
+    set fitted ""
+    foreach master $ladder {
+      $buffer swapMaster [$db findMaster $master]
+      set shifted [lmap pin $pins {clock_arrival_at $pin}]
+      set new_low [tcl::mathfunc::min {*}$shifted]
+      set new_high [tcl::mathfunc::max {*}$shifted]
+      if {$new_high > $latest} break
+      set fitted [list $master $new_low $new_high]
+      if {$new_low >= $floor} break
+    }
+    if {$fitted eq ""} {
+      foreach pin $pins {
+        [sta::sta_to_db_pin [sta::find_pin $pin]] connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      puts [format "clock skew: %s stays at %.1f to %.1f ps, since every buffer makes it the latest" $name $low \
+        $high]
+      continue
+    }
+    lassign $fitted master new_low new_high
+    $buffer swapMaster [$db findMaster $master]
+    puts [format "clock skew: %d clock pins of %s from %.1f-%.1f to %.1f-%.1f ps behind %s" [llength $pins] $name \
+      $low $high $new_low $new_high $master]
+    incr count
+  }
+  return $count
+}
+
+# Clock arrival at one pin at SS, midway between early and late, in ps
+proc clock_arrival_at {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  return [expr {[dict get [lindex [dict values $arrivals] 0] slow] * 1e12}]
+}
