@@ -529,11 +529,28 @@ module resequencer
     end
   end
 
-  // Lowest held bundle, a cycle behind the flags
+  // Lowest held bundle, a cycle behind the flags. The lowest of sixteen groups of eight and the lowest
+  // flag within each group are found side by side, since one priority chain over 128 flags is 64 gates
+  // deep.
+  logic [15:0]      group_any;
+  logic [15:0][2:0] group_low;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |held[8*g +: 8];
+      group_low[g] = '0;
+      for (int b = 7; b >= 0; b--) begin
+        if (held[8*g + b]) begin
+          group_low[g] = 3'(b);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int b = 127; b >= 0; b--) begin
-      if (held[b]) begin
-        held_index <= 7'(b);
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        held_index <= {4'(g), group_low[g]};
       end
     end
   end
