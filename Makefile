@@ -37,8 +37,12 @@ sim: $(SIM_DIR)/obj/Vrla_tb
 # Known misses of the design, outside the sign-off runs and CI; each must end in BENCH PASS once mended
 .PHONY: known-misses
 known-misses: $(SIM_DIR)/obj/Vrla_tb
-	$(SIM_DIR)/obj/Vrla_tb +test=quota +member_pause +period_ns=1.17647 > $(SIM_DIR)/member_pause.log 2>&1; \
-	  tail -3 $(SIM_DIR)/member_pause.log; grep -q "^BENCH PASS" $(SIM_DIR)/member_pause.log
+	status=0; \
+	for miss in quota:member_pause multilink:multilink_pause; do \
+	  $(SIM_DIR)/obj/Vrla_tb +test=$${miss%:*} +$${miss#*:} +period_ns=1.17647 > $(SIM_DIR)/$${miss#*:}.log 2>&1; \
+	  echo "$${miss#*:}: $$(tail -1 $(SIM_DIR)/$${miss#*:}.log)"; \
+	  grep -q "^BENCH PASS" $(SIM_DIR)/$${miss#*:}.log || status=1; \
+	done; exit $$status
 
 # The register port alone against core resets. The testbench brings its own sync_bit, whose first
 # stage takes each change one clock edge early or late, in place of rtl/sync_bit.sv.
