@@ -339,3 +339,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not run
      - 14,600.7 placed (55.50%)
      - `d1_defects_at_the_ports.rst`
+   * - D3
+     - dafe5d3
+     - placement (trial of the second round of mends)
+     - +24.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 15,067.6 placed (56.22%)
+     - `d3_defects_second_round.rst`
