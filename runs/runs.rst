@@ -339,6 +339,16 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not run
      - 14,600.7 placed (55.50%)
      - `d1_defects_at_the_ports.rst`
+   * - D2
+     - 83da364 with the ECO of 2199f61 (clean checkout, empty build folder)
+     - detailed route; stopped in the ECO
+     - +17.2 at global route; +18.9 extracted before the ECO's repair
+     - 0
+     - +21.4 and +8.9 ps at global route (SS, FF); -7.8, -8.8 and -10.0 ps extracted before the ECO's repair; 3,809 hold buffers (2.47%)
+     - 0
+     - 0 router markers after routing
+     - 14,640.9 placed (55.57%)
+     - `d2_layout_of_the_first_mends.rst`
    * - D3
      - dafe5d3
      - placement (trial of the second round of mends)

@@ -21,8 +21,10 @@ as routed (`scripts/layout_picture.py` and `scripts/clock_tree_picture.py`,
 both run A1).
 
 **Status: release 1.0 (commit 242439f) is the signed-off design. Main carries
-mends of seven defects at the ports of release 1.0 (below), which have not yet
-been laid out, so main is not signed off.** One `make signoff`
+two rounds of mends of defects at the ports of release 1.0 (below), with two
+known misses, and is not signed off. The layout of all the mends has not been
+run. Run D2 took the first round (83da364) through routing and the ECO
+(`runs/d2_layout_of_the_first_mends.rst`), and run D3 placed the second.** One `make signoff`
 from a clean checkout of 242439f with an empty build folder (run C13,
 `runs/c13_clean_checkout.rst`) built every stage, ran the sign-off command in
 both modes at every corner and every own check with its bad input, in 2 h
@@ -76,14 +78,16 @@ A second round mends what the first left or broke. Each case fails on
 | Words that end no frame with bytes still take two issue slots (an octet abort after a flag, a hunting bit-mode channel whose flag lies past the first byte, `lane_start` on a channel without a frame) | the octet decoder records an escape right after a flag, a second bit decoder in S1 decodes from the first flag with data behind it, and such a `lane_start` only restarts the decoder | `+test=hdlc` |
 | The context sweep sends a bit-mode page held for the next word | the sweep passes over a held page unless the slice is short of pages | `+test=window` |
 
-The layout of these mends is the next run, from a clean checkout with every
+The layout of all the mends is the next run, from a clean checkout with every
 stage rebuilt. Until it has been signed off, the targets table below is that of
-release 1.0 and run U3. A placement trial of the mends without the bit-mode
-one (run D1) gives 14,600.7 um2 of placed cells, 55.50% utilization, and
-+28.5 ps of clk_core setup slack at SS on estimated wires. The ECO stage's
-two misses of run U3 carry over: the constraints now repair hold at the
-clk_core inputs 15 ps past their budget for the first, and clk_core's skew
-at SS (81.7 ps in U3) has no mend yet.
+release 1.0 and run U3. Run D2 laid out the first round (83da364) to
+detailed routing with no overflow and no router marker, +17.2 ps of setup
+at global route and 55.57% utilization at placement, and stopped in the ECO.
+For U3's two misses, the constraints now repair hold at the clk_core inputs
+15 ps past their budget, and the ECO's clock round puts a delay buffer in
+front of clk_core registers more than 72 ps ahead of the latest at SS. In D2
+no register was that far ahead on the routed database, so the final skew
+against the 80 ps limit is still to be seen.
 
 ## Toward release 1.1
 
@@ -302,7 +306,9 @@ now commit dafe5d3.
 - Run U3, the first full run of the RTL freeze dd730ae, misses hold at FF
   by 4.5 ps on one scan-chain input path (`scan_in[20]`, in both modes) and
   clk_core's skew limit by 1.7 ps at SS; its ECO timed that port 7.8 ps
-  more kindly than sign-off, and moved no late leaf drivers.
+  more kindly than sign-off, and moved no late leaf drivers. The mends of
+  both (a 15 ps hold margin at the clk_core inputs, the ECO's skew buffers)
+  have not yet been through sign-off.
 - Detailed routing took 49 min on 14 threads and peaked at 41.8 GB (run C13;
   2 h 55 min on the earlier machine, run C7). The memory follows the share of
   the die that the router has swept, not the thread count or the allocator
@@ -326,6 +332,14 @@ now commit dafe5d3.
   word is lost below a term of about 60 once idle flags take one slot, since
   the bound is sufficient rather than tight. The case therefore checks that a loss is counted, not that one
   starts just past the bound.
+- On main (CI at ebe0d3f) the mutant groups pass with 26 of 30 and 15 of 20
+  in control. The survivors are 5 (the octet decoder's escape probe), 6, 14
+  (the resequencer's search for the lowest held bundle), 19, and in control
+  91, 93 (the slice's idle start of an octet channel), 97, 106 (the register
+  port's access load) and 108 (the page store's head-page read). Held
+  windows arise only in the multilink known miss, which the sign-off runs
+  leave out, so 14 needs that case to pass first. Better tests for 5, 93, 106
+  and 108 have not been written.
 - Mutants that survive the bench: 6 and 13 of 30, and 91, 104 and 105 of 20 in
   control (rtl-checks in CI at caab59f). Mutant 105 turns the page store's
   head-page read of a slot into a read and a write of the same word, which the
