@@ -2,7 +2,7 @@
 # inputs changes
 
 SCAN_INPUTS := $(RLA_DIR)/place/rla.odb $(RLA_SDC) flow/scan_stitch.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl
-CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/clock_pads.tcl flow/report.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
+CTS_INPUTS := $(RLA_DIR)/scan/rla.odb $(RLA_SDC) flow/cts.tcl flow/clock_pads.tcl flow/report.tcl flow/hold_report.tcl $(FLOW_COMMON) $(SETTINGS)/place.tcl $(SETTINGS)/cts.tcl
 GROUTE_INPUTS := $(RLA_DIR)/cts/rla.odb $(RLA_SDC) flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) \
   $(SETTINGS)/place.tcl $(SETTINGS)/groute.tcl
 ROUTE_INPUTS := $(RLA_DIR)/groute/rla.odb flow/detail_route.tcl $(FLOW_COMMON)
@@ -10,7 +10,7 @@ ECO_INPUTS := $(RLA_DIR)/route/rla.odb $(RLA_SDC) constraints/shift_crossings.sd
   $(FLOW_COMMON) $(SETTINGS)/place.tcl
 RECHECK_INPUTS := $(RLA_DIR)/eco/rla.odb $(RLA_DIR)/route/rla.odb flow/eco_recheck.tcl flow/eco_common.tcl \
   flow/eco_route.tcl $(FLOW_COMMON)
-FINISH_INPUTS := $(RLA_DIR)/recheck/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) constraints/shift_crossings.sdc flow/finish.tcl flow/gds_wires.py flow/report.tcl \
+FINISH_INPUTS := $(RLA_DIR)/recheck/rla.odb $(RLA_DIR)/scan/chains.json $(RLA_SDC) constraints/shift_crossings.sdc flow/finish.tcl flow/gds_wires.py flow/report.tcl flow/hold_report.tcl \
   $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl
 VIEWS_INPUTS := $(RLA_DIR)/final/rla.odb $(RLA_SDC) flow/views.tcl flow/derate_liberty.py flow/early_model.py flow/liberty_values.py \
   flow/lef_keepout.py scripts/check_lef_keepout.py $(FLOW_COMMON) $(SETTINGS)/floorplan.tcl

@@ -6,6 +6,7 @@ source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/kit.tcl
 source $flow_dir/report.tcl
+source $flow_dir/hold_report.tcl
 source $flow_dir/clock_pads.tcl
 set out $::env(RLA_STAGE_DIR)
 set reports $::env(RLA_REPORT_DIR)
@@ -659,41 +660,6 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
-
-# Hold buffers by the clock that captures the paths through them
-proc report_hold_buffers {file} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cell_area 0.0
-  set by_clock {}
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
-    set clock unconstrained
-    set paths [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min]
-    if {[llength $paths]} {
-      set clock [get_name [get_property [lindex $paths 0] endpoint_clock]]
-    }
-    dict set by_clock $clock [expr {([dict exists $by_clock $clock] ? [dict get $by_clock $clock] : 0.0) + $area}]
-    incr count
-  }
-  set out [open $file w]
-  puts $out [format "%-16s %10s %8s" clock area_um2 pct]
-  set total 0.0
-  foreach clock [lsort [dict keys $by_clock]] {
-    set area [dict get $by_clock $clock]
-    set total [expr {$total + $area}]
-    puts $out [format "%-16s %10.2f %7.2f%%" $clock $area [expr {100.0 * $area / $cell_area}]]
-  }
-  puts $out [format "%-16s %10.2f %7.2f%%" total $total [expr {100.0 * $total / $cell_area}]]
-  puts $out [format "%-16s %10d" hold_buffers $count]
-  puts $out [format "%-16s %10.2f" cell_area_um2 $cell_area]
-  close $out
-}
 
 # Reports
 report_clocks $reports/cts_clocks.rpt
