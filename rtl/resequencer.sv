@@ -89,14 +89,18 @@ module resequencer
   // release visits and registrations issued normally rely on release room at issue. Every other
   // event checks the queue again two cycles later and, when it is full, leaves complete fragments
   // in their slots.
-  logic [1:0] release_count;
-  logic [1:0] walk_count;
-  logic       d_release_need;
-  logic       d_walk_need;
-  logic       release_room;
-  logic       walk_room;
+  localparam int RELEASE_DEPTH = 64;
+  localparam int RELEASE_BITS = $clog2(RELEASE_DEPTH);
 
-  assign release_room = {1'b0, release_count} + {2'd0, d_release_need} <= 3'd2;
+  logic [RELEASE_BITS:0] release_count;
+  logic [1:0]            walk_count;
+  logic                  d_walk_need;
+  logic                  release_room;
+  logic                  walk_room;
+
+  // An event issued now pushes after the two ahead of it, and the oldest of those may still sit in
+  // the staging register, so room means space for three groups of four.
+  assign release_room = release_count <= (RELEASE_BITS + 1)'(RELEASE_DEPTH - 12);
   assign walk_room = {1'b0, walk_count} + {2'd0, d_walk_need} <= 3'd1;
 
   // A registration issued without release room is a trial. It stays in the page store's register
@@ -344,10 +348,8 @@ module resequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d_release_need <= '0;
       d_walk_need <= '0;
     end else begin
-      d_release_need <= r_valid && (r_kind[K_REG] || r_kind[K_END] || r_kind[K_SWEEP] || r_kind[K_VISIT]);
       d_walk_need <= r_valid && (r_kind[K_END] || r_kind[K_CLEAR]);
     end
   end
@@ -432,7 +434,7 @@ module resequencer
     c_found <= found;
     c_near <= near;
     c_trial <= d_trial;
-    c_room <= release_count != 2'd3;
+    c_room <= release_count <= (RELEASE_BITS + 1)'(RELEASE_DEPTH - 8);
     c_late_pass <= late_pass;
     c_advance <= (d_kind[K_REG] && d_enable && synced) || found || sweep_due || (d_kind[K_VISIT] && synced);
     if (d_kind[K_REG]) begin
@@ -555,24 +557,83 @@ module resequencer
     end
   end
 
-  // Released fragments
-  resequencer_queue #(
-    .TAG_BITS (1),
-    .DEPTH    (3)
-  ) u_release_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .write      (c_valid && c_room && (c_kind[K_REG] || c_kind[K_END] || c_kind[K_SWEEP] || c_kind[K_VISIT])),
-    .push_mask  (release_mask & {4{c_valid}}),
-    .push_page  (release_page),
-    .push_tag   (1'b0),
-    .count      (release_count),
-    .head_valid (rel_valid),
-    .head_page  (rel_page),
-    .head_tag   (),
-    .pop        (rel_pop)
-  );
+  // Released fragments, one head page an entry. The group of an event is staged for a cycle and
+  // then packed lowest slot first, which keeps the packing off the window update path.
+  logic                         stage_valid;
+  logic [3:0]                   stage_mask;
+  logic [3:0][8:0]              stage_page;
+  logic [3:0][1:0]              stage_place;
+  logic [2:0]                   stage_count;
+  logic [3:0][8:0]              lane_page;
+  logic [RELEASE_BITS-1:0]      release_write;
+  logic [RELEASE_BITS-1:0]      release_read;
+  logic [RELEASE_DEPTH-1:0][8:0] release_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= c_valid && c_room && |release_mask
+                     && (c_kind[K_REG] || c_kind[K_END] || c_kind[K_SWEEP] || c_kind[K_VISIT]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      stage_mask <= release_mask;
+      stage_page <= release_page;
+    end
+  end
+
+  always_comb begin
+    logic [2:0] place;
+    place = '0;
+    lane_page = '0;
+    for (int j = 0; j < 4; j++) begin
+      stage_place[j] = 2'(place) + release_write[1:0];
+      if (stage_mask[j]) begin
+        lane_page[stage_place[j]] = stage_page[j];
+      end
+      place = place + {2'd0, stage_mask[j]};
+    end
+    stage_count = stage_valid ? place : 3'd0;
+  end
+
+  for (genvar e = 0; e < RELEASE_DEPTH; e++) begin : g_release
+    logic                    gated_clk;
+    logic [RELEASE_BITS-1:0] offset;
+    logic [8:0]              stored;
+
+    assign offset = RELEASE_BITS'(e) - release_write;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (offset < RELEASE_BITS'(stage_count)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= lane_page[e % 4];
+    end
+
+    assign release_entry[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_write <= '0;
+      release_read <= '0;
+      release_count <= '0;
+    end else begin
+      release_write <= release_write + RELEASE_BITS'(stage_count);
+      release_read <= release_read + RELEASE_BITS'(rel_pop);
+      release_count <= release_count + (RELEASE_BITS + 1)'(stage_count) - (RELEASE_BITS + 1)'(rel_pop);
+    end
+  end
+
+  assign rel_valid = release_count != '0;
+  assign rel_page = release_entry[release_read];
 
   // Frees of dropped fragments
   resequencer_walk u_walk (
@@ -641,5 +702,8 @@ module resequencer
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) !c_valid || phase);
   assert property (@(posedge clk) disable iff (!rst_n) !issue || !phase);
+  assert property (@(posedge clk) disable iff (!rst_n) !rel_pop || rel_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   release_count + (RELEASE_BITS + 1)'(stage_count) <= (RELEASE_BITS + 1)'(RELEASE_DEPTH));
 
 endmodule
