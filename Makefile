@@ -38,7 +38,7 @@ sim: $(SIM_DIR)/obj/Vrla_tb
 .PHONY: known-misses
 known-misses: $(SIM_DIR)/obj/Vrla_tb
 	status=0; \
-	for miss in quota:member_pause multilink:multilink_pause; do \
+	for miss in quota:member_pause; do \
 	  $(SIM_DIR)/obj/Vrla_tb +test=$${miss%:*} +$${miss#*:} +period_ns=1.17647 > $(SIM_DIR)/$${miss#*:}.log 2>&1; \
 	  echo "$${miss#*:}: $$(grep -m1 -e '^BENCH' $(SIM_DIR)/$${miss#*:}.log)"; \
 	  grep -q "^BENCH PASS" $(SIM_DIR)/$${miss#*:}.log || status=1; \
