@@ -582,8 +582,12 @@ Events
   fragments keep their pages until their end events, which then find no slot.
 
 One event can release up to four fragments (an end that completes slot 0 with
-slots 1 to 3 complete), so the resequencer keeps its releases in groups of up
-to four. An event that finds the release queue full leaves complete fragments
+slots 1 to 3 complete). The release queue holds 64 head pages, one a
+fragment, for the whole block. An event's releases are staged for a cycle and
+then written lowest slot first, and an event is issued only while the queue
+has room for the three events ahead of it, 12 pages. It drains as the NP takes
+beats, so in a pause of ``np_ready`` it rarely fills before the slices' output
+queues do. An event that finds the release queue full leaves complete fragments
 in their slots and marks the bundle as held. A release visit, which comes
 ahead of slice events, moves each held window on once the queue has room. A
 registration that arrives while the queue is full is applied as usual unless

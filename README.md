@@ -63,18 +63,17 @@ and passes on main (run D1, `runs/d1_defects_at_the_ports.rst`).
 | A `CHAN_CFG` change closes the frame with the new configuration's frame flags (`np_sop` on the rest of a prefix, a beat for a channel that had no word) | S3 takes the old frame flags carried beside the old bundle | `+test=reprovision` |
 | Bit mode: a frame of 63 or 127 whole bytes and some bits gets one byte more | a full page whose last line a flag or abort in the next word can still shorten stays open for that word | `+test=hdlc` |
 | Octet words whose flags close no byte take two issue slots, so restarts and runt words lose lane words | a flag or abort of a frame with no byte is idle within the pass, in both HDLC modes | `+test=hdlc` and `+test=workload` |
-| The register port can acknowledge an access that a core reset cancelled | the core reset leaves the completion toggle alone and the core clears it when it becomes ready; the port's qualified crossing is narrowed to the held data | `make known-misses` | the testbench cases of the design's known misses (open items), each with its plusarg; fails while any of them fails |
-| `make reg-port-test` |
+| The register port can acknowledge an access that a core reset cancelled | the core reset leaves the completion toggle alone and the core clears it when it becomes ready; the port's qualified crossing is narrowed to the held data | `make reg-port-test` |
 | The hand-off LEF obstructs M1 to M4 over the monitor keep-out | the views stage cuts M1 to M4 open over the keep-out and checks the LEF | own check `scripts/check_lef_keepout.py`, with a bad input |
 
 A second round mends what the first left or broke. Each case fails on
-83da364 and passes on main, except the two known misses (open items).
+83da364 and passes on main, except the known miss of member pages (open items).
 
 | Defect | Mend | Testbench case |
 |---|---|---|
 | One-line pages fill the output queue in a 1.6 us `np_ready` pause with 16 channels a slice | a plain page closes after every line only at the page budget, 39 open plain and member pages a slice, and a page is freed as its last beat enters the beat buffer | `+test=pool` |
 | Member pages leave plain lines without a page in 0.4 us pauses | member pages count in the page budget; not met at 92 member pages (known miss) | `+test=quota +member_pause` |
-| Bundles beside plain traffic lose lane words in 0.4 us pauses | ends and most registrations no longer wait for release room, complete fragments stay in their windows until a release visit; not met (known miss) | `+test=multilink +multilink_pause` |
+| Bundles beside plain traffic lose lane words in 0.4 us pauses | ends and most registrations no longer wait for release room, complete fragments stay in their windows until a release visit, and the release queue holds 64 head pages in place of three groups | `+test=multilink` |
 | Words that end no frame with bytes still take two issue slots (an octet abort after a flag, a hunting bit-mode channel whose flag lies past the first byte, `lane_start` on a channel without a frame) | the octet decoder records an escape right after a flag, a second bit decoder in S1 decodes from the first flag with data behind it, and such a `lane_start` only restarts the decoder | `+test=hdlc` |
 | The context sweep sends a bit-mode page held for the next word | the sweep passes over a held page unless the slice is short of pages | `+test=window` |
 
@@ -247,24 +246,16 @@ now commit dafe5d3.
 
 ## Open items
 
-- Two known misses of the interface's supported load fail their testbench
-  cases, which `make known-misses` runs outside the sign-off runs and CI:
-  - With 92 member pages in a slice, plain traffic at the full rate loses
-    lines in 0.4 us pauses of `np_ready` (`+test=quota +member_pause`:
-    `NO_PAGE` 5). Above 40 member pages every plain page holds one line, and
-    the 36 free pages do not hold the 31 to 37 lines and frame tails of a
-    pause at the full slice rate. No page budget can meet this, since a
-    budget that lets few busy channels keep four-line pages runs out with
-    many. The interface now bounds member pages beside such traffic at 40 a
-    slice, against the `MEMBER_QUOTA` of 96 that the architecture sets.
-  - Bundles beside plain traffic lose lane words in 0.4 us pauses
-    (`+test=multilink +multilink_pause`: `LANE_LOST` 23 to 25 a lane). The
-    resequencer now leaves complete fragments in their windows while its
-    release queue is full, but the queue holds three groups for the whole
-    block, and a registration that must pass a complete fragment still waits
-    at the port and holds up the multilink events of every slice. A release
-    queue of one head page a fragment, 64 deep, is the mend in view; it has
-    not been simulated.
+- A known miss of the interface's supported load fails its testbench case,
+  which `make known-misses` runs outside the sign-off runs and CI. With 92
+  member pages in a slice, plain traffic at the full rate loses lines in
+  0.4 us pauses of `np_ready` (`+test=quota +member_pause`: `NO_PAGE` 5).
+  Above 40 member pages every plain page holds one line, and the 36 free
+  pages do not hold the 31 to 37 lines and frame tails of a pause at the full
+  slice rate. No page budget can meet this, since a budget that lets few busy
+  channels keep four-line pages runs out with many. The interface bounds
+  member pages beside such traffic at 40 a slice, against the `MEMBER_QUOTA`
+  of 96 that the architecture sets.
 - In bit mode a context sweep sends a page held for the channel's next word
   when the slice is at its page budget or below `LOW_WATERMARK`. If that
   word then takes bits back from the page's last line, the frame ends with
