@@ -140,9 +140,11 @@ include model/model.mk
 # checks read the final database and the views, never the command's folder. The command's verdict is kept,
 # and the own checks run even when it fails, so that one run gives every figure.
 WHOLE_SIGNOFF_JOBS ?= 8
+# RECORD=--record writes the run's figures to runs/signoff.csv, after a change that moves them
+RECORD ?=
 
 signoff: $(RLA_DIR)/final/rla.odb
-	$(SIGNOFF) -j $(WHOLE_SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1 & command=$$!; status=0; \
+	$(SIGNOFF) -j $(WHOLE_SIGNOFF_JOBS) $(RECORD) > $(BUILD)/signoff.log 2>&1 & command=$$!; status=0; \
 	$(MAKE) views > $(BUILD)/views_beside_signoff.log 2>&1 || { tail -20 $(BUILD)/views_beside_signoff.log; status=1; }; \
 	$(MAKE) -j 2 --output-sync=target own-checks own-checks-selftest || status=1; \
 	wait $$command || status=1; tail -5 $(BUILD)/signoff.log; exit $$status
