@@ -240,9 +240,10 @@ store and the register port, and the output queues grow from 32 to 64 pages.
 Synthesis of the mends without the bit-mode one gives 12,682 um2 of cells
 (run D1). The second round of mends changes the HDLC decoders, the slices'
 page close and sweep, the page store's budget, the output reader's page free
-and the resequencer's releases, and placement gives 15,067.6 um2 of cells,
-56.22% utilization and +24.0 ps of clk_core setup (run D3). The RTL freeze is
-now commit dafe5d3.
+and the resequencer's releases, and the resequencer's release queue now holds
+64 head pages in place of three groups. Placement gives 15,404.0 um2 of cells,
+56.74% utilization and +23.9 ps of clk_core setup (run D4). The RTL freeze is
+now commit 21f7405.
 
 ## Open items
 
@@ -264,10 +265,10 @@ now commit dafe5d3.
 - The LEF obstructs M5 and up over the whole block, keep-out included, since
   the block's M5 and M6 straps and its signals cross the keep-out. A chip
   router reading it reaches the monitor only on M1 to M4 inside the keep-out.
-- The twelve bench runs take about 190 s of simulation on this machine
-  (sign-off's note asks for under 40 s); the workload run alone drives
-  about 300 us, most of it writing every channel's register for the line-rate
-  cases.
+- The twelve bench runs take about 218 s of simulation on this machine
+  (rtl-checks at 5fa7f7c; sign-off's note asks for under 40 s); the workload
+  run alone drives about 300 us, most of it writing every channel's register
+  for the line-rate cases.
 
 - The Liberty models carry the constraints' derate through run-time copies
   of the kit's libraries with scaled cell delays, since `write_timing_model`
@@ -285,7 +286,7 @@ now commit dafe5d3.
 - Utilization is 55.87% placed in release 1.0 (run C6), 54.53% at the RTL
   freeze dd730ae (run U1), 55.50% with the first mends of the defects at the
   ports (run D1, the output queues' 896 further flops most of the rise) and
-  56.22% with the second (run D3), over
+  56.74% with the second and the release queue (run D4), over
   the 53% that the fixed outline was sized for, because the member page
   records added 9.2% of cell area (run C5). Three attempts (runs U1, U2 and
   U4) left dd730ae at 54.53%, listed in `signoff/pending`: the
@@ -323,24 +324,18 @@ now commit dafe5d3.
   word is lost below a term of about 60 once idle flags take one slot, since
   the bound is sufficient rather than tight. The case therefore checks that a loss is counted, not that one
   starts just past the bound.
-- On main (CI at ebe0d3f) the mutant groups pass with 26 of 30 and 15 of 20
-  in control. The survivors are 5 (the octet decoder's escape probe), 6, 14
-  (the resequencer's search for the lowest held bundle), 19, and in control
-  91, 93 (the slice's idle start of an octet channel), 97, 106 (the register
-  port's access load) and 108 (the page store's head-page read). Held
-  windows arise only in the multilink known miss, which the sign-off runs
-  leave out, so 14 needs that case to pass first. Better tests for 5, 93, 106
-  and 108 have not been written.
-- Mutants that survive the bench: 6 and 13 of 30, and 91, 104 and 105 of 20 in
-  control (rtl-checks in CI at caab59f). Mutant 105 turns the page store's
-  head-page read of a slot into a read and a write of the same word, which the
-  SRAM model hides, so no port shows it. The others are listed in
-  `runs/s1_signoff_of_c2.rst`. On the RTL of run U1 the sample changes with
-  the new clock gates, and 27 of 30 and 16 of 20 in control are caught (bars
-  85% and 70%). Besides 6, 13 and 91 as before, 105 (the register port's
-  access load) and 106 (the page store's slot write), two new ones survive: 19 inverts the enable of one page
-  record's gate (slice 2, page 41) and 96 ties the page match of another's
-  (slice 1, page 72) to 1. The bench's multilink runs open member frames on
-  few of each slice's 128 pages, so a wrong record of an unused page never
-  reaches a port. The testbench is part of the specification's lock, so the
-  better test these need cannot be added here.
+- On main (rtl-checks at 5fa7f7c) the mutant groups catch 28 of 30 and 17 of
+  20 in control (bars 85% and 70%). Four survivors show nothing at the ports
+  that the interface fixes: 7 starts slice 0's round-robin at lane 2 after a
+  reset, which changes only word timing; 91 takes a lane FIFO's flush limit
+  one clk_core cycle early, which matters only with a metastable
+  synchronizer, and zero-delay simulation has none; 106 loads the register
+  port's access address on every other edge, and the held address changes
+  only with the request toggle, two edges ahead (`make reg-port-test` passes
+  with it too); 108 turns the page store's head read of a slot into a read and
+  a write of the same word, which the SRAM model hides. Survivor 19 rewrites
+  the resequencer's first walk-queue entry on every push, which loses a chain
+  free when two are queued; no bench run queues two.
+- Line and branch coverage is 99.0% and 98.9% (rtl-checks at 5fa7f7c). The
+  resequencer's held windows, release visits and trial registrations are
+  never reached, since the bench no longer fills the 64-entry release queue.
