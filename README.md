@@ -265,8 +265,8 @@ now commit 21f7405.
 - The LEF obstructs M5 and up over the whole block, keep-out included, since
   the block's M5 and M6 straps and its signals cross the keep-out. A chip
   router reading it reaches the monitor only on M1 to M4 inside the keep-out.
-- The twelve bench runs take about 218 s of simulation on this machine
-  (rtl-checks at 5fa7f7c; sign-off's note asks for under 40 s); the workload
+- The twelve bench runs take about 223 s of simulation on this machine
+  (mutant group at b9af0cf; sign-off's note asks for under 40 s); the workload
   run alone drives about 300 us, most of it writing every channel's register
   for the line-rate cases.
 
@@ -324,18 +324,15 @@ now commit 21f7405.
   word is lost below a term of about 60 once idle flags take one slot, since
   the bound is sufficient rather than tight. The case therefore checks that a loss is counted, not that one
   starts just past the bound.
-- On main (rtl-checks at 5fa7f7c) the mutant groups catch 28 of 30 and 17 of
-  20 in control (bars 85% and 70%). Four survivors show nothing at the ports
-  that the interface fixes: 7 starts slice 0's round-robin at lane 2 after a
-  reset, which changes only word timing; 91 takes a lane FIFO's flush limit
-  one clk_core cycle early, which matters only with a metastable
-  synchronizer, and zero-delay simulation has none; 106 loads the register
-  port's access address on every other edge, and the held address changes
-  only with the request toggle, two edges ahead (`make reg-port-test` passes
-  with it too); 108 turns the page store's head read of a slot into a read and
-  a write of the same word, which the SRAM model hides. Survivor 19 rewrites
-  the resequencer's first walk-queue entry on every push, which loses a chain
-  free when two are queued; no bench run queues two.
-- Line and branch coverage is 99.0% and 98.9% (rtl-checks at 5fa7f7c). The
-  resequencer's held windows, release visits and trial registrations are
-  never reached, since the bench no longer fills the 64-entry release queue.
+- The mutant groups catch 29 of 30 and 17 of 20 in control (bars 85% and
+  70%; mutant group at b9af0cf, whose testbench main carries). The four
+  survivors show nothing at the ports that the interface fixes: 7 starts
+  slice 0's round-robin at lane 2 after a reset, which changes only word
+  timing; 91 takes a lane FIFO's flush limit one clk_core cycle early, which
+  matters only with a metastable synchronizer, and zero-delay simulation has
+  none; 106 loads the register port's access address on every other edge,
+  and the held address changes only with the request toggle, two edges
+  ahead (`make reg-port-test` passes with it too); 108 turns the page
+  store's head read of a slot into a read and a write of the same word,
+  which the SRAM model hides. Line and branch coverage is 100% and 100%
+  with four written exclusions (coverage group at 5a70fd4).
