@@ -81,16 +81,32 @@ def first_pin(pin, net):
     return pin
 
 
+def private_path(cells, position, index):
+    """True when the repeaters between the cell at position and the next chain input drive nothing else,
+    so that the swap moves the chain alone. A slew buffer shared with functional loads would move those
+    loads too, and the planted stage would then have more than one capture flop."""
+    net = insts[cells[position]["name"]].findITerm("QN").getNet()
+    pin = chain_input(cells, position, index)
+    while pin.getNet() != net:
+        sinks = [iterm for iterm in pin.getNet().getITerms() if iterm.isInputSignal()]
+        if len(sinks) + len(list(pin.getNet().getBTerms())) != 1:
+            return False
+        pin = driver(pin.getNet()).getInst().findITerm("A")
+    return True
+
+
 stage = None
 for chain in chains:
     for position, cell in enumerate(chain["cells"][:-1]):
-        if cell["kind"] == "flop" and is_first_stage(insts[cell["name"]]):
+        if (cell["kind"] == "flop" and is_first_stage(insts[cell["name"]])
+                and private_path(chain["cells"], position, chain["index"])):
             stage = (chain, position)
             break
     if stage:
         break
 ender = next(chain for chain in chains if chain is not stage[0] and chain["cells"][-1]["clock"] == "clk_core"
-             and chain["cells"][-2]["kind"] == "flop")
+             and chain["cells"][-2]["kind"] == "flop"
+             and private_path(chain["cells"], len(chain["cells"]) - 1, chain["index"]))
 last = (ender, len(ender["cells"]) - 1)
 
 # Swap the scan inputs, then the pins that carry each flop's output on along its chain
