@@ -359,3 +359,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - not run
      - 15,067.6 placed (56.22%)
      - `d3_defects_second_round.rst`
+   * - D4
+     - abfe7a3 (RTL 21f7405; clean clone, empty build folder)
+     - detailed route; stopped in the ECO
+     - +23.9 after placement, +19.7 after the tree, +8.0 at global route
+     - 0
+     - +11.9 ps after the tree with 3,935 hold buffers (2.42%); +32.4 and +9.0 ps at global route (SS, FF)
+     - 0
+     - 0 router markers after routing
+     - 15,404.0 placed (56.74%)
+     - `d4_layout_of_all_mends.rst`

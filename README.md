@@ -21,10 +21,11 @@ as routed (`scripts/layout_picture.py` and `scripts/clock_tree_picture.py`,
 both run A1).
 
 **Status: release 1.0 (commit 242439f) is the signed-off design. Main carries
-two rounds of mends of defects at the ports of release 1.0 (below), with two
-known misses, and is not signed off. The layout of all the mends has not been
-run. Run D2 took the first round (83da364) through routing and the ECO
-(`runs/d2_layout_of_the_first_mends.rst`), and run D3 placed the second.** One `make signoff`
+two rounds of mends of defects at the ports of release 1.0 (below), with one
+known miss, and is not signed off. Run D4 took the RTL of all the mends
+(21f7405) through detailed routing with no overflow and no router marker
+(`runs/d4_layout_of_all_mends.rst`); its ECO, final stage, views and sign-off
+have not been run.** One `make signoff`
 from a clean checkout of 242439f with an empty build folder (run C13,
 `runs/c13_clean_checkout.rst`) built every stage, ran the sign-off command in
 both modes at every corner and every own check with its bad input, in 2 h
