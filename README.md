@@ -74,7 +74,7 @@ A second round mends what the first left or broke. Each case fails on
 |---|---|---|
 | One-line pages fill the output queue in a 1.6 us `np_ready` pause with 16 channels a slice | a plain page closes after every line only at the page budget, 39 open plain and member pages a slice, and a page is freed as its last beat enters the beat buffer | `+test=pool` |
 | Member pages leave plain lines without a page in 0.4 us pauses | member pages count in the page budget; not met at 92 member pages (known miss) | `+test=quota +member_pause` |
-| Bundles beside plain traffic lose lane words in 0.4 us pauses | ends and most registrations no longer wait for release room, complete fragments stay in their windows until a release visit, and the release queue holds 64 head pages in place of three groups | `+test=multilink` |
+| Bundles beside plain traffic lose lane words in 0.4 us pauses | ends and most registrations no longer wait for release room, complete fragments stay in their windows until a release visit, and the release queue holds 64 head pages | `+test=multilink` |
 | Words that end no frame with bytes still take two issue slots (an octet abort after a flag, a hunting bit-mode channel whose flag lies past the first byte, `lane_start` on a channel without a frame) | the octet decoder records an escape right after a flag, a second bit decoder in S1 decodes from the first flag with data behind it, and such a `lane_start` only restarts the decoder | `+test=hdlc` |
 | The context sweep sends a bit-mode page held for the next word | the sweep passes over a held page unless the slice is short of pages | `+test=window` |
 
@@ -241,8 +241,7 @@ store and the register port, and the output queues grow from 32 to 64 pages.
 Synthesis of the mends without the bit-mode one gives 12,682 um2 of cells
 (run D1). The second round of mends changes the HDLC decoders, the slices'
 page close and sweep, the page store's budget, the output reader's page free
-and the resequencer's releases, and the resequencer's release queue now holds
-64 head pages in place of three groups. Placement gives 15,404.0 um2 of cells,
+and the resequencer's releases, whose queue holds 64 head pages. Placement gives 15,404.0 um2 of cells,
 56.74% utilization and +23.9 ps of clk_core setup (run D4). The RTL freeze is
 now commit 21f7405.
 
