@@ -42,7 +42,7 @@ Stages
      - markers 34,463, 4,537, 2,956, 73, 5, 5 and 0 after each iteration; 1,054,018 um of wire; peak 42.5 GB
    * - ECO
      - stopped unfinished
-     -
+     - on extracted parasitics before repair: setup +5.3, +285.1 and +396.2 ps, hold +4.8, +2.3 and -7.8 ps at SS, TT and FF
 
 Detailed routing took 3 h 19 min at 14 threads, against 49 min in run C13
 and 2 h 18 min in run D2, which ran beside simulations. Two testbench compiles and simulations of 3 threads ran
