@@ -37,6 +37,7 @@ module page_store_free_map
   logic [7:0]        member_next;
   logic [7:0]        held;
   logic [7:0]        held_next;
+  logic [7:0]        open_next;
 
   always_comb begin
     freed = '0;
@@ -75,6 +76,7 @@ module page_store_free_map
   // Pages held outside the queues: member pages, and plain pages taken and not yet closed. A plain
   // page leaves this count when its closing slot write enters the event queue.
   assign held_next = held + {7'd0, taken} - {7'd0, free_valid & free_member} - {6'd0, plain_closed};
+  assign open_next = held_next - member_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,7 +98,7 @@ module page_store_free_map
       member_count <= member_next;
       quota_ok <= member_next < {1'b0, member_quota};
       held <= held_next;
-      budget_full <= held_next >= 8'(PAGE_BUDGET);
+      budget_full <= open_next >= 8'(PAGE_BUDGET) || (held_next >= 8'(HELD_LIMIT) && open_next >= 8'(OPEN_FLOOR));
     end
   end
 

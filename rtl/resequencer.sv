@@ -89,7 +89,10 @@ module resequencer
   // release visits and registrations issued normally rely on release room at issue. Every other
   // event checks the queue again two cycles later and, when it is full, leaves complete fragments
   // in their slots.
-  localparam int RELEASE_DEPTH = 64;
+  // A 0.4 us pause of np_ready at the full line rate gathers up to 49 released fragments of 40
+  // bytes. With 128 entries the queue holds them beside the room margin, so that no event waits for
+  // release room within the supported load.
+  localparam int RELEASE_DEPTH = 128;
   localparam int RELEASE_BITS = $clog2(RELEASE_DEPTH);
 
   logic [RELEASE_BITS:0] release_count;

@@ -6,11 +6,14 @@ package rla_pkg;
   // Closed plain pages of one slice that wait for the reader
   localparam int PLAIN_QUEUE_DEPTH = 64;
 
-  // Open plain pages and member pages of a slice at which every plain page closes after each line.
-  // The pages closed and not yet freed are at most 87: the 16-entry event queue, the output queue,
-  // the reader's fetch queue and current page (5) and two on their way back. The flag reaches S4 one
-  // pass late, so a slice holds at most one page more than this, and 39 + 1 + 87 fits slice 3's 127.
+  // Page budget. A plain page taken at the budget closes after its line. The budget is 39 open
+  // plain pages, and fewer as member pages grow, so that open plain and member pages together stay
+  // below 80 and 48 pages are left for closed pages. The one-line pages of a 0.4 us pause at the
+  // full slice rate and the pages that the reader holds need 46. At any member count 8 plain pages
+  // may stay open, so that a few busy channels keep pages of four lines beside a full quota.
   localparam int PAGE_BUDGET = 39;
+  localparam int HELD_LIMIT = 80;
+  localparam int OPEN_FLOOR = 8;
   localparam logic [8:0] NULL_PAGE = 9'd511;
 
   typedef enum logic [1:0] {

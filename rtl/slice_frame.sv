@@ -158,11 +158,12 @@ module slice_frame
   assign write_a_row = {a_page, a_room ? lines_in[1] : 1'b0};
   assign write_a_sel = a_room ? lines_in[0] : 1'b0;
 
-  // A full page, or below the watermark any plain page, closes unless the frame ends in this
-  // pass; then the tail line can still use the page and the end closes it.
+  // A full page closes unless the frame ends in this pass, so that the tail line can still use it.
+  // At the page budget or below the watermark a page taken for this line closes after it, while
+  // pages opened earlier keep taking lines, because closing them early only uses more pages.
   assign keep_full = end_now && tail_bytes == 4'd0;
   assign a_plain_close = write_a && !registered_in && !a_register && !hold
-                         && ((a_lines == LS_FULL && !keep_full) || (!end_now && low_pages));
+                         && ((a_lines == LS_FULL && !keep_full) || (!end_now && low_pages && !a_room));
 
   // A held full page closes with the channel's next word as it would have with its fourth line,
   // unless a flag or abort in that word takes bits back from it; then it carries the frame end.
@@ -247,12 +248,11 @@ module slice_frame
   assign end_only_alloc = end_only && alloc_valid;
   assign delivered = end_close || end_only || (end_now && b_fail);
 
-  // Sweep. A plain page whose last line is at risk stays open for the channel's next word. Below
-  // the page reserve the sweep sends it as it stands, so that a channel that stops there for good
-  // does not keep a page the slice needs.
+  // Sweep. A plain page whose last line is at risk waits for the channel's next word at any page
+  // count, because sending it would deliver a byte that a flag in that word can take back.
   logic sweep_close;
 
-  assign sweep_close = sweep && page_open(lines_in) && mark_in && (registered_in || !hold || low_pages);
+  assign sweep_close = sweep && page_open(lines_in) && mark_in && (registered_in || !hold);
 
   // A fragment that finds no page for A ends here, with its full page as the last one
   logic quota_close;
