@@ -569,7 +569,9 @@ line. A plain page closes after four lines, at the frame end, or after every
 line while its slice holds 39 or more open plain pages and member pages
 together, or has fewer free pages than ``LOW_WATERMARK``. A full page stays
 open when the frame ends in the same pass, so the end rides on its last
-beat. In bit mode the close is found at the flag's final 0, so a frame whose
+beat. In bit mode a plain page whose last line a flag or abort in the
+channel's next word can still shorten stays open for that word, across sweep
+passes too. In bit mode the close is found at the flag's final 0, so a frame whose
 FCS ends one word and whose flag lies in the next gets an end-only burst when
 that line filled the page. A closed page is one burst.
 
@@ -691,11 +693,8 @@ member page, including a full one waiting for its link, ends its fragment with
 an error, so the fragment is dropped and the rest of it on the line is
 discarded.
 
-In bit mode a full plain page whose last line a flag or abort in the channel's
-next word can still shorten stays open for that word, across passes too. Only
-while the slice is short of pages (see Pages and bursts) does a pass send it as
-it stands. If the next word then takes bits back from that line, the frame ends
-with ``np_err`` and one byte more than its whole bytes.
+In bit mode a plain page whose last line a flag or abort in the channel's
+next word can still shorten stays open for that word, across passes too.
 
 Concurrent requests
 -------------------
@@ -838,7 +837,8 @@ them it counts what it drops.
      - as for words per slice
    * - Member pages
      - ``MEMBER_QUOTA`` per slice. A fragment holds one page per started 64
-       bytes from its first line until its last beat is in the beat buffer.
+       bytes from its first line until its last beat is in the four-beat output
+       buffer, which keeps each beat until the NP takes it.
        Beside plain traffic at full rate with pauses of ``np_ready``, at most
        40 member pages a slice.
      - ``ML_QUOTA``, and the fragment is dropped. Beyond 40 in a pause,

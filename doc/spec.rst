@@ -462,12 +462,12 @@ the configuration is cleared, because a channel in mode off ignores the rest
 of its context and switching it on starts every field over. A timer starts a
 context sweep every ``CTX_SWEEP`` x 1,024 cycles. The sweep visits every
 context in idle issue slots and closes a page that has seen no line since the
-previous pass, so a stalled channel cannot hold pages. In bit mode a full
-plain page whose last line a flag or abort in the next word can still shorten
-stays open for that word, and the sweep passes it over too unless the slice is
-at its page budget or below ``LOW_WATERMARK``. A page that the sweep sends then
-can lose the bits that the next word takes back, and its frame ends with
-``np_err`` and one byte more than its whole bytes. A full member page that
+previous pass, so a stalled channel cannot hold pages. In bit mode a plain
+page whose last line a flag or abort in the next word can still shorten stays
+open for that word, and the sweep passes it over at any page count, because
+sending it would deliver a byte that the flag can take back. A channel that
+stops there for good keeps that one page until a ``CHAN_CFG`` write or a
+``lane_start`` ends its frame. A full member page that
 is waiting for its link is treated the same way: the line that filled it
 counts, and it is closed only when no line has arrived since the previous
 pass.
