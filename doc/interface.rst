@@ -308,7 +308,8 @@ of its members is a plain frame.
 
 ``LOW_WATERMARK`` and ``MEMBER_QUOTA`` apply to every slice from the cycle
 after the write. A slice with fewer free pages than ``LOW_WATERMARK`` closes
-every plain page after each line (see Pages and bursts). A new sweep interval takes effect within one unit of 1,024
+each plain page that it allocates after that page's first line (see Pages and
+bursts). A new sweep interval takes effect within one unit of 1,024
 cycles. With an interval of 0 a pass starts every 256 cycles, so passes run
 back to back.
 
@@ -565,9 +566,11 @@ Pages and bursts
 
 Lines of 16 bytes fill 64-byte pages. A page is allocated when the channel's
 first line of that page completes, or at the frame end for a partial first
-line. A plain page closes after four lines, at the frame end, or after every
-line while its slice holds 39 or more open plain pages and member pages
-together, or has fewer free pages than ``LOW_WATERMARK``. A full page stays
+line. A plain page closes after four lines or at the frame end. A page
+allocated while its slice is at the page budget or has fewer free pages than
+``LOW_WATERMARK`` closes after that one line, and pages opened before it go on
+to four lines. The page budget is 39 open plain pages, or 80 less the member
+pages where that is fewer, and never less than 8. A full page stays
 open when the frame ends in the same pass, so the end rides on its last
 beat. In bit mode a plain page whose last line a flag or abort in the
 channel's next word can still shorten stays open for that word, across sweep
@@ -575,11 +578,10 @@ passes too. In bit mode the close is found at the flag's final 0, so a frame who
 FCS ends one word and whose flag lies in the next gets an end-only burst when
 that line filled the page. A closed page is one burst.
 
-Every slice stops taking words while its output queue is full. With at most
-40 member pages a plain line therefore always finds a free page, and with more
-it can find none during a pause of ``np_ready`` (see Supported load). Such a
-line is dropped with the rest of the frame's lines, and ``NO_PAGE`` counts
-once. The frame's end is delivered
+Every slice stops taking words while its output queue is full. Within the
+supported load a plain line therefore always finds a free page. A line that
+finds none is dropped with the rest of the frame's lines, and ``NO_PAGE``
+counts once. The frame's end is delivered
 with ``np_err``, as an end-only burst if a page is free by then. If no page is
 free at the end either, the frame ends without ``np_eop``.
 
@@ -838,11 +840,13 @@ them it counts what it drops.
    * - Member pages
      - ``MEMBER_QUOTA`` per slice. A fragment holds one page per started 64
        bytes from its first line until its last beat is in the four-beat output
-       buffer, which keeps each beat until the NP takes it.
-       Beside plain traffic at full rate with pauses of ``np_ready``, at most
-       40 member pages a slice.
-     - ``ML_QUOTA``, and the fragment is dropped. Beyond 40 in a pause,
-       ``NO_PAGE`` for plain lines.
+       buffer, which keeps each beat until the NP takes it. Beside plain
+       traffic at the full rate with pauses of ``np_ready``, up to 72 member
+       pages a slice with any number of busy plain channels, and up to
+       ``MEMBER_QUOTA`` with at most 8 plain channels of the slice inside
+       frames.
+     - ``ML_QUOTA``, and the fragment is dropped. Beyond 72 member pages with
+       more busy plain channels, ``NO_PAGE`` for plain lines in a pause.
    * - Member links per bundle and their skew
      - At most four member links with fragments in flight. Fragment n must not
        register before every fragment numbered n - 4 or lower has ended. With

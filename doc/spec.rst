@@ -405,37 +405,49 @@ Pages
 
 Lines of 16 bytes fill 64-byte pages. A page is allocated when a channel's
 first line of that page completes, or at the frame end for a partial first
-line. A plain page closes after four lines, at the frame end, or after every
-line while the slice holds 39 or more open plain pages and member pages
-together (``PAGE_BUDGET``) or has fewer free pages than ``LOW_WATERMARK``. A
-frame end that finds its last page already closed sends an
-end-only burst, one beat with no valid bytes, to carry ``np_eop`` and
-``np_err``.
+line. A plain page closes after four lines or at the frame end. A page
+allocated while the slice is at its page budget or has fewer free pages than
+``LOW_WATERMARK`` closes after that line, while pages opened before go on to
+four lines, because closing them early would only take more pages. A frame
+end that finds its last page already closed sends an end-only burst, one beat
+with no valid bytes, to carry ``np_eop`` and ``np_err``.
+
+The page store counts a slice's member pages and the plain pages that it has
+allocated and not yet closed. It registers a budget flag when the open plain
+pages reach 39 (``PAGE_BUDGET``), or when open plain and member pages together
+reach 80 (``HELD_LIMIT``) with at least 8 plain pages open (``OPEN_FLOOR``).
+The flag reaches S4 one pass late, so the open pages go at most one past the
+budget. At the budget no new plain page stays open, so the open pages can only
+close.
 
 The budget leaves room for the pages that are closed and not yet freed. Such a
 page waits in the slice's event queue (16 entries) or output queue (64 pages),
 in the reader's fetch queue (4 bursts) or as the page it is reading, or is on
-its way back to the free count, 87 pages at most in all. The page store counts
-a slice's member pages and the plain pages that it has allocated and not yet
-closed, and registers a flag when the count reaches the budget. The flag
-reaches S4 one pass late, so the count goes at most one page past the budget,
-and 40 + 87 fits the 127 pages of slice 3. At the budget no plain page stays
-open for more lines, so the open pages can only close, and a line always finds
-a free page while the queues have room and the slice holds at most 40 member
-pages. When the output queue is full the event queue stops draining and the
-slice stops issuing, so a long pause of ``np_ready`` shows as lost lane words,
-not as lines without a page. With all 256 channels of a slice inside frames,
-about 39 of them collect up to four lines in a page and the others send each
-line in a page of its own. That costs a slot write and a burst per line, but no
-extra beat. A slice with 16 busy channels stays below the budget, so its pages
-keep four lines, and 64 queued pages of four lines outlast a 1.6 us pause.
+its way back to the free count, 87 pages at most in all. Without member pages
+40 open pages and these 87 fit the 127 pages of slice 3, so a line always
+finds a free page while the queues have room. When the output queue is full
+the event queue stops draining and the slice stops issuing, so a long pause of
+``np_ready`` shows as lost lane words, not as lines without a page. With all
+256 channels of a slice inside frames, about 39 of them collect up to four
+lines in a page and the others send each line in a page of its own. That costs
+a slot write and a burst per line, but no extra beat. A slice with 16 busy
+channels stays below the budget, so its pages keep four lines, and 64 queued
+pages of four lines outlast a 1.6 us pause.
 
-Member pages count in the budget, but only ``MEMBER_QUOTA`` limits them,
-because a fragment holds its pages until it is released in order. Above 40
-member pages every plain page holds one line, and a 0.4 us pause at the full
-slice rate brings 31 to 37 lines and two or three frame tails, each in a page
-of its own. With 92 member pages that is about all of the 36 free pages, so a
-plain line can find no free page and is counted in ``NO_PAGE``.
+Member pages are limited only by ``MEMBER_QUOTA``, because a fragment holds
+its pages until it is released in order, so the open plain pages give way to
+them. What the room must then hold is what a pause of the supported load
+brings. A 0.4 us pause at the full slice rate brings at most 146 issue slots,
+which is 13 frames of 40 bytes or 37 lines, and at the budget that is up to 39
+pages of one line. With the 7 pages that the reader holds, the pause needs 46
+pages, and the limit of 80 leaves 47 (46 in slice 3) up to 72 member pages.
+Above 72 the 8 plain pages of the floor stay open, so up to 8 busy channels
+keep pages of four lines. A pause then closes at most one page for each of its
+13 frames, and 20 pages fit the 23 that a full quota of 96 leaves. Beside more
+than 72 member pages, more than 8 busy plain channels at the full slice rate
+can need more pages in a pause than the slice has left, because the line of
+each channel without an open page needs a page of its own (Supported load in
+the interface).
 
 A multilink member's pages are held until the fragment can be released in
 order. A member page that fills mid-fragment waits, closed, until the next page
@@ -582,12 +594,16 @@ Events
   fragments keep their pages until their end events, which then find no slot.
 
 One event can release up to four fragments (an end that completes slot 0 with
-slots 1 to 3 complete). The release queue holds 64 head pages, one a
+slots 1 to 3 complete). The release queue holds 128 head pages, one a
 fragment, for the whole block. An event's releases are staged for a cycle and
 then written lowest slot first, and an event is issued only while the queue
 has room for the three events ahead of it, 12 pages. It drains as the NP takes
-beats, so in a pause of ``np_ready`` it rarely fills before the slices' output
-queues do. An event that finds the release queue full leaves complete fragments
+beats. Fragments of 40 bytes with one shared flag arrive at 121 M a second at
+the full line rate, so a 0.4 us pause of ``np_ready`` gathers at most 49
+released fragments, and with the backlog that the link has not yet caught up
+they stay well below the 116 entries that the margin leaves. Within the
+supported load no event therefore waits for release room. Beyond it, an event
+that finds the release queue full leaves complete fragments
 in their slots and marks the bundle as held. A release visit, which comes
 ahead of slice events, moves each held window on once the queue has room. A
 registration that arrives while the queue is full is applied as usual unless

@@ -20,23 +20,12 @@ store in a colour of its own, and `runs/clock_tree.png` the four clock trees
 as routed (`scripts/layout_picture.py` and `scripts/clock_tree_picture.py`,
 both run A1).
 
-**Status: release 1.0 (commit 242439f) is the signed-off design. Main carries
-two rounds of mends of defects at the ports of release 1.0 (below), with one
-known miss, and is not signed off. Run D4 took the RTL of all the mends
-(21f7405) through detailed routing with no overflow and no router marker
-(`runs/d4_layout_of_all_mends.rst`); its ECO, final stage, views and sign-off
-have not been run.** One `make signoff`
-from a clean checkout of 242439f with an empty build folder (run C13,
-`runs/c13_clean_checkout.rst`) built every stage, ran the sign-off command in
-both modes at every corner and every own check with its bad input, in 2 h
-44 min, and ended `SIGNOFF PASS rla: 28 passed; not applicable: lock, frozen,
-antenna, rebuilt, levels, faults` with `make signoff` exiting 0 (the lock
-check had no copy of the specification's lock beside that checkout). The release
-run on the same build, `signoff run signoff/rla.toml --release` (run R1,
-`runs/r1_release_1_0.rst`), ended `SIGNOFF PASS rla: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, the lock check among the passed. `signoff/pending` is
-empty. Every figure of C13 equals that of run C11, which reached the same
-database from run C7's routed one in separate stage runs.
+**Status: release 1.0 (commit 242439f) is the signed-off design. Main holds
+the mends of the defects found at the ports of release 1.0 (below) and is not
+signed off. Its layout is run D6 of the RTL freeze ae4ac77
+(`runs/d6_layout_of_all_mends.rst`), which had reached detailed routing; its
+ECO, final stage, views and sign-off are still to run. Until then the targets
+table below is release 1.0's.**
 
 ## Release 1.0
 
@@ -44,79 +33,47 @@ Release 1.0 is commit 242439f, built and signed off by run C13 and the
 release run R1 on its build. To rebuild it, check out 242439f, make `build`
 an empty folder (or a link to one) and run `make signoff`, then
 `signoff run signoff/rla.toml --release`; on the machine of C13 the first
-takes about 2 h 45 min and the second about 35 min. The hand-off views are
-in `build/rla/views` (GDS, LEF, a late and an early Liberty model for each
-of SS, TT and FF, SPEF for each corner, the final netlist, the SDC of func
-and shift), and `doc/integration.rst` gives integration their figures.
+takes about 2 h 45 min and the second about 35 min. C13 built every stage
+from a clean checkout, ran the sign-off command in both modes at every corner
+and every own check with its bad input, and ended `SIGNOFF PASS rla: 28
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (the
+lock check had no copy of the specification's lock beside that checkout).
+R1 ended `SIGNOFF PASS rla: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, the lock check among the passed
+(`runs/c13_clean_checkout.rst`, `runs/r1_release_1_0.rst`). The hand-off
+views are in `build/rla/views` (GDS, LEF, a late and an early Liberty model
+for each of SS, TT and FF, SPEF for each corner, the final netlist, the SDC
+of func and shift), and `doc/integration.rst` gives integration their
+figures. The tag `rla-1.0` marks 242439f in the repository where it was made.
 
-The tag `rla-1.0` marks 242439f in the repository where it was made.
+## Behaviour at the ports since release 1.0
 
-## Defects mended after release 1.0
+Main differs from release 1.0 at the ports only where release 1.0 did not
+meet the interface. Each row has a testbench case in the sign-off runs that
+fails on release 1.0's RTL or on the RTL of the earlier mends and passes on
+main; the run records give the cases and their numbers (`runs/d1_defects_at_the_ports.rst`,
+`runs/d3_defects_second_round.rst`, `runs/d6_layout_of_all_mends.rst`).
 
-Seven defects at the ports, present in release 1.0 and in the RTL freeze
-dd730ae, are mended on main. Each has a testbench case that fails on dd730ae
-and passes on main (run D1, `runs/d1_defects_at_the_ports.rst`).
-
-| Defect | Mend | Testbench case |
+| Load or case (interface) | Design | Testbench case |
 |---|---|---|
-| Every channel at the line rate with the reset values: lines find no page, frames arrive as prefixes with `np_err` | every slice keeps 96 free pages for closed pages on their way out, and its output queue holds 64 pages (specification, Pages) | `+test=workload`, 1,024 channels at full rate for 25 us |
-| `np_ready` pauses of 0.35 us in running traffic lose lane words | the same page budget, with the deeper output queue | `+test=workload`, 30 us with LOW_WATERMARK 32 and pauses |
-| A `CHAN_CFG` change closes the frame with the new configuration's frame flags (`np_sop` on the rest of a prefix, a beat for a channel that had no word) | S3 takes the old frame flags carried beside the old bundle | `+test=reprovision` |
-| Bit mode: a frame of 63 or 127 whole bytes and some bits gets one byte more | a full page whose last line a flag or abort in the next word can still shorten stays open for that word | `+test=hdlc` |
-| Octet words whose flags close no byte take two issue slots, so restarts and runt words lose lane words | a flag or abort of a frame with no byte is idle within the pass, in both HDLC modes | `+test=hdlc` and `+test=workload` |
-| The register port can acknowledge an access that a core reset cancelled | the core reset leaves the completion toggle alone and the core clears it when it becomes ready; the port's qualified crossing is narrowed to the held data | `make reg-port-test` |
-| The hand-off LEF obstructs M1 to M4 over the monitor keep-out | the views stage cuts M1 to M4 open over the keep-out and checks the LEF | own check `scripts/check_lef_keepout.py`, with a bad input |
+| Every channel at the line rate with the reset values, and `np_ready` pauses of 0.35 and 0.4 us | page budget and 64-page output queues (specification, Pages) | `+test=workload` |
+| A 1.6 us `np_ready` pause with 16 channels a slice in frames of 1,000 bytes | pages keep four lines below the budget, and a page is freed as its last beat enters the output buffer | `+test=pool` |
+| 92 member pages in a slice beside plain traffic in 0.4 us pauses | the budget counts open plain pages, falls as member pages grow and keeps 8; pages opened before the budget keep taking lines | `+test=quota` |
+| Bundles beside plain traffic, and 40-byte fragments alone at the full rate, in 0.4 us pauses | release queue of 128 head pages; ends and most registrations do not wait for release room | `+test=multilink` |
+| A `CHAN_CFG` change that ends a frame | the frame closes with its old frame flags | `+test=reprovision` |
+| Bit mode: frames of whole bytes and some bits, a page whose last line the next word can shorten | the page waits for that word, also across context sweeps at any page count | `+test=hdlc`, `+test=boundaries`, `+test=window` |
+| Words that end no frame with bytes (flags or aborts that close no byte, a hunting bit-mode channel, `lane_start` without a frame) | one issue slot each | `+test=hdlc`, `+test=workload` |
+| An access that a core reset cancels | no acknowledge | `make reg-port-test` |
+| The LEF over the monitor keep-out | M1 to M4 open there, checked as it is written | own check `scripts/check_lef_keepout.py` |
 
-A second round mends what the first left or broke. Each case fails on
-83da364 and passes on main, except the known miss of member pages (open items).
-
-| Defect | Mend | Testbench case |
-|---|---|---|
-| One-line pages fill the output queue in a 1.6 us `np_ready` pause with 16 channels a slice | a plain page closes after every line only at the page budget, 39 open plain and member pages a slice, and a page is freed as its last beat enters the beat buffer | `+test=pool` |
-| Member pages leave plain lines without a page in 0.4 us pauses | member pages count in the page budget; not met at 92 member pages (known miss) | `+test=quota +member_pause` |
-| Bundles beside plain traffic lose lane words in 0.4 us pauses | ends and most registrations no longer wait for release room, complete fragments stay in their windows until a release visit, and the release queue holds 64 head pages | `+test=multilink` |
-| Words that end no frame with bytes still take two issue slots (an octet abort after a flag, a hunting bit-mode channel whose flag lies past the first byte, `lane_start` on a channel without a frame) | the octet decoder records an escape right after a flag, a second bit decoder in S1 decodes from the first flag with data behind it, and such a `lane_start` only restarts the decoder | `+test=hdlc` |
-| The context sweep sends a bit-mode page held for the next word | the sweep passes over a held page unless the slice is short of pages | `+test=window` |
-
-The layout of all the mends is the next run, from a clean checkout with every
-stage rebuilt. Until it has been signed off, the targets table below is that of
-release 1.0 and run U3. Run D2 laid out the first round (83da364) to
-detailed routing with no overflow and no router marker, +17.2 ps of setup
-at global route and 55.57% utilization at placement, and stopped in the ECO.
-For U3's two misses, the constraints now repair hold at the clk_core inputs
-15 ps past their budget, and the ECO's clock round puts a delay buffer in
-front of clk_core registers more than 72 ps ahead of the latest at SS. In D2
-no register was that far ahead on the routed database, so the final skew
-against the 80 ps limit is still to be seen.
-
-## Toward release 1.1
+## Release 1.1
 
 Release 1.1 is to take the cell area back to 53% utilization of the fixed
 outline, and the power with it, with every target of 1.0 kept and no change
-of function. The commits after 242439f that change the design are this
-work: run A1 rebuilt release 1.0 and sorted its area by unit and class
-(`runs/a1_area_of_release_1_0.rst`), run U1 gave the register banks that
-load under an enable clock gates of their own and mapped the logic for area,
-run U2 kept the small gates on their register trees, which holds the clock
-targets, and run U4 found that mapping targets by unit give no more area.
-The placed cells went from 14,835.8 um2 (55.87%) to 13,967.5 um2 (54.53%),
-against the 12,975 um2 that 53% allows. Three attempts have missed 53%, and
-`signoff/pending` lists utilization at 54.53% with what holds it there
-(`runs/u4_mapping_targets_by_unit.rst`): 17,491 scan flops, most of them in
-stores the architecture sizes, and logic already at its least area.
-
-Run U3 (`runs/u3_full_run_of_the_new_design.rst`) took commit 23d7982
-through every stage from a clean checkout. Sign-off failed on one
-endpoint, a hold miss of 4.5 ps at FF from the chain input `scan_in[20]`,
-and the own clock check on clk_core's skew, 81.7 ps at SS against 80;
-every other check passed (setup +21.8 ps, hold at TT +8.8 ps, hold buffers
-2.28%, SLVT 22.3%, latest clk_core register 334.8 ps, clk_pkt within 3.4 ps,
-port models within 3.1 ps, IR drop 1.50%, DRC and LVS), beside the record
-check, which compared with release 1.0's figures. Power at the workload at
-TT is 117.08 mW, 96.49 mW of it in the SRAM macros: the logic takes 20.59 mW
-against release 1.0's 24.4 mW (C13). Both misses are for the ECO stage to mend on U3's
-routed database. Until a run passes, release 1.0 above is the signed-off
-design.
+of function. It waits for the layout of the mends. Placement of the freeze
+gives 15,806.7 um2 of cells, 57.36% (run D6); clock gates on the register
+banks and mapping for area (runs U1, U2 and U4) are in the design, and
+`signoff/pending` lists utilization with what holds it there.
 
 ## Targets and results
 
@@ -209,59 +166,24 @@ rebuilds everything from committed files.
 
 ## RTL freeze
 
-The RTL was frozen at commit d7ceeac. It has changed since for two reasons,
-and the new freeze is commit 2edba5c:
-
-- Multilink members keep a full 32-bit residue and honour their CRC-32 select,
-  because the requirements give every HDLC channel CRC-16 or CRC-32 (second
-  review, case 5). A member's lead-zero flag moved to a spare bit of the line
-  context, its first-page, head-registered and sweep flags to a page record in
-  each slice, and its head page to the reorder slot of its open page. The
-  changed specification was reviewed on its own (`doc/design_review.rst`,
-  third review).
-- An end-only burst carries `np_sop` when every line of its frame was refused
-  a page, as the interface requires. The new page-pool case of `+test=pool`
-  found that it never did.
-
-The page records add 1,490 flops, and synthesis gives 13,153 um2 of cells
-against 12,046, 9.2% more. The outline stays fixed at 290.412 x 243.000 um
-(70,570 um2), the size the flow gave the frozen RTL at 53% (run C3), so
-utilization rises to 55.24% at floorplan (run C5).
-
-For area, with no change of function, the register banks that load under an
-enable now load through clock gates of their own, because their feedback
-multiplexers came to 866 um2 of release 1.0's cells (run A1): each member
-page record and plain-queue entry, each group of the resequencer's queues,
-each entry of the output reader's fetch queue, and the bundle state macro's
-write word. The freeze for that is commit dd730ae; synthesis gives
-12,223 um2 of cells (run U1).
-
-The mends of the defects at the ports (above) change the slices, the page
-store and the register port, and the output queues grow from 32 to 64 pages.
-Synthesis of the mends without the bit-mode one gives 12,682 um2 of cells
-(run D1). The second round of mends changes the HDLC decoders, the slices'
-page close and sweep, the page store's budget, the output reader's page free
-and the resequencer's releases, whose queue holds 64 head pages. Placement gives 15,404.0 um2 of cells,
-56.74% utilization and +23.9 ps of clk_core setup (run D4). The RTL freeze is
-now commit 21f7405.
+The RTL freeze is commit ae4ac77, the RTL of run D6. It holds the member
+page records, head-page slots and full CRC-32 residue of the earlier freezes
+(third review in `doc/design_review.rst`), the clock gates on register banks
+that load under an enable (run U1), and the mends of the defects at the ports
+with their 64-page output queues and 128-entry release queue. Synthesis gives
+15,257.1 um2 of cells with scan flops, 56.51% of the fixed outline of
+290.412 x 243.000 um at floorplan (run D6).
 
 ## Open items
 
-- A known miss of the interface's supported load fails its testbench case,
-  which `make known-misses` runs outside the sign-off runs and CI. With 92
-  member pages in a slice, plain traffic at the full rate loses lines in
-  0.4 us pauses of `np_ready` (`+test=quota +member_pause`: `NO_PAGE` 5).
-  Above 40 member pages every plain page holds one line, and the 36 free
-  pages do not hold the 31 to 37 lines and frame tails of a pause at the full
-  slice rate. No page budget can meet this, since a budget that lets few busy
-  channels keep four-line pages runs out with many. The interface bounds
-  member pages beside such traffic at 40 a slice, against the `MEMBER_QUOTA`
-  of 96 that the architecture sets.
-- In bit mode a context sweep sends a page held for the channel's next word
-  when the slice is at its page budget or below `LOW_WATERMARK`. If that
-  word then takes bits back from the page's last line, the frame ends with
-  `np_err` and one byte more than its whole bytes (interface, Context
-  sweep). No testbench case drives it.
+- Beside more than 72 member pages a slice, plain traffic at the full slice
+  rate on more than 8 busy channels of that slice can find no page in a
+  0.4 us pause of `np_ready`, and the interface states that limit (Supported
+  load, Member pages). The line of each channel without an open page needs a
+  page of its own, so a pause needs up to 46 pages whatever the budget, and
+  a full quota of 96 leaves 32. The limit covers 128 bundles of two links
+  spread over the slices (64 member pages a slice). No testbench case drives
+  traffic past it.
 - The LEF obstructs M5 and up over the whole block, keep-out included, since
   the block's M5 and M6 straps and its signals cross the keep-out. A chip
   router reading it reaches the monitor only on M1 to M4 inside the keep-out.
