@@ -34,11 +34,13 @@ $(SIM_DIR)/obj/Vrla_tb: $(RTL_FILES) $(TB_FILES) tb/kit/ICGx1_ASAP7_75t_R.sv
 sim: $(SIM_DIR)/obj/Vrla_tb
 	$(SIM_DIR)/obj/Vrla_tb +test=$(TEST) +period_ns=1.17647 $(PLUSARGS)
 
-# Known misses of the design, outside the sign-off runs and CI; each must end in BENCH PASS once mended
+# Known misses of the design, outside the sign-off runs and CI, as run:plusarg; each must end in BENCH PASS
+# once mended. None at present.
+KNOWN_MISSES :=
 .PHONY: known-misses
 known-misses: $(SIM_DIR)/obj/Vrla_tb
 	status=0; \
-	for miss in quota:member_pause; do \
+	for miss in $(KNOWN_MISSES); do \
 	  $(SIM_DIR)/obj/Vrla_tb +test=$${miss%:*} +$${miss#*:} +period_ns=1.17647 > $(SIM_DIR)/$${miss#*:}.log 2>&1; \
 	  echo "$${miss#*:}: $$(grep -m1 -e '^BENCH' $(SIM_DIR)/$${miss#*:}.log)"; \
 	  grep -q "^BENCH PASS" $(SIM_DIR)/$${miss#*:}.log || status=1; \
