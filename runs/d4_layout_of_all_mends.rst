@@ -41,8 +41,8 @@ Stages
      - 12,118
      - markers 34,463, 4,537, 2,956, 73, 5, 5 and 0 after each iteration; 1,054,018 um of wire; peak 42.5 GB
    * - ECO
-     - stopped unfinished
-     - on extracted parasitics before repair: setup +5.3, +285.1 and +396.2 ps, hold +4.8, +2.3 and -7.8 ps at SS, TT and FF
+     - stopped in its last route session, after 2 h 40 min
+     - on extracted parasitics before repair: setup +5.3, +285.1 and +396.2 ps, hold +4.8, +2.3 and -7.8 ps at SS, TT and FF; clk_core mean arrival 304.8 ps at SS against the tree's estimate of 320.5; clock round: one pad buffer at the clk_pkt root (clk_core ahead by 24.2 ps, then 6.3 ps), 16 leaf buffers and 35 gate moves; after repair (estimated on the repaired nets): setup +5.3, +285.1 and +396.2 ps, hold +6.9, +5.9 and +3.1 ps, 74 hold buffers, no slew or capacitance violation
 
 Detailed routing took 3 h 19 min at 14 threads, against 49 min in run C13
 and 2 h 18 min in run D2, which ran beside simulations. Two testbench compiles and simulations of 3 threads ran
@@ -63,7 +63,11 @@ second capture flop and it no longer read as a first stage. Commit 0a5b82d
 swaps only where the repeaters carry the chain alone, and the bad input then
 fails as planted on D4's database and on CI's of ebe0d3f.
 
-Not run: the rest of the ECO, the recheck, the final stage, views, the own
+The ECO was later restarted from the routed database and
+stopped in its last route session, to leave the machine's memory to the
+detailed routing of run D6, whose RTL carries every mend of D4 and the mends
+after it. D4 is therefore not taken further.
+
+Not run: the end of the ECO, the recheck, the final stage, views, the own
 checks, the crossing check of the narrowed register-port entries and
-sign-off. The routed database stays in the run's build folder, and the ECO
-restarts from it.
+sign-off.

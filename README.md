@@ -143,7 +143,7 @@ needs Debian's `rumur`.
 |---|---|
 | `bash .ci/run` | the test command: sign-off groups lock, design, bench, mutants and coverage beside the flow through placement and scan stitching, then the early sign-off run, the floorplan and scan-chain checks, the model self-test, the four-state run and the register port test |
 | `make sim TEST=workload` | one testbench run in Verilator (runs: workload hdlc atm boundaries pool overflow resets multilink window quota reprovision registers) |
-| `make known-misses` | the testbench cases of the design's known misses (open items), each with its plusarg; fails while any of them fails |
+| `make known-misses` | the testbench cases of the design's known misses, each with its plusarg, kept outside the sign-off runs; fails while any of them fails (none at present) |
 | `make reg-port-test` | the register port alone in Verilator (`tb/reg_port_tb.sv`), with a core reset swept over four clk_reg periods of an access in flight and synchronizers whose first stage takes each change one edge early or late; ends in `BENCH PASS` or `BENCH FAIL` |
 | `make synth`, `floorplan`, `place`, `scan`, `cts`, `groute`, `route`, `finish` | the flow stages; each reruns only when the content of its inputs changes, its settings in `flow/settings/` included |
 | `make eco` | on the routed database's extracted parasitics (extracted in a session of its own): a clock round (further pads at the clk_pkt, clk_line and clk_reg roots where extraction leaves them over 10 ps ahead of clk_core's mean, clock pins over the slew limit, delay buffers for clk_core registers more than 72 ps ahead of the latest at SS), routed and extracted again, then slew, capacitance, hold and setup repair with the crossings' shift hold (`constraints/shift_crossings.sdc`); each round routes its touched nets alone in sessions of their own; in the chain to `finish` |
