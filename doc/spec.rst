@@ -1510,9 +1510,11 @@ Open items
   came after run P1, add 1,490 flops and 1,028 um2 of cells to the four
   slices, 9.2% more cell area in all, which takes the fixed outline to 55.24%
   utilization at floorplan against the 53% it was sized for (run C5).
-- When a slice runs low on pages, a page closes after every line and holds 16
-  of its 64 bytes. If all channels complete a line in one round at line rate,
-  the pool runs out. A line without a page is counted in ``NO_PAGE`` and its
+- When a slice runs low on pages, a page allocated then closes after its line
+  and holds 16 of its 64 bytes. If all channels complete a line in one round
+  at line rate, the pool runs out. For the same reason more than 8 busy plain
+  channels beside more than 72 member pages can find no page in a 0.4 us pause
+  (see Pages). A line without a page is counted in ``NO_PAGE`` and its
   frame ends with ``np_err``, but packing several lines of different channels
   into one page is still open.
 - The multilink window of four allows a differential delay of only 16 bytes'

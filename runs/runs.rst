@@ -341,7 +341,7 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `d1_defects_at_the_ports.rst`
    * - D2
      - 83da364 with the ECO of 2199f61 (clean checkout, empty build folder)
-     - detailed route; stopped in the ECO
+     - detailed route; ECO stopped in its last route session for D6
      - +17.2 at global route; +18.9 extracted before the ECO's repair
      - 0
      - +21.4 and +8.9 ps at global route (SS, FF); -7.8, -8.8 and -10.0 ps extracted before the ECO's repair; 3,809 hold buffers (2.47%)
@@ -361,7 +361,7 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `d3_defects_second_round.rst`
    * - D4
      - abfe7a3 (RTL 21f7405; clean clone, empty build folder)
-     - detailed route; stopped in the ECO
+     - detailed route; ECO stopped in its last route session for D6
      - +23.9 after placement, +19.7 after the tree, +8.0 at global route
      - 0
      - +11.9 ps after the tree with 3,935 hold buffers (2.42%); +32.4 and +9.0 ps at global route (SS, FF)
@@ -369,3 +369,13 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - 0 router markers after routing
      - 15,404.0 placed (56.74%)
      - `d4_layout_of_all_mends.rst`
+   * - D6
+     - ae4ac77 (clean clone, empty build folder)
+     - detailed route under way
+     - +25.9 after placement, +18.5 after the tree, +8.7 at global route
+     - 0
+     - +11.9 ps after the tree with 4,260 hold buffers (2.55%); +22.5 and +8.5 ps at global route (SS, FF)
+     - 0
+     - not reached
+     - 15,806.7 placed (57.36%)
+     - `d6_layout_of_all_mends.rst`

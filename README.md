@@ -205,18 +205,16 @@ with their 64-page output queues and 128-entry release queue. Synthesis gives
   routing checks of C9, C11 and C13. The stage lists them and leaves them
   (`runs/c11_eco_recheck.rst`), so a real marker on one ECO net alone would
   reach sign-off without a new route.
-- Utilization is 55.87% placed in release 1.0 (run C6), 54.53% at the RTL
-  freeze dd730ae (run U1), 55.50% with the first mends of the defects at the
-  ports (run D1, the output queues' 896 further flops most of the rise) and
-  56.74% with the second and the release queue (run D4), over
-  the 53% that the fixed outline was sized for, because the member page
-  records added 9.2% of cell area (run C5). Three attempts (runs U1, U2 and
-  U4) left dd730ae at 54.53%, listed in `signoff/pending`: the
-  flops are 6,375.5 um2 with their scan share of 1,275.1 um2, and latch
-  arrays or shallower queues, the remaining levers, would leave full scan or
-  change the cycle behaviour. `make floorplan-check` runs the check with
-  `--listed utilization`, so that this one item prints as a listed miss and
-  does not fail the target.
+- Utilization is 57.36% placed at the RTL freeze (run D6), over the 53%
+  that the fixed outline was sized for and listed in `signoff/pending`. The
+  member page records added 9.2% of cell area (run C5), and the output queues
+  of 64 pages and the release queue of 128 head pages most of the rest since
+  release 1.0 (55.87%, run C6). Clock gates on the register banks and
+  mapping for area are in (runs U1, U2 and U4); latch arrays or shallower
+  queues, the remaining levers, would leave full scan or change the cycle
+  behaviour. `make floorplan-check` runs the check with `--listed
+  utilization`, so that this one item prints as a listed miss and does not
+  fail the target.
 - Run U3, the first full run of the RTL freeze dd730ae, misses hold at FF
   by 4.5 ps on one scan-chain input path (`scan_in[20]`, in both modes) and
   clk_core's skew limit by 1.7 ps at SS; its ECO timed that port 7.8 ps
