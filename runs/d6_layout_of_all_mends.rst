@@ -10,6 +10,9 @@ passes over a held bit-mode page at any page count::
     git clone -b rtl33 /work/main d6 && cd d6 && ln -s /var/cache/d6-build build
     make groute && make route      # Makefile thread counts
 
+The global-route database stays in the run's build folder, so detailed
+routing starts again from it.
+
 Stages
 ------
 
@@ -35,8 +38,8 @@ Stages
      - 1,479
      - overflow 0 after 2 extra iterations, 1,318,168 um of wire; hold -8.0 ps before repair; after repair setup +8.7 ps at SS, hold +22.5 and +8.5 ps at SS and FF
    * - detailed route
-     - running
-     -
+     - stopped after 58 min
+     - iteration 0 at 70% with 13,620 violations, 32.2 GB; stopped to leave the machine to the bench, mutant and CI checks of the RTL, which cannot run beside the router's 40 GB
 
 The release queue's 64 further entries and the budget's compare add 355 um2
 at synthesis, 0.54 points of utilization. The tree's estimate of the latest
@@ -44,5 +47,5 @@ clk_core register, 356.4 ps at SS, is again over the 350 ps of the own clock
 check; on D4's routed database extraction put clk_core's mean arrival 15.7 ps
 below the tree's estimate, and only D6's own extraction decides it.
 
-Not run yet: the ECO, the recheck, the final stage, views, the own checks,
+Not run yet: detailed routing to its end, the ECO, the recheck, the final stage, views, the own checks,
 the crossing check of the narrowed register-port entries and sign-off.

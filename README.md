@@ -23,8 +23,9 @@ both run A1).
 **Status: release 1.0 (commit 242439f) is the signed-off design. Main holds
 the mends of the defects found at the ports of release 1.0 (below) and is not
 signed off. Its layout is run D6 of the RTL freeze ae4ac77
-(`runs/d6_layout_of_all_mends.rst`), which had reached detailed routing; its
-ECO, final stage, views and sign-off are still to run. Until then the targets
+(`runs/d6_layout_of_all_mends.rst`), which has passed global route with no
+overflow and +8.7 ps of setup; detailed routing, the ECO, the final stage,
+views and sign-off are still to run. Until then the targets
 table below is release 1.0's.**
 
 ## Release 1.0
