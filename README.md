@@ -185,11 +185,19 @@ with their 64-page output queues and 128-entry release queue. Synthesis gives
   a full quota of 96 leaves 32. The limit covers 128 bundles of two links
   spread over the slices (64 member pages a slice). No testbench case drives
   traffic past it.
+- The bit-mode case of the boundaries run holds pages for the next word
+  below `LOW_WATERMARK`, and in a second part beside 40 member pages, which
+  put the slice at the budget only as it stood before the budget counted open
+  plain pages. On main no case drives a held page at the page budget; the
+  sweep's pass over it does not depend on the budget or the watermark.
+- The case of 40-byte fragments alone in pauses (multilink run) sends one
+  fixed set of start-up flags, the one under which the RTL before the mend
+  lost lane words in every run; other seeds lost them in one run of four.
 - The LEF obstructs M5 and up over the whole block, keep-out included, since
   the block's M5 and M6 straps and its signals cross the keep-out. A chip
   router reading it reaches the monitor only on M1 to M4 inside the keep-out.
-- The twelve bench runs take about 223 s of simulation on this machine
-  (mutant group at b9af0cf; sign-off's note asks for under 40 s); the workload
+- The twelve bench runs take about 314 s of simulation on this machine
+  (bench group in CI at aa568e7; sign-off's note asks for under 40 s); the workload
   run alone drives about 300 us, most of it writing every channel's register
   for the line-rate cases.
 
@@ -246,7 +254,7 @@ with their 64-page output queues and 128-entry release queue. Synthesis gives
   the bound is sufficient rather than tight. The case therefore checks that a loss is counted, not that one
   starts just past the bound.
 - The mutant groups catch 29 of 30 and 17 of 20 in control (bars 85% and
-  70%; mutant group at b9af0cf, whose testbench main carries). The four
+  70%; mutant group in CI at aa568e7, 37 min for the whole CI run). The four
   survivors show nothing at the ports that the interface fixes: 7 starts
   slice 0's round-robin at lane 2 after a reset, which changes only word
   timing; 91 takes a lane FIFO's flush limit one clk_core cycle early, which
@@ -256,4 +264,4 @@ with their 64-page output queues and 128-entry release queue. Synthesis gives
   ahead (`make reg-port-test` passes with it too); 108 turns the page
   store's head read of a slot into a read and a write of the same word,
   which the SRAM model hides. Line and branch coverage is 100% and 100%
-  with four written exclusions (coverage group at 5a70fd4).
+  with four written exclusions (coverage group at c570565).
