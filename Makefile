@@ -2,12 +2,14 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
-# A stage repeats exactly only at a fixed thread count. The stages up to global route run at 4, which
-# leaves room for other work beside them. Detailed routing runs at 14: the router's memory (42 GB, run C7)
-# leaves room for nothing large beside it at any count, and C7's database was routed at 14. The recheck runs
-# at 8, as in run C11.
+# A stage repeats exactly only at a fixed thread count. The stages up to global route and the final stage
+# run at 4, which leaves room for other work beside them. Detailed routing runs at 14: the router's memory
+# (42 GB, run C7) leaves room for nothing large beside it at any count, and C7's database was routed at 14.
+# The ECO runs at 8 from run D6 on (4 before): most of its time is its route sessions of touched nets, and
+# at 8 it still leaves the cores for the CI checks beside it. The recheck runs at 8, as in run C11.
 THREADS ?= 4
 ROUTE_THREADS ?= 14
+ECO_THREADS ?= 8
 RECHECK_THREADS ?= 8
 BUILD := build
 SIGNOFF := signoff run signoff/rla.toml

@@ -69,6 +69,7 @@ $(RLA_DIR)/route/rla.odb: private THREADS = $(ROUTE_THREADS)
 $(RLA_DIR)/route/rla.odb: $(RLA_DIR)/route.sha
 	$(call run_stage,route,RLA_INPUT_DB=$(RLA_DIR)/groute/rla.odb openroad -no_splash -exit flow/detail_route.tcl)
 
+$(RLA_DIR)/eco/rla.odb: private THREADS = $(ECO_THREADS)
 $(RLA_DIR)/eco/rla.odb: $(RLA_DIR)/eco.sha
 	$(call run_stage,eco,RLA_INPUT_DB=$(RLA_DIR)/route/rla.odb openroad -no_splash -exit flow/eco.tcl)
 

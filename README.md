@@ -234,8 +234,9 @@ with their 64-page output queues and 128-entry release queue. Synthesis gives
   2 h 55 min on the earlier machine, run C7). The memory follows the share of
   the die that the router has swept, not the thread count or the allocator
   (run M2), so nothing over about 6 GB can run beside it at any thread count.
-  The stages up to global route and the ECO run at 4 threads (`THREADS`),
-  detailed routing at 14 (`ROUTE_THREADS`, the count of C7's route) and the
+  The stages up to global route and the final stage run at 4 threads
+  (`THREADS`), detailed routing at 14 (`ROUTE_THREADS`, the count of C7's
+  route), the ECO at 8 (`ECO_THREADS`, from run D6 on; 4 before) and the
   recheck at 8 (`RECHECK_THREADS`, C11's). A stage repeats exactly only at its
   own count.
 - The design is about twice the planned 50,000 cells (105,263 placed, run
