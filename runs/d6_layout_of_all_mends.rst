@@ -10,8 +10,11 @@ passes over a held bit-mode page at any page count::
     git clone -b rtl33 /work/main d6 && cd d6 && ln -s /var/cache/d6-build build
     make groute && make route      # Makefile thread counts
 
-The global-route database stays in the run's build folder, so detailed
-routing starts again from it.
+A first detailed routing was stopped in its first iteration. The clone was
+then brought to main (a3178fc, then da4eda3, whose later commits change no
+stage input, so every stage hash stayed) and ``make finish`` started again
+from the global-route database: detailed routing at 14 threads, then the ECO
+at 8 (``ECO_THREADS`` of da4eda3).
 
 Stages
 ------
@@ -38,8 +41,11 @@ Stages
      - 1,479
      - overflow 0 after 2 extra iterations, 1,318,168 um of wire; hold -8.0 ps before repair; after repair setup +8.7 ps at SS, hold +22.5 and +8.5 ps at SS and FF
    * - detailed route
-     - stopped after 58 min
-     - iteration 0 at 70% with 13,620 violations, 32.2 GB; stopped to leave the machine to the bench, mutant and CI checks of the RTL, which cannot run beside the router's 40 GB
+     - 20,691
+     - markers 36,736, 5,381, 3,587, 91, 9, 9 and 0 after each iteration; 1,087,325 um of wire; antenna check 0 nets, 0 pins; peak 42.0 GB; nothing else ran beside it
+   * - ECO
+     - started at 8 threads, stopped by the end of the working session
+     -
 
 The release queue's 64 further entries and the budget's compare add 355 um2
 at synthesis, 0.54 points of utilization. The tree's estimate of the latest
@@ -47,5 +53,15 @@ clk_core register, 356.4 ps at SS, is again over the 350 ps of the own clock
 check; on D4's routed database extraction put clk_core's mean arrival 15.7 ps
 below the tree's estimate, and only D6's own extraction decides it.
 
-Not run yet: detailed routing to its end, the ECO, the recheck, the final stage, views, the own checks,
+Detailed routing took 5 h 45 min with nothing beside it, against 3 h 19 min
+in D4 (beside two simulations) and 49 min in C13 on the earlier machine. The
+load average stayed near 6 for 14 threads: most of the time went in the
+tails of the first three iterations (about 1 h 30 min for the second, 50 min
+for the third) and 25 min for the last 9 markers, where few windows are left
+to share out. The cause of the longer tails against D4 was not looked into.
+
+The routed database stays in the run's build folder, so the ECO starts
+again from it (``make finish``, then ``make signoff RECORD=--record``).
+
+Not run yet: the ECO, the recheck, the final stage, views, the own checks,
 the crossing check of the narrowed register-port entries and sign-off.

@@ -371,11 +371,11 @@ fake SRAMs rests on their typical-only view and is an estimate.
      - `d4_layout_of_all_mends.rst`
    * - D6
      - ae4ac77 (clean clone, empty build folder)
-     - global route; detailed route stopped in its first iteration
+     - detailed route (5 h 45 min); ECO to run
      - +25.9 after placement, +18.5 after the tree, +8.7 at global route
      - 0
      - +11.9 ps after the tree with 4,260 hold buffers (2.55%); +22.5 and +8.5 ps at global route (SS, FF)
      - 0
-     - not reached
+     - 0 router markers after routing
      - 15,806.7 placed (57.36%)
      - `d6_layout_of_all_mends.rst`

@@ -24,8 +24,9 @@ both run A1).
 the mends of the defects found at the ports of release 1.0 (below) and is not
 signed off. Its layout is run D6 of the RTL freeze ae4ac77
 (`runs/d6_layout_of_all_mends.rst`), which has passed global route with no
-overflow and +8.7 ps of setup; detailed routing, the ECO, the final stage,
-views and sign-off are still to run. Until then the targets
+overflow and +8.7 ps of setup and detailed routing with 0 markers; the ECO,
+the recheck, the final stage, views, the own checks and sign-off are still
+to run. Until then the targets
 table below is release 1.0's.**
 
 ## Release 1.0
@@ -230,8 +231,9 @@ with their 64-page output queues and 128-entry release queue. Synthesis gives
   more kindly than sign-off, and moved no late leaf drivers. The mends of
   both (a 15 ps hold margin at the clk_core inputs, the ECO's skew buffers)
   have not yet been through sign-off.
-- Detailed routing took 49 min on 14 threads and peaked at 41.8 GB (run C13;
-  2 h 55 min on the earlier machine, run C7). The memory follows the share of
+- Detailed routing took 5 h 45 min on 14 threads and peaked at 42.0 GB in
+  run D6, with nothing beside it, most of it in the tails of its iterations
+  (49 min and 41.8 GB in run C13 on the earlier machine; 3 h 19 min in D4). The memory follows the share of
   the die that the router has swept, not the thread count or the allocator
   (run M2), so nothing over about 6 GB can run beside it at any thread count.
   The stages up to global route and the final stage run at 4 threads
